@@ -1,0 +1,295 @@
+Reggiano-SIC specification
+==========================
+
+Reggiano-SIC cancels the leakage of the chip's own transmitter into a
+receiving link's 80 MHz channel. It keeps a history of the transmit samples,
+expanded into linear, third-order and fifth-order terms, and at each receive
+symbol start it transforms the window that lines up with that symbol. For
+every tone that the receiver delivers, it subtracts the sum over terms of
+coupling times spectrum, after a per-tone correction of fractional timing.
+On listen-only symbols it adapts the coupling by LMS.
+
+This document fixes the arithmetic and the timing of every unit exactly, so
+that the reference model (``model/``) and the RTL give the same bits. What is
+seen at the ports and registers is in ``interface.rst``.
+
+Notation
+--------
+
+All arithmetic is two's complement. ``a >>> n`` is an arithmetic shift right
+(the floor of a / 2^n). ``satN(v)`` clamps v to [-2^(N-1), 2^(N-1) - 1].
+``round14(v)`` is ``(v + 8192) >>> 14``. A complex value x has parts x.i and
+x.q. ``bitrevN(v)`` reverses the N bits of v. Cycles are core clock cycles of
+892.857 ps. ``T`` is the size parameter ``TERMS`` (2 or 3), and term t = 0, 1,
+2 is the linear, third-order and fifth-order term.
+
+Time base
+---------
+
+``tx_time`` counts 160 Msps samples (6.25 ns) modulo 2^16, so it wraps every
+409.6 us. A 160 Msps sample lasts exactly 7 cycles. The history runs at
+80 Msps, and its time index m (15 bits) is ``tx_time[15:1]``. An 80 Msps sample
+lasts 14 cycles.
+
+``rx_sym_time`` has 16 integer bits in 160 Msps units and 6 fractional bits.
+Its window start is ``w0 = rx_sym_time[21:7]`` (an 80 Msps index), and its
+fractional time ``frac = rx_sym_time[6:0]`` is in units of 1/128 of an
+80 Msps sample.
+
+Transmit input
+--------------
+
+``transmit_input`` registers ``tx_valid``, ``tx_i``, ``tx_q`` and ``tx_time``
+at the port. A sample is accepted when the registered ``tx_valid`` is 1 and the
+core is neither in reset nor sweeping (see Core reset). Samples come at least
+7 cycles apart. An accepted sample starts a new run when it is the first one
+since the core reset or since a silence clear, or when its time is not the
+previous accepted time plus 1 (modulo 2^16).
+
+A silence clear happens when 56,000 cycles (50 us) pass without an accepted
+sample: exactly in the cycle in which the count of cycles since the last
+accepted sample reaches 56,000. It happens once per silence.
+
+Offset oscillator
+-----------------
+
+The rotation phase follows air time, so a coupling learned in one packet stays
+right in the next. Each accepted sample gets a 32-bit extended time E:
+
+* For the first sample after a core reset, E = tx_time (upper bits zero).
+* Otherwise let d be ``(tx_time - previous tx_time) mod 2^16`` and w be the
+  number of whole 7-cycle ticks since the previous accepted sample, that is
+  ``floor(c / 7)`` where c is the number of cycles between the two acceptances.
+  The elapsed time is D = w + ((d - w + 2^15) mod 2^16) - 2^15, the value that
+  is congruent to d modulo 2^16 and nearest to w, and E = (E_prev + D) mod 2^32.
+
+Because the lead of transmit samples over air time changes by at most 9.5 us
+(1,520 samples) between packets, the true elapsed time always lies within 2^15
+samples of w, so D is exact.
+
+The phase is P = (FREQ * E) mod 2^32, with FREQ the ``OFFSET_FREQ`` register,
+and the sample is rotated by exp(+j 2 pi P / 2^32) with a CORDIC:
+
+1. x = tx_i * 16, y = tx_q * 16 (18-bit signed working width).
+2. Quadrant by P[31:30]: 0 leaves (x, y); 1 gives (-y, x); 2 gives (-x, -y);
+   3 gives (y, -x).
+3. z = P[29:0] as a signed 32-bit value (0 to 2^30 - 1).
+4. For i = 0 to 13: if z >= 0 then x, y, z = x - (y >>> i), y + (x >>> i),
+   z - A[i], else x, y, z = x + (y >>> i), y - (x >>> i), z + A[i], with
+   A[i] = round(atan(2^-i) / (2 pi) * 2^32), all updates from the old values.
+5. The rotated sample is r.i = x >>> 2, r.q = y >>> 2 (16 bits).
+
+The CORDIC gain (1.6468) is not compensated, because the coupling absorbs it.
+The magnitudes stay below 2^17 in step 4 and below 2^15 at the output.
+
+Term expander
+-------------
+
+From the rotated sample r (16-bit complex):
+
+* p2 = r.i^2 + r.q^2 (unsigned, below 2^31), m = p2 >> 15 (16 bits),
+  m2 = (m * m) >> 16 (16 bits).
+* raw0 = r * 2^16, raw1 = r * m, raw2 = r * m2 (each part 33-bit signed).
+* e_t = sat19(raw_t >>> s_t) for each part, with s_t the term's field of
+  ``TERM_SHIFT`` (default 13). The term's saturation flag is 1 when either part
+  was clamped.
+
+Half-band decimator
+-------------------
+
+Each term has a complex half-band filter that decimates by 2. Its integer
+coefficients h[0..N-1] (signed-power-of-two sums scaled by 2^F) and F are
+given in the coefficient table below. The filter forms the exact sum
+v[n] = sum over k of h[k] * e[n - k], on I and Q alike, where e[n] is the n-th
+sample of the current run. Samples before the start of a run count as zero,
+since a new run clears the delay line. An output is produced for every input
+sample whose tx_time is odd: d = sat19((v + 2^(F-1)) >>> F), at history index
+m = tx_time[15:1]. Its saturation flag is 1 when d was clamped, or when the
+expander flagged either of the last two input samples of this run.
+
+.. include:: halfband_coefficients.rst
+
+History
+-------
+
+``history_bank`` t stores d at address m mod 2048 as a 39-bit word: bit 38
+the saturation flag, bits 37:19 I, bits 18:0 Q.
+
+One set of span registers serves all terms. A span is a pair (s, e) of 80 Msps
+indices with a valid bit. The newest span N and the previous span O are
+updated at every history write of index m:
+
+* If the write belongs to a new run (the first output after a new run
+  started), O takes N, and N becomes (m, m).
+* Otherwise N.e = m.
+* Then, if (N.e - N.s) mod 2^15 > 2047, N.s = N.e - 2047, so the newest span
+  never reaches further back than the history holds.
+* If O is valid and (N.e - O.e) mod 2^15 > 2047, O is cleared, because every
+  sample in it has been overwritten.
+
+A silence clear and a core reset clear both spans.
+
+Window sample w of a symbol (w = w0 to w0 + 1023) is present when it lies in a
+valid span, that is (w - s) mod 2^15 <= (e - s) mod 2^15 for N or O, and
+(N.e - w) mod 2^15 <= 2047. A missing sample reads as zero. The spans are
+taken at the symbol start and used for its whole transform.
+
+A symbol start must come after its whole window has been written, and no more
+than 1,700 80 Msps samples (21.25 us) after its window start, so that no
+window sample is overwritten before its transform reads it. With transmit
+samples 12.5 to 22 us ahead of air time, this holds when the receiver presents
+the start between 0.3 us and 8 us after the window's air time, and its tone
+burst follows at least 5,000 cycles later.
+
+Transform
+---------
+
+``symbol_scheduler`` feeds the FFT with the window of term 0, then term 1,
+then term 2 (T windows of 1,024 samples, back to back). A sample enters as
+in.i = hist.i >>> 3, in.q = hist.q >>> 3 (16 bits), or zero when missing.
+The history write of the front end always wins the macro, so the feed pauses
+for that cycle.
+
+``fft1024`` is a radix-2^2 single-path delay feedback pipeline. Its result is
+defined by the following stage arithmetic, on a frame X of 1,024 values in
+input order. For stage s = 0 to 4, with L = 1024 / 4^s, in every block of L
+consecutive positions and for n = 0 to L/4 - 1, with x0..x3 at positions n,
+n + L/4, n + L/2, n + 3L/4 of the block:
+
+* a0 = (x0 + x2) >>> 1, a2 = (x0 - x2) >>> 1, a1 = (x1 + x3) >>> 1,
+  a3 = (x1 - x3) >>> 1 (first butterfly, per part);
+* b = -j * a3, that is b.i = a3.q and b.q = -a3.i;
+* y0 = (a0 + a1) >>> 1, y1 = (a0 - a1) >>> 1, y2 = (a2 + b) >>> 1,
+  y3 = (a2 - b) >>> 1 (second butterfly);
+* for s < 4, y1, y2 and y3 are multiplied by the twiddles W(2n), W(n) and
+  W(3n), with W(k) = exp(-j 2 pi k / L) quantised as
+  c = round(16384 cos(2 pi k / L)), s = round(-16384 sin(2 pi k / L)):
+  out.i = sat16(round14(y.i c - y.q s)), out.q = sat16(round14(y.i s + y.q c));
+* y0..y3 go back to positions n, n + L/4, n + L/2, n + 3L/4.
+
+After stage 4, position p holds bin k = bitrev10(p), scaled by 1/1024. The
+pipeline delivers its outputs in position order p = 0 to 1023.
+
+Spectrum banks
+--------------
+
+Each spectrum half holds one symbol: 128 words of 8 lanes. Bin k of term t
+lies in bank t at word {h, k[6:0]}, lane k[9:7], with h the half. Lane l
+occupies bits 32l + 31 to 32l, I in the upper 16 bits. Eight consecutive FFT
+outputs p = 8a to 8a + 7 fill one word, since they share k[6:0] =
+bitrev7(p[9:3]), in lane bitrev3(p[2:0]).
+
+Symbol scheduling
+-----------------
+
+Each half has a state (free, filling, filled, reading), a tag, the fractional
+time, the listen flag, and an LMS permission that is 0 when any window sample
+of any term was missing or saturated. At a symbol start, in this order:
+
+1. While a transform is running, the start is dropped and counted
+   (``DROPPED_COUNT``). Starts come 15,232 cycles apart in normal operation,
+   and a transform takes under 4,500.
+2. A filled half whose tag equals the new tag is freed and its burst counted
+   as lost (``LOST_COUNT``), so that a reused tag never finds an old spectrum.
+3. The new symbol takes the lowest free half. If there is none, it takes the
+   filled half that was filled first, and counts that burst as lost. If both
+   halves are being read, the start is dropped and counted.
+4. The chosen half becomes filling, and the transform starts in the next cycle.
+   The half becomes filled when the last term's last word is written.
+
+A tone burst runs from ``rx_first`` to ``rx_last``. At ``rx_first`` the burst
+takes the filled half whose tag equals ``rx_tag`` (state reading). If there
+is none, or cancelling is disabled, the burst passes uncancelled and is
+counted (``UNCANCELLED_COUNT``). ``rx_last`` frees the half. A burst that takes
+no half still counts once. Tones outside a burst pass uncancelled.
+
+Tone path
+---------
+
+The latency is L = 10: a tone that is on ``rx_*`` in cycle c is on ``out_*``
+in cycle c + 10, whatever the state. The stages are:
+
+======  =============================================================
+Edge    Step
+======  =============================================================
+1       input registers
+2       bank addresses into the SRAMs; index times fractional time
+3       lane select, registered beside each bank
+4, 5    coupling times spectrum, one complex multiplier per term
+6       sum over terms; cosine and sine ready
+7, 8    rotation by the per-tone phase
+9       subtraction from the delayed receive tone, rounding, saturation
+10      output registers
+======  =============================================================
+
+For a tone of index k in a cancelled burst, with S_t and C_t the spectrum and
+coupling lanes of term t:
+
+* P = sum over t of C_t * S_t (complex products, exact).
+* est = sat18(round14(P)) per part.
+* Phase: ks is k as a signed 10-bit value (-512 to 511), theta =
+  (ks * frac) mod 2^17, and i = ((theta + 64) >> 7) mod 1024. c = COS[i] and
+  s = SIN[i], with COS[i] = round(16384 cos(2 pi i / 1024)) and
+  SIN[i] = round(16384 sin(2 pi i / 1024)).
+* rot.i = sat18(round14(est.i c - est.q s)), rot.q = sat18(round14(est.i s +
+  est.q c)).
+* out = sat16(rx - rot) per part, and ``out_cancelled`` = 1.
+
+An uncancelled tone leaves with out = rx and ``out_cancelled`` = 0. Index,
+tag, first and last pass through unchanged.
+
+LMS
+---
+
+On a cancelled burst whose half has the listen flag and LMS permission, while
+``CONTROL.lms_enable`` is 1, each tone adds a step to its coupling lanes:
+
+* e = out (16 bits), erb.i = sat18(round14(e.i c + e.q s)), erb.q =
+  sat18(round14(e.q c - e.i s)).
+* g_t.i = erb.i S_t.i + erb.q S_t.q, g_t.q = erb.q S_t.i - erb.i S_t.q.
+* step_t = sat16(g_t >>> mu_t) per part, with mu_t the term's field of
+  ``LMS_SHIFT`` (default 20).
+* The step is queued at edge 14 as a lane write, and adds to the newest value
+  of the lane when it issues: C = sat16(C + step) per part.
+
+Coupling banks
+--------------
+
+Coefficient k of term t lies in bank t at word k[7:0], lane k[9:8]. The
+macro has no write mask, so each write stores a whole word. Lane writes (LMS
+steps and AXI writes) and AXI reads wait in one queue per bank, and take
+effect in queue order. An entry issues by taking the newest copy of its word
+(from a bypass of the last writes, or a merge read in a free slot), merging
+its lane and writing the word. A tone read has the fixed slot of edge 2 and
+always wins. With tones at most one per 4 cycles, every slot of four holds a
+tone read, a merge read and a write, and leaves one for an AXI read.
+
+A tone's coupling read sees every lane write queued at least 64 cycles before
+it. Whether it sees one queued later is not specified, so a tone index that
+repeats within 64 cycles in a listen burst gets both steps but an undefined
+error for the second. Entries queued in the same cycle go LMS first.
+
+Core reset
+----------
+
+``rst_n`` is active low and synchronous to ``clk``, registered at the port.
+It clears the signal path: a tone that is on ``rx_*`` in cycle c leaves in
+cycle c + 10 unless ``rst_n`` is low in some cycle from c - 1 to c + 8, in
+which case it is lost. The sweep follows: for the 2,048 cycles after the
+first cycle in which the registered ``rst_n`` is high again, the histories and
+coupling banks are zeroed at one word a cycle. While ``rst_n`` is low and
+during the sweep, both spectrum halves are invalid, tones pass uncancelled
+(and each burst is counted), transmit samples and symbol starts are dropped
+without a count, and AXI accesses to the coupling banks complete with SLVERR.
+A coupling access that is outstanding when the core reset begins completes
+with SLVERR. The counters return to zero. Stimulus that should not depend on
+the exact boundary stays 8 cycles clear of it.
+
+AXI reset
+---------
+
+``aresetn`` is active low and synchronous to the AXI clock, registered at the
+port. It returns every register to its default, which disables cancelling and
+LMS. While it is low the AXI port accepts no transfer. It cancels the AXI
+entries in the bank queues, and after it any coupling access completes with
+SLVERR until the banks report none pending.

@@ -1,0 +1,151 @@
+Units and internal interfaces
+=============================
+
+Every unit is clocked by ``clk`` and uses the synchronous, active-low core
+reset ``core_rst_n`` (the registered ``rst_n``), except ``axi_registers``,
+which runs on the gated AXI clock ``aclk`` with ``axi_rst_n`` (the registered
+``aresetn``). A unit registers the top-level ports that it reads. Arrays over
+terms are packed, term 0 in the lowest bits. ``T`` is the parameter ``TERMS``.
+
+Front end
+---------
+
+``transmit_input``
+
+==================  =====  ======================================================
+Signal              Dir    Meaning
+==================  =====  ======================================================
+tx_valid, tx_i[11:0], tx_q[11:0], tx_time[15:0]  in  top-level ports
+sweep_active        in     core reset or sweep in progress: drop samples
+s_valid             out    accepted sample (one cycle)
+s_i[11:0], s_q[11:0], s_time[15:0]  out  its data
+s_new_run           out    the sample starts a new run
+s_gap[31:0]         out    cycles since the previous accepted sample (wrapping)
+s_first             out    first accepted sample since core reset
+silence_clear       out    one-cycle pulse, 56,000 cycles without a sample
+==================  =====  ======================================================
+
+``offset_oscillator``: inputs the s_* signals and ``freq[31:0]``; outputs
+``r_valid``, ``r_i[15:0]``, ``r_q[15:0]``, ``r_time[15:0]``, ``r_new_run``,
+after a fixed pipeline.
+
+``term_expander``: inputs the r_* signals and ``term_shift[5*T-1:0]``; outputs
+``e_valid``, ``e_i[19*T-1:0]``, ``e_q[19*T-1:0]``, ``e_sat[T-1:0]``,
+``e_time[15:0]``, ``e_new_run``.
+
+``halfband_decimator`` (one per term): inputs ``e_valid``, its term's
+``e_i``, ``e_q``, ``e_sat``, and ``e_time``, ``e_new_run``; outputs
+``d_valid``, ``d_i[18:0]``, ``d_q[18:0]``, ``d_sat``, ``d_index[14:0]``,
+``d_new_run`` (first output of a run). All terms run in lockstep, so term 0's
+``d_valid``, ``d_index`` and ``d_new_run`` stand for all.
+
+History and transform
+---------------------
+
+``history_bank`` (one per term) wraps a fakeram7_2048x39.
+
+==================  =====  ======================================================
+Signal              Dir    Meaning
+==================  =====  ======================================================
+wr_valid            in     write d at d_index[10:0] (front end; always wins)
+wr_addr[10:0], wr_data[38:0]  in
+sweep_active, sweep_addr[10:0]  in  zero the word at sweep_addr
+rd_valid            in     read request from the scheduler
+rd_addr[10:0]       in
+rd_grant            out    combinational: the read is taken this cycle
+                           (low when a write or sweep takes the macro)
+rd_data_valid       out    one cycle after a granted read
+rd_data[38:0]       out    registered read word
+scan_en             in     holds the chip enable off
+==================  =====  ======================================================
+
+``symbol_scheduler`` keeps the spans, the per-half state, the sweep counter and
+the event counters, and runs the transforms.
+
+==================  =====  ======================================================
+Signal              Dir    Meaning
+==================  =====  ======================================================
+rx_sym_valid, rx_sym_tag[3:0], rx_sym_time[21:0], rx_sym_listen  in  ports
+wr_valid, wr_index[14:0], wr_new_run, wr_sat  in  history writes (term 0;
+                           wr_sat is the OR over terms)
+silence_clear       in
+sweep_active        out    core reset or sweep in progress
+sweep_addr[10:0]    out
+hist_rd_valid, hist_rd_addr[10:0]  out  to every history bank
+hist_rd_grant       in     term 0's grant (all banks see the same writes)
+hist_rd_data[39*T-1:0], hist_rd_data_valid  in
+fft_in_valid, fft_in_i[15:0], fft_in_q[15:0]  out  the feed
+fft_out_valid, fft_out_pos[9:0]  in  from the FFT, to count frames
+spec_wr_term_sel[T-1:0]  out  which bank takes the current output frame
+spec_wr_half        out    half being filled
+burst_start         in     registered rx_valid & rx_first (edge 1)
+burst_tag[3:0]      in     its registered tag
+burst_end           in     registered rx_valid & rx_last
+cancel_enable       in     CONTROL.cancel_enable
+burst_hit           out    combinational, with burst_start: a filled half matched
+burst_half          out    the matched half
+burst_frac[6:0], burst_listen, burst_lms_ok  out  its state
+fft_busy, half_state[3:0]  out  for STATUS
+uncancelled_count[15:0], lost_count[15:0], dropped_count[15:0]  out
+==================  =====  ======================================================
+
+``fft1024``: ``start`` (resets the frame counter), ``in_valid``, ``in_i``,
+``in_q``; ``out_valid``, ``out_pos[9:0]``, ``out_i[15:0]``, ``out_q[15:0]``.
+The pipeline advances only on cycles with ``in_valid``, so the scheduler
+feeds zeros after the last frame to flush it. It contains the four SRAM
+delays behind their wrappers.
+
+Tone path
+---------
+
+``spectrum_bank`` (one per term) wraps a fakeram7_256x256: FFT side
+``wr_valid`` (its term selected), ``wr_pos[9:0]``, ``wr_i``, ``wr_q``,
+``wr_half``; tone side ``rd_valid``, ``rd_half``, ``rd_index[9:0]`` at edge 2,
+``rd_lane[31:0]`` registered at edge 3.
+
+``coupling_bank`` (one per term) wraps a fakeram_256x128: tone read
+``rd_valid``, ``rd_index[9:0]`` at edge 2, ``rd_lane[31:0]`` at edge 3; LMS
+``step_valid``, ``step_index[9:0]``, ``step_i[15:0]``, ``step_q[15:0]`` at edge
+14; AXI ``axi_req`` (level, held until ``axi_ack``), ``axi_write``,
+``axi_index[9:0]``, ``axi_wdata[31:0]``, ``axi_ack`` (one cycle),
+``axi_rdata[31:0]``, ``axi_error``; ``axi_cancel`` (drop queued AXI entries);
+``pending`` (queue not empty); ``sweep_active``, ``sweep_addr[7:0]``;
+``scan_en``.
+
+``phase_generator``: ``valid``, ``index[9:0]``, ``frac[6:0]`` at edge 1 out;
+``cos_value[15:0]``, ``sin_value[15:0]`` ready at edge 6.
+
+``tone_equalizer`` registers ``rx_*`` (edge 1), drives the bank reads, sums,
+rotates and subtracts, drives ``out_*`` (edge 10) and the LMS steps (edge 14).
+
+AXI side
+--------
+
+``axi_registers``: the AXI4-Lite slave and the register file on ``aclk``, with
+``CONTROL``, ``OFFSET_FREQ``, ``TERM_SHIFT`` and ``LMS_SHIFT`` as outputs to
+the core, the counters and status as inputs, and one coupling access port to
+``coupling_access``.
+
+``coupling_access`` (on ``clk``) takes the coupling accesses from the AXI
+domain by a four-phase handshake and routes each to the bank of its term. The
+AXI side raises ``cpl_req`` with ``cpl_write``, ``cpl_term[1:0]``,
+``cpl_index[9:0]`` and ``cpl_wdata[31:0]`` held, and waits for ``cpl_ack``,
+which comes with ``cpl_rdata[31:0]`` and ``cpl_error`` held. The AXI side then
+drops ``cpl_req``, and ``cpl_ack`` falls after it. Each phase lasts at least
+one AXI clock cycle, so no edge is missed although the AXI logic only updates
+every second core cycle. ``coupling_access`` answers with ``cpl_error`` at
+once for a term of ``TERMS`` or more and while ``sweep_active`` is 1. When the
+core reset begins with an access outstanding, ``cpl_ack`` is low, and the AXI
+side completes the access with SLVERR on seeing ``core_ready`` (sweep over)
+low. When ``cpl_req`` falls without an acknowledge (AXI reset), it raises
+``axi_cancel`` to the banks. ``cpl_pending`` is 1 while any bank holds an AXI
+entry or an access is in flight. Towards bank t it drives the level
+``axi_req`` and takes the one-cycle ``axi_ack``.
+
+Wrappers
+--------
+
+``clock_gate`` (an ICG cell with the test enable on ``scan_en``) and one
+wrapper per SRAM type: ``sram_2048x39``, ``sram_256x256``, ``sram_256x128``,
+``sram_256x64``, ``sram_128x64`` and ``regfile_64x64``. Each holds its chip
+enable off while ``scan_en`` is high.
