@@ -1,0 +1,26 @@
+// History SRAM wrapper
+
+module sram_2048x39 (
+  input  logic        clk,
+  input  logic        scan_en,
+  input  logic        chip_enable,
+  input  logic        write_enable,
+  input  logic [10:0] address,
+  input  logic [38:0] write_data,
+  output logic [38:0] read_data
+);
+
+  // Keep the macro idle during scan shift
+  logic macro_enable;
+  assign macro_enable = chip_enable & ~scan_en;
+
+  fakeram7_2048x39 u_macro (
+    .clk     (clk),
+    .ce_in   (macro_enable),
+    .we_in   (write_enable),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule
