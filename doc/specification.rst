@@ -49,6 +49,10 @@ previous accepted time plus 1 (modulo 2^16).
 A silence clear happens when 56,000 cycles (50 us) pass without an accepted
 sample: exactly in the cycle in which the count of cycles since the last
 accepted sample reaches 56,000. It happens once per silence.
+A sample accepted in the cycle in which the count reaches 56,000 prevents
+the clear, because only 55,999 cycles passed without a sample. The count runs
+only after a sample has been accepted, so a core reset is never followed by a
+silence clear before the first sample.
 
 Offset oscillator
 -----------------
@@ -127,12 +131,14 @@ updated at every history write of index m:
 * If O is valid and (N.e - O.e) mod 2^15 > 2047, O is cleared, because every
   sample in it has been overwritten.
 
-A silence clear and a core reset clear both spans.
+A silence clear and a core reset clear both spans. A silence clear in the
+same cycle as a history write acts before that write.
 
 Window sample w of a symbol (w = w0 to w0 + 1023) is present when it lies in a
 valid span, that is (w - s) mod 2^15 <= (e - s) mod 2^15 for N or O, and
 (N.e - w) mod 2^15 <= 2047. A missing sample reads as zero. The spans are
-taken at the symbol start and used for its whole transform.
+taken as they stand after the history writes up to the cycle in which
+``rx_sym_valid`` is 1, and are used for the whole transform of that symbol.
 
 A symbol start must come after its whole window has been written, and no more
 than 1,700 80 Msps samples (21.25 us) after its window start, so that no
@@ -147,8 +153,10 @@ Transform
 ``symbol_scheduler`` feeds the FFT with the window of term 0, then term 1,
 then term 2 (T windows of 1,024 samples, back to back). A sample enters as
 in.i = hist.i >>> 3, in.q = hist.q >>> 3 (16 bits), or zero when missing.
-The history write of the front end always wins the macro, so the feed pauses
-for that cycle.
+Window sample w is read at address w mod 2048 of each history bank. The
+history write of the front end always wins the macro, so the feed pauses
+for that cycle. After the last window the scheduler feeds zero samples until
+the FFT has delivered T frames, and frame t is written to spectrum bank t.
 
 ``fft1024`` is a radix-2^2 single-path delay feedback pipeline. Its result is
 defined by the following stage arithmetic, on a frame X of 1,024 values in
@@ -169,6 +177,9 @@ n + L/4, n + L/2, n + 3L/4 of the block:
 
 After stage 4, position p holds bin k = bitrev10(p), scaled by 1/1024. The
 pipeline delivers its outputs in position order p = 0 to 1023.
+The output of the sample that enters with the n-th ``in_valid`` after
+``start`` leaves two cycles after the (n + 1,044)-th ``in_valid``, a latency
+of 1,044 valid cycles.
 
 Spectrum banks
 --------------
@@ -187,21 +198,38 @@ time, the listen flag, and an LMS permission that is 0 when any window sample
 of any term was missing or saturated. At a symbol start, in this order:
 
 1. While a transform is running, the start is dropped and counted
-   (``DROPPED_COUNT``). Starts come 15,232 cycles apart in normal operation,
-   and a transform takes under 4,500.
+   (``DROPPED_COUNT``). The transform runs from the cycle after its start is
+   taken until its half is marked filled. Starts come 15,232 cycles apart in
+   normal operation, and a transform takes under 4,500.
 2. A filled half whose tag equals the new tag is freed and its burst counted
    as lost (``LOST_COUNT``), so that a reused tag never finds an old spectrum.
 3. The new symbol takes the lowest free half. If there is none, it takes the
    filled half that was filled first, and counts that burst as lost. If both
-   halves are being read, the start is dropped and counted.
+   halves are being read, the start is dropped and counted. Because at most
+   one burst holds a half, this last case does not arise.
 4. The chosen half becomes filling, and the transform starts in the next cycle.
-   The half becomes filled when the last term's last word is written.
+   The half becomes filled 17 cycles after the cycle in which the FFT
+   delivers the last output of the last term, which leaves the spectrum bank
+   time to write its last word.
+
+The start rules are applied in the cycle after ``rx_sym_valid`` is 1. A
+window in which no sample is present (in every term alike, since one set of
+spans serves all) leaves its half free instead of filled. Its burst then finds
+no half and passes uncancelled, as after a silence clear.
 
 A tone burst runs from ``rx_first`` to ``rx_last``. At ``rx_first`` the burst
 takes the filled half whose tag equals ``rx_tag`` (state reading). If there
 is none, or cancelling is disabled, the burst passes uncancelled and is
 counted (``UNCANCELLED_COUNT``). ``rx_last`` frees the half. A burst that takes
 no half still counts once. Tones outside a burst pass uncancelled.
+
+While cancelling is disabled, a burst whose tag matches a filled half frees
+that half at ``rx_first`` and passes uncancelled. It is counted as uncancelled
+and not as lost. A burst of one tone (``rx_first`` and ``rx_last`` together)
+takes and frees its half in the same cycle. An ``rx_first`` that arrives while
+an earlier burst still holds a half ends that burst and frees its half before
+the lookup. When a burst event and a symbol start fall in the same cycle, the
+burst is taken first. Each counter changes in the cycle after its event.
 
 Tone path
 ---------
@@ -238,6 +266,11 @@ coupling lanes of term t:
 An uncancelled tone leaves with out = rx and ``out_cancelled`` = 0. Index,
 tag, first and last pass through unchanged.
 
+Whether a burst is cancelled is decided at its first tone, from the burst
+lookup and ``CONTROL.cancel_enable`` in the cycle after that tone is on
+``rx_*``, and holds until ``rx_last``. ``CONTROL.lms_enable`` is taken for
+every tone in the cycle after it is on ``rx_*``.
+
 LMS
 ---
 
@@ -249,8 +282,9 @@ On a cancelled burst whose half has the listen flag and LMS permission, while
 * g_t.i = erb.i S_t.i + erb.q S_t.q, g_t.q = erb.q S_t.i - erb.i S_t.q.
 * step_t = sat16(g_t >>> mu_t) per part, with mu_t the term's field of
   ``LMS_SHIFT`` (default 20).
-* The step is queued at edge 14 as a lane write, and adds to the newest value
-  of the lane when it issues: C = sat16(C + step) per part.
+* The step leaves the tone path at edge 14 and is queued as a lane write at
+  the next edge. It adds to the newest value of the lane when it issues:
+  C = sat16(C + step) per part.
 
 Coupling banks
 --------------
@@ -275,9 +309,10 @@ Core reset
 ``rst_n`` is active low and synchronous to ``clk``, registered at the port.
 It clears the signal path: a tone that is on ``rx_*`` in cycle c leaves in
 cycle c + 10 unless ``rst_n`` is low in some cycle from c - 1 to c + 8, in
-which case it is lost. The sweep follows: for the 2,048 cycles after the
-first cycle in which the registered ``rst_n`` is high again, the histories and
-coupling banks are zeroed at one word a cycle. While ``rst_n`` is low and
+which case it is lost. The sweep follows. It takes the 2,048 cycles that
+begin with the first cycle in which the registered ``rst_n`` is high again,
+and zeroes the histories and coupling banks at one word a cycle, address 0
+first. While ``rst_n`` is low and
 during the sweep, both spectrum halves are invalid, tones pass uncancelled
 (and each burst is counted), transmit samples and symbol starts are dropped
 without a count, and AXI accesses to the coupling banks complete with SLVERR.

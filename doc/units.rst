@@ -20,10 +20,15 @@ sweep_active        in     core reset or sweep in progress: drop samples
 s_valid             out    accepted sample (one cycle)
 s_i[11:0], s_q[11:0], s_time[15:0]  out  its data
 s_new_run           out    the sample starts a new run
-s_gap[31:0]         out    cycles since the previous accepted sample (wrapping)
+s_gap[31:0]         out    whole 7-cycle ticks since the previous accepted sample
 s_first             out    first accepted sample since core reset
 silence_clear       out    one-cycle pulse, 56,000 cycles without a sample
 ==================  =====  ======================================================
+
+``s_gap`` is floor(c / 7) modulo 2^32 for the c cycles between the two
+acceptances, which is the w of the offset oscillator, so the oscillator needs
+no divider. For the first sample after a core reset it counts from the end of
+the reset, and the oscillator ignores it.
 
 ``offset_oscillator``: inputs the s_* signals and ``freq[31:0]``; outputs
 ``r_valid``, ``r_i[15:0]``, ``r_q[15:0]``, ``r_time[15:0]``, ``r_new_run``,
@@ -38,6 +43,28 @@ after a fixed pipeline.
 ``d_valid``, ``d_i[18:0]``, ``d_q[18:0]``, ``d_sat``, ``d_index[14:0]``,
 ``d_new_run`` (first output of a run). All terms run in lockstep, so term 0's
 ``d_valid``, ``d_index`` and ``d_new_run`` stand for all.
+
+The front end has a fixed latency, whatever the gaps between samples:
+
+==================  =====================  ==================  ======
+Unit                From                   To                  Cycles
+==================  =====================  ==================  ======
+transmit_input      ``tx_valid`` on port   ``s_valid``         2
+offset_oscillator   ``s_valid``            ``r_valid``         23
+term_expander       ``r_valid``            ``e_valid``         9
+halfband_decimator  ``e_valid``, odd time  ``d_valid``         4
+==================  =====================  ==================  ======
+
+A sample that is on ``tx_*`` in cycle c is therefore written to the history
+banks from ``d_valid`` in cycle c + 38. The oscillator reads ``freq`` two
+cycles after ``s_valid``. The expander reads the shift of term 0 two and three
+cycles after ``r_valid``, of term 1 five and six cycles after, and of term 2
+eight cycles after. The data outputs of the expander are valid only in the
+cycle of ``e_valid``.
+
+The units are serial and hold each sample's values for exactly seven cycles,
+so they rely on accepted samples being at least 7 cycles apart. A closer
+sample corrupts its neighbours without any flag.
 
 History and transform
 ---------------------
@@ -54,8 +81,8 @@ rd_valid            in     read request from the scheduler
 rd_addr[10:0]       in
 rd_grant            out    combinational: the read is taken this cycle
                            (low when a write or sweep takes the macro)
-rd_data_valid       out    one cycle after a granted read
-rd_data[38:0]       out    registered read word
+rd_data_valid       out    two cycles after a granted read
+rd_data[38:0]       out    registered read word, held until the next
 scan_en             in     holds the chip enable off
 ==================  =====  ======================================================
 
@@ -66,14 +93,15 @@ the event counters, and runs the transforms.
 Signal              Dir    Meaning
 ==================  =====  ======================================================
 rx_sym_valid, rx_sym_tag[3:0], rx_sym_time[21:0], rx_sym_listen  in  ports
-wr_valid, wr_index[14:0], wr_new_run, wr_sat  in  history writes (term 0;
-                           wr_sat is the OR over terms)
+wr_valid, wr_index[14:0], wr_new_run  in  history writes (term 0)
 silence_clear       in
 sweep_active        out    core reset or sweep in progress
 sweep_addr[10:0]    out
 hist_rd_valid, hist_rd_addr[10:0]  out  to every history bank
 hist_rd_grant       in     term 0's grant (all banks see the same writes)
 hist_rd_data[39*T-1:0], hist_rd_data_valid  in
+fft_start           out    one-cycle pulse, three or more cycles before
+                           the first sample of a transform
 fft_in_valid, fft_in_i[15:0], fft_in_q[15:0]  out  the feed
 fft_out_valid, fft_out_pos[9:0]  in  from the FFT, to count frames
 spec_wr_term_sel[T-1:0]  out  which bank takes the current output frame
@@ -89,11 +117,26 @@ fft_busy, half_state[3:0]  out  for STATUS
 uncancelled_count[15:0], lost_count[15:0], dropped_count[15:0]  out
 ==================  =====  ======================================================
 
+The spans take in a history write or a silence clear over two cycles, so two
+such events must be at least two cycles apart. A history read granted in cycle
+c returns its word in cycle c + 2, and the scheduler hands it to the FFT in
+cycle c + 3. After its last frame ``spec_wr_term_sel`` is 0, so the outputs of
+further flush samples are written nowhere.
+
 ``fft1024``: ``start`` (resets the frame counter), ``in_valid``, ``in_i``,
 ``in_q``; ``out_valid``, ``out_pos[9:0]``, ``out_i[15:0]``, ``out_q[15:0]``.
 The pipeline advances only on cycles with ``in_valid``, so the scheduler
 feeds zeros after the last frame to flush it. It contains the four SRAM
-delays behind their wrappers.
+delays behind their wrappers. ``start`` is a one-cycle pulse in the cycle of
+the first sample or in any cycle before it, and that sample becomes position
+0 of a frame. Once the pipeline holds as many samples taken since ``start``
+as its latency (see Transform in the specification), every ``in_valid``
+gives one ``out_valid`` two cycles later. A transform of F frames therefore
+needs exactly that many flush samples and shows F x 1,024 outputs, and any
+further zero samples show outputs of a zero frame. A ``start`` or a core
+reset drops every output still in the pipeline, and the core reset acts as a
+``start``. ``out_pos``, ``out_i`` and ``out_q`` change only two cycles after an
+``in_valid``.
 
 Tone path
 ---------
@@ -108,15 +151,46 @@ Tone path
 ``step_valid``, ``step_index[9:0]``, ``step_i[15:0]``, ``step_q[15:0]`` at edge
 14; AXI ``axi_req`` (level, held until ``axi_ack``), ``axi_write``,
 ``axi_index[9:0]``, ``axi_wdata[31:0]``, ``axi_ack`` (one cycle),
-``axi_rdata[31:0]``, ``axi_error``; ``axi_cancel`` (drop queued AXI entries);
-``pending`` (queue not empty); ``sweep_active``, ``sweep_addr[7:0]``;
-``scan_en``.
+``axi_rdata[31:0]``; ``axi_cancel`` (drop queued AXI entries);
+``pending`` (an AXI entry queued or in flight); ``sweep_active``,
+``sweep_addr[7:0]``; ``scan_en``. The bank never answers with an error,
+because ``coupling_access`` refuses the accesses that fail. It ignores
+``axi_req`` in the cycle that shows ``axi_ack``, and the requester must drop
+``axi_req`` in the cycle after the acknowledge. A request is taken only in a
+cycle without ``step_valid`` and while at least two of the four queue entries
+are free, to keep room for LMS steps.
 
 ``phase_generator``: ``valid``, ``index[9:0]``, ``frac[6:0]`` at edge 1 out;
-``cos_value[15:0]``, ``sin_value[15:0]`` ready at edge 6.
+``cos_value[15:0]``, ``sin_value[15:0]`` ready at edge 6. The phase is taken
+only with ``valid`` and held otherwise.
 
 ``tone_equalizer`` registers ``rx_*`` (edge 1), drives the bank reads, sums,
 rotates and subtracts, drives ``out_*`` (edge 10) and the LMS steps (edge 14).
+Its other signals:
+
+====================================  ===  ==========================================
+Signal                                Dir  Meaning
+====================================  ===  ==========================================
+cancel_enable, lms_enable             in   ``CONTROL`` fields
+lms_shift[5*T-1:0]                    in   ``LMS_SHIFT``
+burst_start, burst_tag, burst_end     out  to ``symbol_scheduler``
+burst_hit to burst_lms_ok             in   from ``symbol_scheduler``, same cycle
+rd_valid, rd_index[9:0], rd_half      out  tone read of every bank (edge 2)
+spectrum_lane[32*T-1:0]               in   ``rd_lane`` of the spectrum banks (edge 3)
+coupling_lane[32*T-1:0]               in   ``rd_lane`` of the coupling banks (edge 3)
+phase_valid, phase_index, phase_frac  out  to ``phase_generator``
+cos_value, sin_value                  in   from ``phase_generator`` (edge 6)
+step_valid[T-1:0]                     out  one per coupling bank (edge 14)
+step_index[10*T-1:0]                  out  one per coupling bank
+step_i[16*T-1:0], step_q[16*T-1:0]    out  LMS steps per term
+====================================  ===  ==========================================
+
+The step registers are repeated per term so that each sits in its own slice.
+``rd_valid`` and ``phase_valid`` are 1 only for tones that are cancelled.
+The tone equalizer relies on tones at least four cycles apart: each term's
+two complex multipliers form one product over two cycles with two real
+multipliers, and three slots hold the spectrum lanes of LMS tones from edge 4
+to edge 11.
 
 AXI side
 --------
@@ -141,6 +215,12 @@ low. When ``cpl_req`` falls without an acknowledge (AXI reset), it raises
 ``axi_cancel`` to the banks. ``cpl_pending`` is 1 while any bank holds an AXI
 entry or an access is in flight. Towards bank t it drives the level
 ``axi_req`` and takes the one-cycle ``axi_ack``.
+
+The AXI side answers a coupling access with SLVERR at once, without raising
+``cpl_req``, while ``core_ready`` is low and from an AXI reset until the first
+AXI clock edge that sees ``cpl_pending`` low. A write and a read of
+COUPLING_DATA share the one handshake and go in turn. When both are ready in
+the same cycle, the write goes first.
 
 Wrappers
 --------

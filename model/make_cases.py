@@ -1,0 +1,768 @@
+# Reggiano-SIC case generator
+
+import argparse
+import os
+import sys
+
+import numpy as np
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import reggiano_model as model
+from reggiano_model import Event
+
+REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(REPOSITORY, "tests", "cases")
+
+# Stimulus timing
+AXI_SPACING = 128
+QUIET_SPACING = 64
+SETTLED = 2200
+TONE_SPACING = 4
+SYMBOL_SPACING = 15232
+BURST_DELAY = 5200
+WINDOW_LEAD = 2700
+TERMS = 3
+
+
+def bit_reverse(value, bits=10):
+    return model.bit_reverse(value, bits)
+
+
+class TransmitRun:
+    """Samples every 7 cycles from first_cycle, with consecutive times."""
+
+    def __init__(self, first_cycle, first_time, count):
+        self.first_cycle = first_cycle
+        self.first_time = first_time
+        self.count = count
+
+    def time_at(self, cycle):
+        return self.first_time + (cycle - self.first_cycle) // model.CYCLES_PER_SAMPLE
+
+    def cycle_of(self, time):
+        return self.first_cycle + (time - self.first_time) * model.CYCLES_PER_SAMPLE
+
+    @property
+    def last_cycle(self):
+        return self.cycle_of(self.first_time + self.count - 1)
+
+
+class Case:
+    def __init__(self, name, seed, summary):
+        self.name = name
+        self.summary = summary
+        self.rng = np.random.default_rng(seed)
+        self.events = []
+        self.bursts = []
+        self.coupling_truth = None
+        self.noise = 1.0
+        self.notes = []
+        self.checks = []
+
+    # Stimulus
+    def add(self, cycle, kind, **fields):
+        event = Event(int(cycle), kind, fields)
+        self.events.append(event)
+        return event
+
+    def ofdm(self, count, rms=520.0, occupied=90):
+        blocks = (count + 255) // 256
+        spectrum = np.zeros((blocks, 256), dtype=complex)
+        bins = np.r_[1:occupied + 1, 256 - occupied:256]
+        symbols = (self.rng.choice([-1, 1], (blocks, len(bins))) + 1j * self.rng.choice([-1, 1], (blocks, len(bins))))
+        spectrum[:, bins] = symbols
+        signal = np.fft.ifft(spectrum, axis=1).ravel()[:count]
+        signal *= rms / np.sqrt(np.mean(np.abs(signal) ** 2))
+        limit = 2.6 * rms
+        magnitude = np.abs(signal)
+        signal = np.where(magnitude > limit, signal * limit / np.maximum(magnitude, 1e-9), signal)
+        return (np.clip(np.round(signal.real), -2048, 2047).astype(int),
+                np.clip(np.round(signal.imag), -2048, 2047).astype(int))
+
+    def transmit(self, first_cycle, first_time, count, exclude=(), rms=520.0):
+        sample_i, sample_q = self.ofdm(count, rms)
+        run = TransmitRun(first_cycle, first_time, count)
+        for n in range(count):
+            cycle = first_cycle + n * model.CYCLES_PER_SAMPLE
+            if any(low <= cycle <= high for low, high in exclude):
+                continue
+            self.add(cycle, model.KIND_TRANSMIT, i=int(sample_i[n]), q=int(sample_q[n]),
+                     time=(first_time + n) % (1 << 16))
+        return run
+
+    def symbol(self, cycle, tag, window_start, frac, listen):
+        return self.add(cycle, model.KIND_SYMBOL, tag=tag, time=((window_start & 0x7FFF) << 7) | frac,
+                        listen=int(listen))
+
+    def symbol_on(self, run, cycle, tag, listen, frac=None, lead=WINDOW_LEAD):
+        """A start whose window ends well before the newest sample at its cycle."""
+        if frac is None:
+            frac = int(self.rng.integers(1, 128))
+        window_start = (run.time_at(cycle) - lead) >> 1
+        return self.symbol(cycle, tag, window_start, frac, listen)
+
+    def burst(self, cycle, tag, indices, symbol, spacing=TONE_SPACING, leakage=True):
+        tones = []
+        for n, index in enumerate(indices):
+            tones.append(self.add(cycle + n * spacing, model.KIND_TONE, i=0, q=0, index=int(index), tag=tag,
+                                  first=int(n == 0), last=int(n == len(indices) - 1)))
+        self.bursts.append((tones, symbol, leakage))
+        return cycle + len(indices) * spacing
+
+    def write(self, cycle, address, data, strobes=15, spacing=AXI_SPACING):
+        self.add(cycle, model.KIND_AXI_WRITE, address=address, data=data & 0xFFFFFFFF, strobes=strobes)
+        return cycle + spacing
+
+    def read(self, cycle, address, spacing=AXI_SPACING):
+        self.add(cycle, model.KIND_AXI_READ, address=address)
+        return cycle + spacing
+
+    def write_lane(self, cycle, term, index, value_i, value_q, spacing=AXI_SPACING):
+        cycle = self.write(cycle, model.ADDRESS_COUPLING_INDEX, term << 16 | index, spacing=spacing)
+        return self.write(cycle, model.ADDRESS_COUPLING_DATA, model.pack_lane(value_i, value_q), spacing=spacing)
+
+    def read_lane(self, cycle, term, index, spacing=AXI_SPACING):
+        cycle = self.write(cycle, model.ADDRESS_COUPLING_INDEX, term << 16 | index, spacing=spacing)
+        return self.read(cycle, model.ADDRESS_COUPLING_DATA, spacing=spacing)
+
+    def read_counters(self, cycle):
+        for address in (model.ADDRESS_UNCANCELLED, model.ADDRESS_LOST, model.ADDRESS_DROPPED,
+                        model.ADDRESS_IRQ_STATUS, model.ADDRESS_STATUS):
+            cycle = self.read(cycle, address)
+        return cycle
+
+    def setup(self, cycle, offset_freq=0, term_shift=None, lms_shift=None, control=3):
+        cycle = self.read(cycle, model.ADDRESS_ID)
+        if offset_freq:
+            cycle = self.write(cycle, model.ADDRESS_OFFSET_FREQ, offset_freq)
+        if term_shift is not None:
+            cycle = self.write(cycle, model.ADDRESS_TERM_SHIFT, pack_fields(term_shift))
+        if lms_shift is not None:
+            cycle = self.write(cycle, model.ADDRESS_LMS_SHIFT, pack_fields(lms_shift))
+        cycle = self.write(cycle, model.ADDRESS_IRQ_ENABLE, 7)
+        cycle = self.write(cycle, model.ADDRESS_CONTROL, control)
+        cycle = self.read(cycle, model.ADDRESS_CONTROL)
+        return cycle
+
+    def end(self, cycle):
+        self.add(cycle, model.KIND_END)
+
+    # Leakage
+    def smooth_coupling(self, scale=(11000, 2500, 1500), delay=(3.0, 4.5, 2.0)):
+        ks = np.arange(1024)
+        ks = np.where(ks >= 512, ks - 1024, ks)
+        truth = []
+        for t in range(TERMS):
+            ripple = 1 + 0.2 * np.cos(2 * np.pi * ks * 0.8 / 1024 + t)
+            phase = np.exp(-2j * np.pi * ks * delay[t] / 1024 + 1j * (0.7 + t))
+            truth.append(scale[t] * ripple * phase)
+        return np.array(truth)
+
+    def leakage(self, record, index):
+        spectrum = (record.spectrum_i[:, index] + 1j * record.spectrum_q[:, index])
+        value = np.sum(self.coupling_truth[:, index] * spectrum) / 16384
+        ks = index - 1024 if index >= 512 else index
+        value *= np.exp(2j * np.pi * ks * record.frac / (1 << 17))
+        value += self.noise * (self.rng.standard_normal() + 1j * self.rng.standard_normal()) / np.sqrt(2)
+        return int(np.clip(np.round(value.real), -32768, 32767)), int(np.clip(np.round(value.imag), -32768, 32767))
+
+    # Model runs
+    def build(self):
+        self.events.sort(key=lambda e: e.cycle)
+        first = model.ReggianoModel(TERMS, check_hazards=False).run(self.events)
+        records = {id(self.events[r.event]): r for r in first.symbols}
+        if self.coupling_truth is None:
+            self.coupling_truth = self.smooth_coupling()
+        for tones, symbol, leakage in self.bursts:
+            record = records.get(id(symbol)) if symbol is not None else None
+            for tone in tones:
+                if leakage and record is not None:
+                    tone.fields["i"], tone.fields["q"] = self.leakage(record, tone.fields["index"])
+                else:
+                    tone.fields["i"] = int(self.rng.integers(-3000, 3000))
+                    tone.fields["q"] = int(self.rng.integers(-3000, 3000))
+        # An access that an AXI reset abandons may stand close to it
+        axi = [e for e in self.events if e.kind in (model.KIND_AXI_WRITE, model.KIND_AXI_READ, model.KIND_AXI_RESET)]
+        close = [b.cycle for a, b in zip(axi, axi[1:])
+                 if b.cycle - a.cycle < QUIET_SPACING and model.KIND_AXI_RESET not in (a.kind, b.kind)]
+        assert not close, f"{self.name}: AXI events closer than {QUIET_SPACING} cycles at {close[:3]}"
+        result = model.ReggianoModel(TERMS, check_hazards=True).run(self.events)
+        if result.hazards:
+            for text in result.hazards[:20]:
+                print(f"  hazard: {text}")
+            raise SystemExit(f"{self.name}: {len(result.hazards)} timing hazards")
+
+        # Fill in the expected AXI answers
+        for number, answer in result.axi.items():
+            event = self.events[number]
+            if answer.abandoned:
+                event.fields.update(expect=0, mask=0, response=model.OKAY)
+            else:
+                event.fields.update(expect=answer.data if event.kind == model.KIND_AXI_READ else 0,
+                                    mask=answer.mask if event.kind == model.KIND_AXI_READ else 0,
+                                    response=answer.response)
+        self.result = result
+        return result
+
+    # Files
+    def encode(self, event):
+        fields = event.fields
+        kind = event.kind
+        if kind == model.KIND_TRANSMIT:
+            payload = (fields["i"] & 0xFFF) | (fields["q"] & 0xFFF) << 12 | fields["time"] << 24
+        elif kind == model.KIND_SYMBOL:
+            payload = fields["tag"] | fields["time"] << 4 | fields["listen"] << 26
+        elif kind == model.KIND_TONE:
+            payload = ((fields["i"] & 0xFFFF) | (fields["q"] & 0xFFFF) << 16 | fields["index"] << 32 | fields["tag"] << 42
+                       | fields["first"] << 46 | fields["last"] << 47)
+        elif kind == model.KIND_AXI_WRITE:
+            payload = fields["address"] | fields["data"] << 12 | fields["strobes"] << 44 | fields["response"] << 48
+        elif kind == model.KIND_AXI_READ:
+            payload = fields["address"] | fields["expect"] << 12 | fields["mask"] << 44 | fields["response"] << 76
+        elif kind in (model.KIND_CORE_RESET, model.KIND_AXI_RESET):
+            payload = fields["length"]
+        else:
+            payload = 0
+        return f"{event.cycle << 96 | kind << 88 | payload:032x}"
+
+    def save(self):
+        folder = os.path.join(CASES, self.name)
+        os.makedirs(folder, exist_ok=True)
+        with open(os.path.join(folder, "stim.hex"), "w") as stream:
+            for event in self.events:
+                stream.write(self.encode(event) + "\n")
+        with open(os.path.join(folder, "expect.hex"), "w") as stream:
+            for tone in sorted(self.result.tones, key=lambda t: t.cycle):
+                word = ((tone.out_i & 0xFFFF) | (tone.out_q & 0xFFFF) << 16 | tone.index << 32 | tone.tag << 42
+                        | int(tone.first) << 46 | int(tone.last) << 47 | int(tone.cancelled) << 48)
+                stream.write(f"{tone.cycle << 96 | word:032x}\n")
+            stream.write("f" * 32 + "\n")
+        with open(os.path.join(folder, "README"), "w") as stream:
+            stream.write(f"Generated by model/make_cases.py ({self.name}). Do not edit.\n\n")
+            stream.write(self.summary.strip() + "\n")
+            stream.write(f"\nHalf-band table: {len(model.COEFFICIENTS)} taps, F = {model.SCALE_BITS}.\n")
+
+    def report(self):
+        kinds = [e.kind for e in self.events]
+        cycles = max(e.cycle for e in self.events)
+        axi = sum(kinds.count(k) for k in (model.KIND_AXI_WRITE, model.KIND_AXI_READ, model.KIND_AXI_RESET))
+        print(f"{self.name}: {cycles} cycles, {kinds.count(model.KIND_TONE)} tones, {axi} AXI events, "
+              f"{kinds.count(model.KIND_TRANSMIT)} transmit samples, {kinds.count(model.KIND_SYMBOL)} symbols")
+        for burst in self.result.bursts:
+            if not burst.tones:
+                print(f"  burst at {burst.first_cycle} tag {burst.tag}: uncancelled")
+                continue
+            received = np.array([[t[1], t[2]] for t in burst.tones], dtype=float)
+            residual = np.array([[t[3], t[4]] for t in burst.tones], dtype=float)
+            power_in = np.mean(received ** 2) * 2
+            power_out = np.mean(residual ** 2) * 2
+            ratio = 10 * np.log10(power_in / max(power_out, 1e-9)) if power_in else 0.0
+            kind = "listen" if burst.listen else "normal"
+            print(f"  burst at {burst.first_cycle} tag {burst.tag} ({kind}, {len(burst.tones)} tones): "
+                  f"received {power_in:9.1f}, residual {power_out:9.1f}, {ratio:5.1f} dB")
+        names = {model.ADDRESS_UNCANCELLED: "uncancelled", model.ADDRESS_LOST: "lost",
+                 model.ADDRESS_DROPPED: "dropped", model.ADDRESS_STATUS: "status", model.ADDRESS_IRQ_STATUS: "irq"}
+        reads = []
+        for number, answer in sorted(self.result.axi.items()):
+            event = self.events[number]
+            if event.kind == model.KIND_AXI_READ and event.fields["address"] in names:
+                reads.append(f"{names[event.fields['address']]}={answer.data:#x}")
+        for n in range(0, len(reads), 5):
+            print("  read " + " ".join(reads[n:n + 5]))
+        responses = [a.response for a in self.result.axi.values() if not a.abandoned]
+        print(f"  AXI responses: {responses.count(model.OKAY)} OKAY, {responses.count(model.SLVERR)} SLVERR, "
+              f"{responses.count(model.DECERR)} DECERR, {sum(a.abandoned for a in self.result.axi.values())} abandoned")
+        for check in self.checks:
+            check(self)
+        for note in self.notes:
+            print(f"  {note}")
+
+
+def pack_fields(values):
+    return sum(v << (5 * t) for t, v in enumerate(values))
+
+
+# Shifts below the defaults let terms 1 and 2 use their range without clamping
+# a sample, and let LMS converge within a few symbols instead of thousands.
+OFFSET_FREQ = 0x0A3D70A4
+TERM_SHIFT = (12, 7, 2)
+LMS_SHIFT = (2, 2, 1)
+
+
+def shuffled(case, indices):
+    indices = list(indices)
+    case.rng.shuffle(indices)
+    return indices
+
+
+def case_workload():
+    case = Case("workload", 101, """
+Sustained traffic: transmit samples every 7 cycles from start to end, seven
+symbols 15,232 cycles apart with full bursts of 1,024 tones in shuffled order
+at one tone per 4 cycles, nonzero fractional times, and listen symbols mixed
+with normal ones. The receive tones are leakage through a fixed coupling plus
+noise, so the residual falls as LMS converges. Counters, status and coupling
+lanes are read at the end.
+""")
+    cycle = case.setup(100, OFFSET_FREQ, TERM_SHIFT, LMS_SHIFT)
+
+    # Probe read-only and unlisted addresses
+    cycle = case.write(cycle, model.ADDRESS_ID, 0x12345678)
+    cycle = case.read(cycle, model.ADDRESS_ID)
+    cycle = case.read(cycle, 0x02C)
+    cycle = case.write(cycle, 0x038, 0xFFFFFFFF)
+    run = case.transmit(SETTLED, 40000, 18000)
+    listen = [1, 1, 0, 1, 1, 0, 1]
+    start = 21500
+    for n, flag in enumerate(listen):
+        symbol = case.symbol_on(run, start + n * SYMBOL_SPACING, n, flag)
+        case.burst(symbol.cycle + BURST_DELAY, n, shuffled(case, range(1024)), symbol)
+    cycle = start + (len(listen) - 1) * SYMBOL_SPACING + BURST_DELAY + 4096 + 200
+    cycle = case.read_counters(cycle)
+    for index in (0, 1, 300, 511, 512, 700, 1023):
+        for term in range(TERMS):
+            cycle = case.read_lane(cycle, term, index)
+    case.end(max(cycle, run.last_cycle) + 200)
+    return case
+
+
+def case_core_reset():
+    case = Case("core_reset", 202, """
+Core reset in mid-traffic. rst_n falls during a tone burst and while a
+transform runs, with a coupling read outstanding, which completes with
+SLVERR. Tones presented while rst_n is low are lost. A coupling read in the
+first cycle after the reset ends gets SLVERR because the sweep runs. During
+the sweep the status shows the core not ready, a burst passes uncancelled
+and is counted, and a symbol start is dropped without a count. After the
+sweep, coupling lanes are written by AXI, transmit resumes and a new symbol
+cancels again.
+""")
+    cycle = case.setup(100, OFFSET_FREQ, TERM_SHIFT, LMS_SHIFT)
+    first = 21500
+    reset_start = first + 2 * SYMBOL_SPACING + BURST_DELAY + 2500
+    reset_length = 64
+    sweep_end = reset_start + reset_length + model.SWEEP_CYCLES + 2
+    exclude = [(reset_start - 12, reset_start + 12), (reset_start + reset_length - 12, reset_start + reset_length + 12),
+               (sweep_end - 12, sweep_end + 12)]
+    run = case.transmit(SETTLED, 5000, 16000, exclude)
+
+    # Run traffic before the reset
+    symbol = case.symbol_on(run, first, 1, True)
+    case.burst(first + BURST_DELAY, 1, shuffled(case, range(0, 1024, 4)), symbol)
+    symbol = case.symbol_on(run, first + SYMBOL_SPACING, 2, False)
+    case.burst(symbol.cycle + BURST_DELAY, 2, shuffled(case, range(0, 1024, 4)), symbol)
+    third = first + 2 * SYMBOL_SPACING
+    symbol = case.symbol_on(run, third, 3, False)
+    interrupted = shuffled(case, range(1024))[:(reset_start - 16 - (third + BURST_DELAY)) // TONE_SPACING]
+    tones = []
+    for n, index in enumerate(interrupted):
+        tones.append(case.add(third + BURST_DELAY + n * TONE_SPACING, model.KIND_TONE, i=0, q=0, index=index,
+                              tag=3, first=int(n == 0), last=0))
+    case.bursts.append((tones, symbol, True))
+    case.symbol_on(run, third + BURST_DELAY + 1000, 4, False)
+
+    # Reset the core with a coupling read outstanding
+    case.write(reset_start - 300, model.ADDRESS_COUPLING_INDEX, 0 << 16 | 40)
+    case.read(reset_start - 4, model.ADDRESS_COUPLING_DATA)
+    case.add(reset_start, model.KIND_CORE_RESET, length=reset_length)
+
+    # Present tones while rst_n is low, which must be lost
+    for n in range(3):
+        case.add(reset_start + 20 + 4 * n, model.KIND_TONE, i=1000 + n, q=-1000 - n, index=100 + n, tag=3,
+                 first=0, last=0)
+    cycle = case.read(reset_start + reset_length, model.ADDRESS_COUPLING_DATA)
+    cycle = case.read(cycle + 200, model.ADDRESS_STATUS)
+    cycle = case.read_counters(cycle)
+    case.burst(reset_start + 1200, 7, shuffled(case, range(16)), None, leakage=False)
+    case.symbol_on(run, reset_start + 1500, 8, False)
+
+    # Write lanes and resume after the sweep
+    cycle = case.read_counters(sweep_end + 100)
+    written = list(range(8, 1024, 32))
+    values = {}
+    for index in written:
+        for term in range(2):
+            value = case.rng.integers(-12000, 12000, 2)
+            values[term, index] = value
+            cycle = case.write_lane(cycle, term, index, int(value[0]), int(value[1]))
+    resume = sweep_end + 20
+    after = first + 4 * SYMBOL_SPACING + 8000
+    assert run.time_at(after) - WINDOW_LEAD - 100 > run.time_at(resume)
+    case.coupling_truth = np.zeros((TERMS, 1024), dtype=complex)
+    for (term, index), value in values.items():
+        case.coupling_truth[term, index] = value[0] + 1j * value[1]
+    symbol = case.symbol_on(run, after, 9, False)
+    case.burst(after + BURST_DELAY, 9, shuffled(case, written), symbol)
+    symbol = case.symbol_on(run, after + SYMBOL_SPACING, 10, True)
+    case.burst(symbol.cycle + BURST_DELAY, 10, shuffled(case, written), symbol)
+    cycle = after + SYMBOL_SPACING + BURST_DELAY + 400
+    cycle = case.read_counters(cycle)
+    for index in written[:4]:
+        cycle = case.read_lane(cycle, 0, index)
+    case.end(max(cycle, run.last_cycle) + 200)
+    return case
+
+
+def case_r1_lanes():
+    case = Case("r1_lanes", 303, """
+Lane writes without a write mask. Three listen bursts present the tones of 32
+coupling words in bit-reversed order (0, 512, 256, 768, ...), so the four
+lanes of a word follow each other, and some tones come again 40 tones later
+in the same burst. During each burst AXI writes land on a lane whose word
+mates are being updated by LMS (the lane itself is not in the burst). At the
+end every touched lane of every term is read back and compared exactly.
+""")
+    cycle = case.setup(100, OFFSET_FREQ, TERM_SHIFT, LMS_SHIFT)
+    run = case.transmit(SETTLED, 20000, 8600)
+    start = 21500
+    order = [bit_reverse(p) for p in range(128)]
+    touched = set(order)
+    for n in range(3):
+        # Leave out one lane-1 tone per written word
+        targets = [order[p + 2] for p in (4 + 8 * n, 60 + 8 * n, 116 + 4 * n)]
+        indices = [k for k in order if k not in targets]
+        for p in range(4 * n, len(indices), 9):
+            if p + 40 < len(indices):
+                indices.insert(p + 40, indices[p])
+        symbol = case.symbol_on(run, start + n * SYMBOL_SPACING, n + 1, True)
+        burst_start = symbol.cycle + BURST_DELAY
+        case.burst(burst_start, n + 1, indices, symbol)
+        for m, target in enumerate(targets):
+            mate = target - 256
+            position = indices.index(mate)
+            effect = burst_start + position * TONE_SPACING + model.LMS_QUEUE_EDGE
+            write_at = effect - model.AXI_EFFECT_CYCLES
+            value = case.rng.integers(-9000, 9000, 2)
+            case.write(write_at - AXI_SPACING, model.ADDRESS_COUPLING_INDEX, (m % TERMS) << 16 | target)
+            case.write(write_at, model.ADDRESS_COUPLING_DATA, model.pack_lane(int(value[0]), int(value[1])))
+            case.notes.append(f"AXI write of term {m % TERMS} lane {target} during the update of tone {mate}")
+            touched.add(target)
+    words = sorted({k & 255 for k in touched})
+    cycle = start + 2 * SYMBOL_SPACING + BURST_DELAY + 1200
+    cycle = case.read_counters(cycle)
+    quiet = cycle
+    for word in words:
+        for lane in range(4):
+            for term in range(TERMS):
+                cycle = case.read_lane(cycle, term, word + 256 * lane, spacing=QUIET_SPACING)
+
+    # Leave room in case the read-back runs slower than its stamps
+    case.end(max(cycle + (cycle - quiet) // 2, run.last_cycle) + 200)
+    return case
+
+
+def write_couplings(case, cycle, indices, terms=(0, 1), low=-12000, high=12000):
+    """Writes random lanes and makes them the leakage coupling."""
+    case.coupling_truth = np.zeros((TERMS, 1024), dtype=complex)
+    for index in indices:
+        for term in terms:
+            value = case.rng.integers(low, high, 2)
+            case.coupling_truth[term, index] = value[0] + 1j * value[1]
+            cycle = case.write_lane(cycle, term, index, int(value[0]), int(value[1]))
+    return cycle
+
+
+def case_axi_reset():
+    case = Case("axi_reset", 404, """
+AXI reset in mid-traffic. aresetn falls during a cancelled tone burst, with a
+coupling read outstanding (the bench abandons it). The first access after the
+reset reads a different coupling lane and must return that lane with OKAY,
+never the old answer. The registers read back at their defaults, the burst
+in progress stays cancelled, the next burst passes uncancelled and is
+counted, and cancelling works again once CONTROL is written.
+""")
+    cycle = case.setup(100, 0, None, LMS_SHIFT)
+    run = case.transmit(SETTLED, 3000, 10000)
+    indices = list(range(0, 1024, 32))
+    write_couplings(case, SETTLED + 50, indices)
+    first = 21500
+    symbol = case.symbol_on(run, first, 1, True)
+    case.burst(first + BURST_DELAY, 1, shuffled(case, indices), symbol)
+    second = first + SYMBOL_SPACING
+    symbol = case.symbol_on(run, second, 2, False)
+    case.burst(second + BURST_DELAY, 2, shuffled(case, indices * 8), symbol)
+
+    # Reset the AXI side with a coupling read outstanding
+    reset_start = second + BURST_DELAY + 500
+    reset_length = 32
+    case.write(reset_start - 300, model.ADDRESS_COUPLING_INDEX, 0 << 16 | 40)
+    case.read(reset_start - 4, model.ADDRESS_COUPLING_DATA)
+    case.add(reset_start, model.KIND_AXI_RESET, length=reset_length)
+    cycle = case.read(reset_start + 2 * reset_length + 2, model.ADDRESS_COUPLING_DATA)
+    for address in (model.ADDRESS_CONTROL, model.ADDRESS_OFFSET_FREQ, model.ADDRESS_TERM_SHIFT,
+                    model.ADDRESS_LMS_SHIFT, model.ADDRESS_IRQ_ENABLE, model.ADDRESS_IRQ_STATUS,
+                    model.ADDRESS_COUPLING_INDEX):
+        cycle = case.read(cycle, address)
+    cycle = case.read_lane(cycle, 1, 40)
+
+    # Keep cancelling off until CONTROL is written
+    third = second + SYMBOL_SPACING
+    symbol = case.symbol_on(run, third, 3, False)
+    case.burst(third + BURST_DELAY, 3, shuffled(case, indices), symbol)
+    cycle = case.read_counters(third + BURST_DELAY + 400)
+    cycle = case.write(cycle, model.ADDRESS_CONTROL, 1)
+    fourth = third + SYMBOL_SPACING
+    symbol = case.symbol_on(run, fourth, 4, False)
+    case.burst(fourth + BURST_DELAY, 4, shuffled(case, indices), symbol)
+    cycle = case.read_counters(fourth + BURST_DELAY + 400)
+    case.end(max(cycle, run.last_cycle) + 200)
+    return case
+
+
+def case_r3_silence():
+    case = Case("r3_silence", 505, """
+Stale span after a long silence. A first packet trains the coupling on two
+listen symbols and stops. After 56,800 cycles without a sample (over 50 us)
+a second packet starts with timestamps just after the first, as if tx_time
+had wrapped. A listen symbol whose window lies in the first packet's span
+finds no sample present, so its tones leave unchanged (with zero spectrum)
+and LMS is suppressed. AXI reads before and after show no coupling change,
+and a later symbol inside the second packet cancels normally.
+""")
+    cycle = case.setup(100, OFFSET_FREQ, TERM_SHIFT, LMS_SHIFT)
+    first_time = 10000
+    first_count = 6000
+    first = case.transmit(SETTLED, first_time, first_count)
+    indices = shuffled(case, range(0, 1024, 8))
+    start = 21500
+    for n in range(2):
+        symbol = case.symbol_on(first, start + n * SYMBOL_SPACING, n + 1, True)
+        case.burst(symbol.cycle + BURST_DELAY, n + 1, indices, symbol)
+    probe = sorted(indices)[::8]
+    cycle = start + SYMBOL_SPACING + BURST_DELAY + 800
+    for index in probe:
+        for term in range(TERMS):
+            cycle = case.read_lane(cycle, term, index)
+
+    # Start the second packet with timestamps just after the old span
+    old_end = (first_time + first_count - 1) >> 1
+    resume = first.last_cycle + 56800
+    second_time = 2 * (old_end + 200)
+    second = case.transmit(resume, second_time, 4200)
+    stale = resume + 200 * 14
+    window_start = old_end - 1000
+    symbol = case.symbol(stale, 3, window_start, 37, True)
+    case.burst(stale + BURST_DELAY, 3, indices, symbol, leakage=False)
+    cycle = stale + BURST_DELAY + 4 * len(indices) + 400
+    for index in probe:
+        for term in range(TERMS):
+            cycle = case.read_lane(cycle, term, index)
+    def unchanged(case):
+        lanes = [a.data for n, a in sorted(case.result.axi.items())
+                 if case.events[n].kind == model.KIND_AXI_READ and case.events[n].fields["address"] == model.ADDRESS_COUPLING_DATA]
+        half = len(probe) * TERMS
+        assert lanes[:half] == lanes[half:2 * half], "stale symbol changed the coupling"
+        assert any(lanes[:half]), "coupling was never trained"
+        print(f"  {half} coupling lanes equal before and after the stale symbol")
+    case.checks.append(unchanged)
+    fresh = resume + 21000
+    symbol = case.symbol_on(second, fresh, 4, False)
+    case.burst(fresh + BURST_DELAY, 4, indices, symbol)
+    cycle = case.read_counters(fresh + BURST_DELAY + 4 * len(indices) + 400)
+    case.notes.append(f"silence from {first.last_cycle} to {resume}, stale window {window_start} to {window_start + 1023}")
+    case.end(max(cycle, second.last_cycle) + 200)
+    return case
+
+
+def case_r4_skip():
+    case = Case("r4_skip", 606, """
+A burst that never comes. Symbols start 5,000 cycles apart and each burst of
+32 tones follows 5,100 cycles after its start, so it begins after the next
+start. The burst of the fourth symbol (tag 3) is skipped. Two starts later
+both halves are held and the start reclaims the older, never read half,
+which is counted lost. Seventeen symbols follow the skipped one, tag 3
+comes round again, and every later burst is checked against the model.
+""")
+    cycle = case.setup(100, OFFSET_FREQ, TERM_SHIFT, LMS_SHIFT)
+    run = case.transmit(SETTLED, 7000, 19000)
+    indices = list(range(5, 1024, 32))
+    write_couplings(case, SETTLED + 50, indices)
+    start = 21500
+    for n in range(21):
+        symbol = case.symbol_on(run, start + 5000 * n, n % 16, False)
+        if n != 3:
+            case.burst(symbol.cycle + 5100, n % 16, shuffled(case, indices), symbol)
+    cycle = case.read_counters(start + 5000 * 20 + 5100 + 400)
+    case.end(max(cycle, run.last_cycle) + 200)
+    return case
+
+
+def case_r5_sifs():
+    case = Case("r5_sifs", 707, """
+Two transmit packets 16 us apart in air time, both 20 us ahead of it. A
+symbol whose window starts 3 us before the first packet's end is started
+after the second packet has begun, so its tail of the first packet comes
+from the older span and the rest of the window (the gap) reads zero. The
+burst is cancelled with that spectrum. Symbols before and after check
+normal cancelling in each packet.
+""")
+    cycle = case.setup(100, OFFSET_FREQ, TERM_SHIFT, LMS_SHIFT)
+    first_time = 10000
+    first_count = 5000
+    first = case.transmit(SETTLED, first_time, first_count)
+    gap = 2560
+    second_time = first_time + first_count + gap
+    second = case.transmit(first.last_cycle + 7 * (gap + 1), second_time, 7000)
+    indices = list(range(3, 1024, 32))
+    write_couplings(case, SETTLED + 50, indices)
+    symbol = case.symbol_on(first, 21500, 1, False)
+    case.burst(21500 + BURST_DELAY, 1, shuffled(case, indices), symbol)
+    old_end = (first_time + first_count - 1) >> 1
+    window_start = old_end - 240
+    newest = (second_time >> 1) + 100
+    across = second.cycle_of(2 * newest)
+    symbol = case.symbol(across, 2, window_start, 50, False)
+    case.burst(across + BURST_DELAY, 2, shuffled(case, indices), symbol)
+    later = across + SYMBOL_SPACING + 6000
+    symbol = case.symbol_on(second, later, 3, False)
+    case.burst(later + BURST_DELAY, 3, shuffled(case, indices), symbol)
+    cycle = case.read_counters(later + BURST_DELAY + 600)
+    case.notes.append(f"window {window_start} to {window_start + 1023}, first packet ends at {old_end}, "
+                      f"second starts at {second_time >> 1}")
+    case.end(max(cycle, second.last_cycle) + 200)
+    return case
+
+
+def case_tag_reuse():
+    case = Case("tag_reuse", 808, """
+Tag reuse. Symbols start 5,200 cycles apart and each burst ends before the
+next start. The burst of tag 5 never comes, so its half stays filled while
+the following symbols use the other half. Sixteen symbols later tag 5 starts
+again: the old half is freed and counted lost, and the new burst must be
+cancelled with the new spectrum.
+""")
+    cycle = case.setup(100, OFFSET_FREQ, TERM_SHIFT, LMS_SHIFT)
+    run = case.transmit(SETTLED, 9000, 20000)
+    indices = list(range(17, 1024, 32))
+    write_couplings(case, SETTLED + 50, indices)
+    start = 21500
+    for n in range(22):
+        symbol = case.symbol_on(run, start + 5200 * n, n % 16, False)
+        if n != 5:
+            case.burst(symbol.cycle + 5000, n % 16, shuffled(case, indices), symbol)
+    cycle = case.read_counters(start + 5200 * 21 + 5000 + 400)
+    case.end(max(cycle, run.last_cycle) + 200)
+    return case
+
+
+def case_drop_busy():
+    case = Case("drop_busy", 909, """
+Dropped starts. A start 1,000 cycles after the previous one finds the
+transform running and is dropped and counted, so its burst passes
+uncancelled and is counted too. A second dropped start carries the tag of a
+filled half that is still waiting for its burst, and that half must survive
+because a start dropped as busy changes nothing else. The status shows the
+transform busy, and the counters are read at the end.
+""")
+    cycle = case.setup(100, OFFSET_FREQ, TERM_SHIFT, LMS_SHIFT)
+    run = case.transmit(SETTLED, 11000, 9000)
+    indices = list(range(9, 1024, 32))
+    write_couplings(case, SETTLED + 50, indices)
+    first = 21500
+    symbol = case.symbol_on(run, first, 1, False)
+    case.symbol_on(run, first + 1000, 2, False)
+    case.read(first + 1500, model.ADDRESS_STATUS)
+    case.burst(first + BURST_DELAY, 1, shuffled(case, indices), symbol)
+    case.burst(first + BURST_DELAY + 400, 2, shuffled(case, indices), None)
+    second = first + SYMBOL_SPACING
+    held = case.symbol_on(run, second, 3, False)
+    other = case.symbol_on(run, second + 4700, 4, False)
+    case.symbol_on(run, second + 5500, 3, False)
+    case.burst(second + 9000, 3, shuffled(case, indices), held)
+    case.burst(second + 9400, 4, shuffled(case, indices), other)
+    cycle = case.read_counters(second + 10000)
+    case.end(max(cycle, run.last_cycle) + 200)
+    return case
+
+
+def case_long_wrap():
+    case = Case("long_wrap", 1010, """
+One transmit run of more than 65,536 samples, so tx_time and the history
+index wrap. The last symbol's window straddles the wrap of the history index
+and ends shortly before the newest sample. It must cancel normally. An early
+symbol checks the same coupling before the wrap.
+""")
+    cycle = case.setup(100, OFFSET_FREQ, TERM_SHIFT, LMS_SHIFT)
+    first_time = 1000
+    window_start = 32768 - 300
+    newest = 2 * window_start + 2200
+    count = newest - first_time + 1200
+    run = case.transmit(SETTLED, first_time, count)
+    indices = list(range(11, 1024, 32))
+    write_couplings(case, SETTLED + 50, indices)
+    symbol = case.symbol_on(run, 21500, 1, False)
+    case.burst(21500 + BURST_DELAY, 1, shuffled(case, indices), symbol)
+    last = run.cycle_of(newest) + 3
+    symbol = case.symbol(last, 2, window_start, 90, False)
+    case.burst(last + BURST_DELAY, 2, shuffled(case, indices), symbol)
+    cycle = case.read_counters(last + BURST_DELAY + 600)
+    case.notes.append(f"run of {count} samples, window {window_start} to {(window_start + 1023) & 0x7FFF}")
+    case.end(max(cycle, run.last_cycle) + 200)
+    return case
+
+
+def case_offset_phase():
+    case = Case("offset_phase", 1111, """
+Oscillator phase tied to air time. OFFSET_FREQ is 1 MHz. The first packet,
+12.5 us ahead of air time, trains the coupling on four listen symbols. After
+100.5 us of air time without transmission the second packet arrives 22 us
+ahead of air time, and its symbol is cancelled with the learned coupling.
+""")
+    freq = round(2 ** 32 * 1e6 / 160e6)
+    cycle = case.setup(100, freq, TERM_SHIFT, LMS_SHIFT)
+    first_time = 20000
+    first_lead = 2000
+    first = case.transmit(SETTLED, first_time, 4400)
+    indices = list(range(13, 1024, 8))
+    start = SETTLED + 7 * 2300
+    for n in range(4):
+        symbol = case.symbol_on(first, start + 4600 * n, n + 1, True, frac=0, lead=first_lead + 100)
+        case.burst(symbol.cycle + 5000, n + 1, shuffled(case, indices), symbol)
+    gap = 16080
+    lead_change = 1520
+    second_time = first_time + 4400 + gap
+    second_cycle = first.last_cycle + 7 * (gap + 1 - lead_change)
+    second = case.transmit(second_cycle, second_time, 3000)
+    later = second_cycle + 7 * 2300
+    symbol = case.symbol_on(second, later, 5, False, lead=first_lead + 100)
+    case.burst(later + 5000, 5, shuffled(case, indices), symbol)
+    cycle = case.read_counters(later + 5000 + 4 * len(indices) + 400)
+    for index in indices[:4]:
+        cycle = case.read_lane(cycle, 0, index)
+    case.notes.append(f"first packet ends at cycle {first.last_cycle}, second starts at {second_cycle}")
+    case.end(max(cycle, second.last_cycle) + 200)
+    return case
+
+
+BUILDERS = {
+    "workload": case_workload,
+    "core_reset": case_core_reset,
+    "r1_lanes": case_r1_lanes,
+    "axi_reset": case_axi_reset,
+    "r3_silence": case_r3_silence,
+    "r4_skip": case_r4_skip,
+    "r5_sifs": case_r5_sifs,
+    "tag_reuse": case_tag_reuse,
+    "drop_busy": case_drop_busy,
+    "long_wrap": case_long_wrap,
+    "offset_phase": case_offset_phase,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Generate the testbench cases from the reference model.")
+    parser.add_argument("names", nargs="*", help="cases to generate (default: all)")
+    parser.add_argument("--dry-run", action="store_true", help="build and report without writing files")
+    arguments = parser.parse_args()
+    for name in arguments.names or list(BUILDERS):
+        print(f"building {name}")
+        case = BUILDERS[name]()
+        case.build()
+        case.report()
+        if not arguments.dry_run:
+            case.save()
+
+
+if __name__ == "__main__":
+    main()
