@@ -94,8 +94,16 @@ bank, and RVALID rises when the bank answers. Both complete with SLVERR for a
 term of TERMS or more, during the core reset and sweep, and after an AXI reset
 until no AXI entry is pending.
 
+Only word-aligned addresses are listed, so an address with bits [1:0] other
+than 0 is answered with DECERR. Bits that the table does not name read 0 and
+ignore writes. The port holds one write and one read at a time, and the two
+may overlap. When a write and a read meet on one register, or both on
+COUPLING_DATA, the order between them is free. A master that needs the read to
+see the write must wait for the write response first.
+
 The counters are in the core domain, count modulo 2^16 and return to zero with
 the core reset. An IRQ_STATUS bit is set when its counter changes, and ``irq``
-is 1 while any enabled bit is set.
+is 1 while any enabled bit is set. A change in the AXI clock cycle of a write
+that clears its bit leaves the bit set.
 
 Half state codes: 0 free, 1 filling, 2 filled, 3 reading.
