@@ -34,26 +34,41 @@ sweep.
 Port timing
 -----------
 
-=====================  ===========  =========================================
-Interface              Edge         Budget inside the block
-=====================  ===========  =========================================
-``rx_*``               west         input delay 400 ps before ``clk``
-``tx_*``               north        input delay 490 ps
-``out_*``              east         output delay 450 ps
-``s_axi_*``            south        800 ps each way, on the AXI clock
-``rst_n``, ``aresetn``,  south      50% of the period
-``aclk_en``, ``irq``
-``scan_*``             south        50% of 10 ns, in shift mode
-=====================  ===========  =========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 35 15 50
+
+   * - Interface
+     - Edge
+     - Delay outside the block
+   * - ``rx_*``
+     - west
+     - input delay 400 ps before ``clk``
+   * - ``tx_*``
+     - north
+     - input delay 490 ps
+   * - ``out_*``
+     - east
+     - output delay 450 ps
+   * - ``s_axi_*``
+     - south
+     - 800 ps each way, on the AXI clock
+   * - ``rst_n``, ``aresetn``, ``aclk_en``, ``irq``
+     - south
+     - 50% of its clock's period
+   * - ``scan_*``
+     - south
+     - 50% of 10 ns, in shift mode
 
 Delays count from the mean arrival of the block's clock at its registers.
 Every port is driven by a BUFx2 cell and loaded with 10 fF in the block's
-own sign-off. The minimum delays are 0.
+own sign-off. The minimum delays are 0. The time that these delays leave
+inside the block is derived in the clocking document (Timing budgets).
 
 Power
 -----
 
-The supply pins VDD and VSS are straps on M8 and M9. Feed each rail from a
+The supply pins VDD and VSS are the M9 straps of the block's grid. Feed each rail from a
 bump every 50 um along its M9 straps, with a 16 um pad. The block's
 sign-off feeds each bump as a row of points along the strap under the pad.
 The block's own static drop must stay within its share of the chip's 2%

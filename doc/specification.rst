@@ -142,10 +142,12 @@ taken as they stand after the history writes up to the cycle in which
 
 A symbol start must come after its whole window has been written, and no more
 than 1,700 80 Msps samples (21.25 us) after its window start, so that no
-window sample is overwritten before its transform reads it. With transmit
-samples 12.5 to 22 us ahead of air time, this holds when the receiver presents
-the start between 0.3 us and 8 us after the window's air time, and its tone
-burst follows at least 5,000 cycles later.
+window sample is overwritten before its transform reads it. In terms of the
+newest history index N written when ``rx_sym_valid`` is 1, the start needs
+w0 + 1023 <= N <= w0 + 1700. With transmit samples a lead of D us ahead of
+air time, that is a start between 12.8 - D and 21.25 - D us after the
+window's air time, for every D from 12.5 to 22 us. The tone burst follows at
+least 5,000 cycles after the start.
 
 Transform
 ---------

@@ -12,18 +12,37 @@ Front end
 
 ``transmit_input``
 
-==================  =====  ======================================================
-Signal              Dir    Meaning
-==================  =====  ======================================================
-tx_valid, tx_i[11:0], tx_q[11:0], tx_time[15:0]  in  top-level ports
-sweep_active        in     core reset or sweep in progress: drop samples
-s_valid             out    accepted sample (one cycle)
-s_i[11:0], s_q[11:0], s_time[15:0]  out  its data
-s_new_run           out    the sample starts a new run
-s_gap[31:0]         out    whole 7-cycle ticks since the previous accepted sample
-s_first             out    first accepted sample since core reset
-silence_clear       out    one-cycle pulse, 56,000 cycles without a sample
-==================  =====  ======================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 52
+
+   * - Signal
+     - Dir
+     - Meaning
+   * - tx_valid, tx_i[11:0], tx_q[11:0], tx_time[15:0]
+     - in
+     - top-level ports
+   * - sweep_active
+     - in
+     - core reset or sweep in progress: drop samples
+   * - s_valid
+     - out
+     - accepted sample (one cycle)
+   * - s_i[11:0], s_q[11:0], s_time[15:0]
+     - out
+     - its data
+   * - s_new_run
+     - out
+     - the sample starts a new run
+   * - s_gap[31:0]
+     - out
+     - whole 7-cycle ticks since the previous accepted sample
+   * - s_first
+     - out
+     - first accepted sample since core reset
+   * - silence_clear
+     - out
+     - one-cycle pulse, 56,000 cycles without a sample
 
 ``s_gap`` is floor(c / 7) modulo 2^32 for the c cycles between the two
 acceptances, which is the w of the offset oscillator, so the oscillator needs
@@ -71,51 +90,117 @@ History and transform
 
 ``history_bank`` (one per term) wraps a fakeram7_2048x39.
 
-==================  =====  ======================================================
-Signal              Dir    Meaning
-==================  =====  ======================================================
-wr_valid            in     write d at d_index[10:0] (front end; always wins)
-wr_addr[10:0], wr_data[38:0]  in
-sweep_active, sweep_addr[10:0]  in  zero the word at sweep_addr
-rd_valid            in     read request from the scheduler
-rd_addr[10:0]       in
-rd_grant            out    combinational: the read is taken this cycle
-                           (low when a write or sweep takes the macro)
-rd_data_valid       out    two cycles after a granted read
-rd_data[38:0]       out    registered read word, held until the next
-scan_en             in     holds the chip enable off
-==================  =====  ======================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 52
+
+   * - Signal
+     - Dir
+     - Meaning
+   * - wr_valid
+     - in
+     - write d at d_index[10:0] (front end; always wins)
+   * - wr_addr[10:0], wr_data[38:0]
+     - in
+     -
+   * - sweep_active, sweep_addr[10:0]
+     - in
+     - zero the word at sweep_addr
+   * - rd_valid
+     - in
+     - read request from the scheduler
+   * - rd_addr[10:0]
+     - in
+     -
+   * - rd_grant
+     - out
+     - combinational: the read is taken this cycle (low when a write or sweep takes the macro)
+   * - rd_data_valid
+     - out
+     - two cycles after a granted read
+   * - rd_data[38:0]
+     - out
+     - registered read word, held until the next
+   * - scan_en
+     - in
+     - holds the chip enable off
 
 ``symbol_scheduler`` keeps the spans, the per-half state, the sweep counter and
 the event counters, and runs the transforms.
 
-==================  =====  ======================================================
-Signal              Dir    Meaning
-==================  =====  ======================================================
-rx_sym_valid, rx_sym_tag[3:0], rx_sym_time[21:0], rx_sym_listen  in  ports
-wr_valid, wr_index[14:0], wr_new_run  in  history writes (term 0)
-silence_clear       in
-sweep_active        out    core reset or sweep in progress
-sweep_addr[10:0]    out
-hist_rd_valid, hist_rd_addr[10:0]  out  to every history bank
-hist_rd_grant       in     term 0's grant (all banks see the same writes)
-hist_rd_data[39*T-1:0], hist_rd_data_valid  in
-fft_start           out    one-cycle pulse, three or more cycles before
-                           the first sample of a transform
-fft_in_valid, fft_in_i[15:0], fft_in_q[15:0]  out  the feed
-fft_out_valid, fft_out_pos[9:0]  in  from the FFT, to count frames
-spec_wr_term_sel[T-1:0]  out  which bank takes the current output frame
-spec_wr_half        out    half being filled
-burst_start         in     registered rx_valid & rx_first (edge 1)
-burst_tag[3:0]      in     its registered tag
-burst_end           in     registered rx_valid & rx_last
-cancel_enable       in     CONTROL.cancel_enable
-burst_hit           out    combinational, with burst_start: a filled half matched
-burst_half          out    the matched half
-burst_frac[6:0], burst_listen, burst_lms_ok  out  its state
-fft_busy, half_state[3:0]  out  for STATUS
-uncancelled_count[15:0], lost_count[15:0], dropped_count[15:0]  out
-==================  =====  ======================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 52
+
+   * - Signal
+     - Dir
+     - Meaning
+   * - rx_sym_valid, rx_sym_tag[3:0], rx_sym_time[21:0], rx_sym_listen
+     - in
+     - ports
+   * - wr_valid, wr_index[14:0], wr_new_run
+     - in
+     - history writes (term 0)
+   * - silence_clear
+     - in
+     -
+   * - sweep_active
+     - out
+     - core reset or sweep in progress
+   * - sweep_addr[10:0]
+     - out
+     -
+   * - hist_rd_valid, hist_rd_addr[10:0]
+     - out
+     - to every history bank
+   * - hist_rd_grant
+     - in
+     - term 0's grant (all banks see the same writes)
+   * - hist_rd_data[39*T-1:0], hist_rd_data_valid
+     - in
+     -
+   * - fft_start
+     - out
+     - one-cycle pulse, three or more cycles before the first sample of a transform
+   * - fft_in_valid, fft_in_i[15:0], fft_in_q[15:0]
+     - out
+     - the feed
+   * - fft_out_valid, fft_out_pos[9:0]
+     - in
+     - from the FFT, to count frames
+   * - spec_wr_term_sel[T-1:0]
+     - out
+     - which bank takes the current output frame
+   * - spec_wr_half
+     - out
+     - half being filled
+   * - burst_start
+     - in
+     - registered rx_valid & rx_first (edge 1)
+   * - burst_tag[3:0]
+     - in
+     - its registered tag
+   * - burst_end
+     - in
+     - registered rx_valid & rx_last
+   * - cancel_enable
+     - in
+     - CONTROL.cancel_enable
+   * - burst_hit
+     - out
+     - combinational, with burst_start: a filled half matched
+   * - burst_half
+     - out
+     - the matched half
+   * - burst_frac[6:0], burst_listen, burst_lms_ok
+     - out
+     - its state
+   * - fft_busy, half_state[3:0]
+     - out
+     - for STATUS
+   * - uncancelled_count[15:0], lost_count[15:0], dropped_count[15:0]
+     - out
+     -
 
 The spans take in a history write or a silence clear over two cycles, so two
 such events must be at least two cycles apart. A history read granted in cycle

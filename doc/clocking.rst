@@ -1,0 +1,157 @@
+Clocking and timing
+===================
+
+The block has one clock input and one clock tree. The core runs on ``clk`` at
+1.12 GHz. The AXI4-Lite logic runs on a gated branch of the same tree, which
+the AXI clock gate opens in every second core cycle, so the AXI clock is a
+560 MHz clock that is synchronous to ``clk`` and shares its edges. In scan
+shift, every clock gate is held open and the whole block shifts on ``clk`` at
+100 MHz.
+
+Clocks
+------
+
+=======  ============  ==========================================================
+Clock    Period (ps)   Source
+=======  ============  ==========================================================
+clk      892.857       port ``clk``
+aclk     1,785.714     output of the AXI clock gate ``u_axi_clock_gate``, a
+                       generated clock on ``clk`` edges 1, 2 and 5
+clk      10,000        port ``clk`` in shift mode
+=======  ============  ==========================================================
+
+You supply the phase of the AXI clock on ``aclk_en``, high in the ``clk``
+cycle that ends on a rising edge of your 560 MHz AXI clock. The pin drives the
+enable of the AXI clock gate directly, and the gate passes the next ``clk``
+pulse. The gate's output therefore rises on every second rising edge of
+``clk`` and falls half a core period later. The SDC declares ``aclk`` with
+exactly those edges, so that the timer sees the real waveform of the branch
+and not an ideal half-rate clock. A register on ``aclk_en`` would move every
+AXI edge one core cycle late (design review R6), so the pin stays
+unregistered and the gate is placed near it.
+
+Paths between ``clk`` and ``aclk`` are timed as synchronous paths. A path from
+a core register to an AXI register, and one in the other direction, gets one
+core period. No crossing needs a synchronizer, and the block has none.
+
+Modes
+-----
+
+========  ====================  ==================================================
+Mode      Clocks                Case analysis
+========  ====================  ==================================================
+func      ``clk``, ``aclk``     ``scan_en`` = 0
+shift     ``clk`` at 100 MHz    ``scan_en`` = 1
+========  ====================  ==================================================
+
+In func, ``scan_en`` = 0 turns off the scan paths, releases the clock gates'
+test enables and lets the SRAM chip enables follow the logic. In shift,
+``scan_en`` = 1 forces every clock gate open through its test enable and
+holds every SRAM chip enable off, so only the chains are timed. The full scan
+has 8 chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, stitched by location
+after the first global placement. ``scan_en`` is not registered at its port,
+because case analysis must reach the scan multiplexers, the clock gates and
+the SRAM enables in both modes. During layout the flow lifts the case
+analysis on ``scan_en`` so that its net is buffered and the shift paths get
+hold repair.
+
+Resets
+------
+
+Both resets are active low and synchronous. ``rst_n`` is registered at its pin
+on ``clk`` and ``aresetn`` on ``aclk``, each by one flop. Every other flop of
+the domain takes the registered reset as data, so the reset needs no recovery
+or removal check, and all flops can be scan flops. The registered reset fans
+out to every flop of its domain within one cycle, and its buffer tree is a
+timed data path like any other.
+
+Constraints
+-----------
+
+The constraints are in ``constraints/func.sdc`` and ``constraints/shift.sdc``,
+one file per mode, in picoseconds and femtofarads. Each file is arranged in
+the same order:
+
+1. units,
+2. the clocks (``clk``, and in func the generated ``aclk`` on the gate's
+   output pin, found by its cell type and instance name),
+3. clock margins (setup and hold uncertainty, clock transition limit),
+4. case analysis on ``scan_en``, with its reason,
+5. port drive (a BUFx2 cell) and load (10 fF),
+6. derates,
+7. the data transition limit,
+8. port budgets, by interface.
+
+The port budgets count from the mean clock arrival at the registers, by the
+procedure that the SDC sources from the sign-off installation. The timer then charges a port path only
+with the skew of its register against that mean, not with the insertion delay
+of the tree. Both files set the minimum delays to 0 at every port. There are
+no false paths, multicycle paths or clock groups.
+
+==========================  ============  ============  ==========================
+Setting                     Revision A    Revision B    Note
+==========================  ============  ============  ==========================
+Setup uncertainty           27 ps         27 ps         every clock
+Hold uncertainty            5 ps          10 ps         every clock
+Clock transition            80 ps         60 ps         clock paths
+Data transition             120 ps        90 ps         whole design
+Derate, early and late      5%            5%            every cell and net
+Derate on SRAM cells        10%           10%           see below
+==========================  ============  ============  ==========================
+
+The SRAM macros have a Liberty view at one typical corner only (0.7 V,
+25 C), so their cell delays are derated by 10% instead of 5%, and every
+timing figure of a path through an SRAM is an estimate. Revision B is the ECO
+on revision A's routed database, and its limits stand in its own sign-off
+configuration.
+
+Timing budgets
+--------------
+
+With the budgets at the ports, the time left inside the block for each port
+path is the period less the external delay and the setup uncertainty. For an
+input it holds the input buffer, the wire and the setup time of the port
+register, and for an output the register's clock-to-output time, the wire and
+the output buffer. The 5% late derate applies on top.
+
+=================================  =====  =============  ==============  ===============
+Path                               Clock  Period (ps)    External (ps)   Left (ps)
+=================================  =====  =============  ==============  ===============
+``rx_*`` to input registers        clk    892.857        400             465.9
+``tx_*`` to input registers        clk    892.857        490             375.9
+output registers to ``out_*``      clk    892.857        450             415.9
+``rst_n``, ``scan_in`` in func     clk    892.857        446.4 (50%)     419.4
+``aclk_en`` to the AXI clock gate  clk    892.857        446.4 (50%)     419.4
+``scan_out`` in func               clk    892.857        446.4 (50%)     419.4
+``s_axi_*`` inputs to registers    aclk   1,785.714      800             958.7
+registers to ``s_axi_*`` outputs   aclk   1,785.714      800             958.7
+``aresetn`` to its register        aclk   1,785.714      892.9 (50%)     865.9
+register to ``irq``                aclk   1,785.714      892.9 (50%)     865.9
+every data port in shift           clk    10,000         5,000 (50%)     4,973
+=================================  =====  =============  ==============  ===============
+
+The tightest input is ``tx_*``, with 375.9 ps. ``aclk_en`` is checked against
+the clock at the gate's own clock pin, which arrives earlier than the
+registers' mean because the gate comes before the AXI branch of the tree.
+That difference comes off the 419.4 ps, and so does the gate's setup time.
+
+``s_axi_bready`` and ``s_axi_rready`` are not registered at the port (design
+review S4). They reach the next state of the response registers through a
+little logic, within the same 958.7 ps.
+
+Inside the block, every register-to-register path gets 865.9 ps on ``clk``
+(892.857 ps less 27 ps) with the 5% derate. The tone path has a fixed
+latency of 10 cycles, and the schedule keeps up to 4 stages in reserve below
+the limit of 14, to be placed where the first placed timing shows need.
+
+Clock tree
+----------
+
+The flow settings name what the tree is to be built from: BUFx12 buffers,
+clock wires estimated on M5 and routed on M4 to M7, and a skew of 30 ps at
+most. The tree must balance the registers behind the AXI clock gate
+against those on ``clk``, because the paths between the two are timed as
+synchronous, and it must hold the port registers close to the mean arrival
+that the port budgets count from. The clock tree script is not yet in the
+repository. Its plan, with the treatment of the SRAM clock pins and the
+insertion delay that it reaches, belongs in this section.

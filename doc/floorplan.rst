@@ -1,0 +1,217 @@
+Floorplan
+=========
+
+The block is a flat rectangle, 1.2 times as tall as wide, with its 13 SRAMs
+placed by the floorplan script from the data flow. The three history macros
+stand in a column in the north-west corner. Each term has a slice in the
+south that holds its spectrum bank, its coupling bank and the logic between
+them. The FFT delay macros are stacked in the north-east corner. A band
+from the west pins to the east pins between the slices and the north region
+is left for the tone path, so that it never crosses the history column. A
+strip along the south edge, below the slices, is left for the AXI slave and
+the registers next to their pins. The placer puts the logic into these
+regions from its connections, without fences.
+
+::
+
+                         north: tx_*
+      +--------------------------------------------------+
+      | H0 |ch| H1 | H2 |  front end,         | delays   |
+      | MY |  | R0 | MY |  symbol scheduler,  | R0       |
+      |    |  |    |    |  FFT                +----------+
+      |    |  |    |    |                                |
+   W  +-------------------+                              |  E
+  rx_*   tone band: input registers, phase, sum, rotate    out_*
+      +--------------------------------------------------+
+      | S0 |channel| C0 S1 |channel| C1 S2 |channel| C2  |
+      | MY |  t0   | R0 MY |  t1   | R0 MY |  t2   | R0  |
+      +--------------------------------------------------+
+      | AXI slave, registers        south: s_axi_*, clk, scan |
+      +--------------------------------------------------+
+
+Every SRAM has its signal and supply pins on one vertical edge on M4, the
+west edge in R0. A macro in R0 therefore faces west and one in MY faces east.
+Only R0, MX, MY and R180 are allowed, and the floorplan uses R0 and MY.
+
+Macros
+------
+
+The sizes are those of the kit's LEF views.
+
+=================  =====  ================  ===========  ============  ======================
+Macro              Count  Size (um)         Area (um2)   Total (um2)   Use and orientation
+=================  =====  ================  ===========  ============  ======================
+fakeram7_2048x39   3      20.330 x 166.600  3,386.98     10,160.93     history H0 MY, H1 R0,
+                                                                       H2 MY
+fakeram7_256x256   3      33.250 x 84.000   2,793.00     8,379.00      spectrum S0 to S2, MY
+fakeram_256x128    3      16.720 x 84.000   1,404.48     4,213.44      coupling C0 to C2, R0
+fakeram_256x64     1      16.720 x 42.000   702.24       702.24        FFT delay 512, R0
+fakeram7_128x64    1      16.720 x 21.600   361.15       361.15        FFT delay 256, R0
+fakeregfile_64x64  2      8.360 x 28.000    234.08       468.16        FFT delays 128 and 64,
+                                                                       R0
+=================  =====  ================  ===========  ============  ======================
+
+The macros take 24,285 um2 in all.
+
+Outline
+-------
+
+The outline is derived from the netlist of the first synthesis, after the
+floorplan script has swapped every flop for its scan flop. Utilization is
+cells, taps and macros over the core, 52% at the start. The script sums the
+cell area A_cells and the macro area A_macros = 24,285 um2 from the masters,
+and estimates the taps. With a tap every 2 x 25 um and an end cap at both
+ends of every row, the estimate is rows x (2 + ceil(W / 50)) cells of
+0.108 x 0.27 um. It then sizes the core on the row grid (sites of 0.054 um,
+rows of 0.27 um):
+
+* A_core = (A_cells + A_taps + A_macros) / 0.52
+* W = sqrt(A_core / 1.2), rounded to a whole number of sites
+* H = 0.27 x round(A_core / W / 0.27)
+* die = (W + 4.32) x (H + 4.32), with a margin of 2.16 um on every side
+
+The plan's estimate of about 9,000 um2 of cells gives a core of about
+64,000 um2, 231 um wide and 277 um tall. The figures of the build stand in
+the table below.
+
+======================================  ================================
+Figure                                  Value
+======================================  ================================
+Macro area                              24,285 um2
+Cell area, scan flops included          from the first synthesis
+Tap estimate                            from the first synthesis
+Core, W x H                             from the first synthesis
+Die                                     from the first synthesis
+======================================  ================================
+
+The macros set two lower bounds on the outline. The slice row is 224.9 um
+wide (see Term slices), so W must be at least 224.9 um. That needs a core of
+about 60,700 um2, which 52% reaches with about 7,300 um2 of cells and taps. The
+height must hold the AXI strip (10.8 um), a slice (84 um), the two halos of
+the tone band (4 um) and the history column (166.6 um), 265.4 um in all. At
+the width bound the core is 269.9 um tall, so the width binds first. A
+netlist too small for either bound stops the floorplan script, which checks
+that every macro lies inside the core and that the history column clears the
+slices.
+
+Term slices
+-----------
+
+Each term's slice holds its spectrum bank (MY, pins east) and its coupling
+bank (R0, pins west) facing each other across a channel of 25 um. The
+channel holds that term's lane selects, the read-modify-write logic of the
+coupling queue and the term's two complex multipliers, so the wide words of
+both banks stay inside the slice. The slices stand on top of the AXI strip,
+10.8 um above the south edge of the core.
+
+One slice is 33.25 + 25 + 16.72 = 74.97 um wide. With a 2 um halo on every
+macro side, three slices need 3 x 74.97 + 2 x 4 = 232.9 um with halos between
+the slices only, and 236.9 um with halos at the core edges as well. Both are
+wider than the core of the plan (design review R8). The slices therefore abut
+at the pinless backs of C0 and S1 and of C1 and S2, with no gap and no halo
+there, and the row starts at the west edge of the core. Each coupling bank is
+placed on the site grid, so each channel is 25 um to within one site, and the
+row ends 224.9 um from the west edge. A strip of the core that is left east of the
+row is blocked for placement when it is narrower than 14 um, because cells
+there could not be reached by the router.
+
+History column
+--------------
+
+The three history macros stand side by side in the north-west corner, with
+their top edges at the top of the core. H0 (MY) and H1 (R0) face each other
+across a channel of 12 um, which their pins share. H2 (MY) stands back to back
+with H1, its pins facing east towards the front end and the FFT (design review
+R10). The column is 73.0 um wide and 166.6 um tall. Each macro's origin is
+placed on the 0.048 um M4 track grid in y and on the site grid in x, and a
+sliver left above the column is blocked for placement.
+
+FFT delays
+----------
+
+The four FFT delay macros are stacked down the east edge from the top of the
+core, in R0 so that their pins face west towards the FFT. From the top down
+they are the 512 delay (fakeram_256x64), the 256 delay (fakeram7_128x64) and
+the 128 and 64 delays (two fakeregfile_64x64), 119.6 um in all. Each one is
+flush with the east edge of the core and placed on the M4 track grid in y.
+
+Tone band and pins
+------------------
+
+The tone band runs across the whole core between the top of the slices and
+the bottom of the history column. Its pin range starts 2 um above the slices
+and ends 2 um below the lower of the history column and the delay stack. The
+receive pins enter there on the west edge and the corrected tones leave there
+on the east edge, so that the input registers, the phase generator, the sum
+over terms, the rotation and the output registers can lie in one row above
+the six banks that feed them. The FFT's 32-bit output stream and the AXI coupling
+access are the only buses that run from the north region to the slices.
+
+=========================  =====  =====  =====  ==================================
+Pins                       Count  Side   Layer  Range
+=========================  =====  =====  =====  ==================================
+``rx_*``                   77     west   M4     tone band
+``out_*``                  50     east   M4     tone band
+``tx_*``                   41     north  M5     from 2 um east of the history
+                                                column to 2 um west of the delays
+AXI, clocks, resets,       128    south  M5     whole edge
+``irq``, scan
+=========================  =====  =====  =====  ==================================
+
+The pin placer takes the sides and ranges from these constraints and chooses
+the order within them.
+
+Halos and blockages
+-------------------
+
+Every macro has a halo of 2 um, in which the tap step cuts the rows, so no
+cell is placed against a macro edge. The halo is absent only where two macros
+abut. Placement blockages cover the strip east of the slice row when it is
+narrower than 14 um, and the strip above the history column when the track
+grid leaves one. The channels between facing macros stay open, since they
+hold the logic next to the macro pins.
+
+Power grid
+----------
+
+The supplies are VDD and VSS. The grid uses these layers:
+
+===========  ==========  ===========  ===========  ==========  =========  ==========
+Layer        Direction   Width (um)   Spacing      Pitch (um)  Offset     Grid
+===========  ==========  ===========  ===========  ==========  =========  ==========
+M1, M2       horizontal  0.018                     0.54                   rails
+M5           vertical    0.12         0.072        5.4         0.3        core
+M6           horizontal  0.288        0.096        5.4         0.513      core
+M5           vertical    0.12         0.072        2.16        0.3        each SRAM
+M8           horizontal  1.6          1.6          25          4.0        core
+M9           vertical    1.6          1.6          25          4.0        core, pins
+===========  ==========  ===========  ===========  ==========  =========  ==========
+
+The rails follow every row. The core grid joins M1 to M2, M2 to M5, M5 to M6,
+M6 to M8 and M8 to M9. Over every SRAM a macro grid of M5 straps, with the
+same 2 um halo, joins the macro's M4 supply pins to the core's M6 straps. The
+cuts from M6 up to M8 and from M8 to M9 are placed at a set cut pitch (0.078
+and 0.114 um), because the kit's spacing rules reject the default via arrays.
+M7 carries no straps and is left to the signals. The block's supply pins are
+its M9 straps. The power grid script checks that both nets are connected.
+
+Static IR drop
+--------------
+
+The limit is 2% per rail. For the analysis the macros draw the power that the
+requirements give: 5 mW for each fakeram7_2048x39 and fakeram7_256x256, 4 mW
+for each fakeram_256x128 and 2 mW for each other macro, 50 mW in all. Of
+this, 42 mW falls on the slices and the history column, about 31,000 um2, or
+about 1.4 W/mm2 before any logic. With single feed points 50 um apart this
+kit gave 2.7% at 1.6 W/mm2 (design review R9). Sign-off therefore feeds each
+bump as a row of points along the M9 strap under its 16 um pad, with the
+chip's bumps every 50 um on each rail, as the integration notes state. The
+drop is analysed as soon as the grid is built.
+
+Routing layers
+--------------
+
+Signals use M1 to M7. The router routes signals on M2 to M7 and clocks on M4
+to M7, and M1 carries only the cell pins and the rails. The pins are on M4
+(west and east) and M5 (north and south). M8 and M9 carry only the power
+grid.
