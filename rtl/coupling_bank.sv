@@ -115,9 +115,16 @@ module coupling_bank (
     endcase
   end
 
+  // Write lanes through constant slices, because the Verilog that Yosys
+  // writes for a variable slice assignment simulates wrongly in Verilator
   always_comb begin
-    merged_word = source_word;
-    merged_word[32*head_index[9:8] +: 32] = new_lane;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (head_index[9:8] == 2'(lane)) begin
+        merged_word[32*lane +: 32] = new_lane;
+      end else begin
+        merged_word[32*lane +: 32] = source_word[32*lane +: 32];
+      end
+    end
   end
 
   // Arbitrate the macro: sweep, tone read, then queue work
