@@ -1,0 +1,60 @@
+# Reggiano-SIC build
+
+FLOW_DIR ?= build/flow
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+
+.PHONY: all synth floorplan pdn place cts global_route route final gds image check-floorplan FORCE
+all: gds
+FORCE:
+
+include tools/flow.mk
+
+# Layout stages
+synth: $(FLOW_DIR)/1_synth.v
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+pdn: $(FLOW_DIR)/3_pdn.odb
+place: $(FLOW_DIR)/4_place.odb
+cts: $(FLOW_DIR)/5_cts.odb
+global_route: $(FLOW_DIR)/6_global_route.odb
+route: $(FLOW_DIR)/7_route.odb
+final: $(FLOW_DIR)/8_final.odb
+gds: $(FLOW_DIR)/final/reggiano.gds
+image: runs/layout.png
+
+# Record the content of a stage's inputs and of the settings sections it reads;
+# the stage is redone only when this record changes
+hash := \#
+settings_sections = true; $(foreach section,$(1),awk -v want='$(section)' '/^$(hash) /{name = substr($$0, 3); gsub(/ /, "_", name); on = (name == want)} on' flow/settings.tcl;)
+define inputs_record
+	@mkdir -p $(FLOW_DIR)
+	@{ md5sum $(filter-out FORCE,$^); { $(call settings_sections,$(1)) } | md5sum; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+LAYOUT_INPUTS := flow/common.tcl constraints/func.sdc
+
+$(FLOW_DIR)/1_synth.inputs: $(RTL_FILES) tools/synth.tcl constraints/func.sdc FORCE
+	$(call inputs_record)
+$(FLOW_DIR)/2_floorplan.inputs: $(FLOW_DIR)/1_synth.v flow/floorplan.tcl $(LAYOUT_INPUTS) FORCE
+	$(call inputs_record,Platform Layers Floorplan Scan)
+$(FLOW_DIR)/3_pdn.inputs: $(FLOW_DIR)/2_floorplan.odb flow/pdn.tcl $(LAYOUT_INPUTS) FORCE
+	$(call inputs_record,Platform Layers Floorplan Power_grid)
+$(FLOW_DIR)/4_place.inputs: $(FLOW_DIR)/3_pdn.odb flow/place.tcl $(LAYOUT_INPUTS) FORCE
+	$(call inputs_record,Platform Layers Scan Placement)
+$(FLOW_DIR)/5_cts.inputs: $(FLOW_DIR)/4_place.odb flow/cts.tcl $(LAYOUT_INPUTS) FORCE
+	$(call inputs_record,Platform Layers Scan Clock_tree Timing_repair)
+$(FLOW_DIR)/6_global_route.inputs: $(FLOW_DIR)/5_cts.odb flow/global_route.tcl $(LAYOUT_INPUTS) FORCE
+	$(call inputs_record,Platform Layers Scan Timing_repair Routing)
+$(FLOW_DIR)/7_route.inputs: $(FLOW_DIR)/6_global_route.odb flow/route.tcl $(LAYOUT_INPUTS) FORCE
+	$(call inputs_record,Platform Layers Routing)
+$(FLOW_DIR)/8_final.inputs: $(FLOW_DIR)/7_route.odb flow/final.tcl $(LAYOUT_INPUTS) FORCE
+	$(call inputs_record,Platform Layers Fill)
+
+# GDS merge
+$(FLOW_DIR)/final/reggiano.gds: $(FLOW_DIR)/8_final.odb scripts/merge_gds.py
+	klayout -zz -r scripts/merge_gds.py -rd def_file=$(FLOW_DIR)/final/reggiano.def -rd gds_file=$@ > $(FLOW_DIR)/8_merge.log 2>&1 || { tail -20 $(FLOW_DIR)/8_merge.log; exit 1; }
+	@grep '^merge: wrote' $(FLOW_DIR)/8_merge.log
+
+# Floorplan and scan check
+check-floorplan: $(FLOW_DIR)/4_place.odb
+	python3 scripts/check_floorplan.py $(FLOW_DIR)/4_place.def

@@ -1,0 +1,43 @@
+# Scan shift mode constraints
+
+# Units
+set_cmd_units -time ps -capacitance fF
+
+# Shift clock
+# The AXI clock gate is held open by scan_en, so clk is the only clock.
+set clk_period 10000
+create_clock -name clk -period $clk_period [get_ports clk]
+
+# Clock margins
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 5 [all_clocks]
+set_max_transition -clock_path 80 [all_clocks]
+
+# Scan held on
+# Hold scan_en high, because shift mode times only the chains, with every
+# clock gate forced open through its test enable.
+set_case_analysis 1 [get_ports scan_en]
+
+# Port drive and load
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fake*]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fake*]
+
+# Design rules
+set_max_transition 120 [current_design]
+
+# Port budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set clk_outside [at_mean_arrival clk]
+
+# Every data port at half the shift period
+set data_inputs [get_ports * -filter "direction == input && name != clk && name != scan_en"]
+set_input_delay {*}$clk_outside -max [expr {0.5 * $clk_period}] $data_inputs
+set_input_delay {*}$clk_outside -min 0 $data_inputs
+set_output_delay {*}$clk_outside -max [expr {0.5 * $clk_period}] [all_outputs]
+set_output_delay {*}$clk_outside -min 0 [all_outputs]

@@ -1,0 +1,64 @@
+# Flow settings
+
+# Platform
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [lmap vt {R L SL} { string cat $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
+set macro_masters {fakeram7_2048x39 fakeram7_256x256 fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeregfile_64x64}
+set top_module reggiano
+set corner_tags {slow SS fast FF}
+set dont_use_cells {DFFHQx4_* DFFLQ* DFFASRHQN* SDFL* DHL* DLL* ICGx*DC_*}
+
+# Layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Floorplan
+set core_utilization 0.52
+set core_aspect 1.2
+set core_margin 2.16
+set tap_distance 25
+set macro_halo 2.0
+set history_channel 12.0
+set slice_channel 25.0
+set axi_band_height 10.8
+set narrow_gap 14.0
+
+# Scan
+set scan_flop_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_en_port scan_en
+set scan_chain_count 8
+set scan_buffer BUFx2_ASAP7_75t_R
+set synchronizer_pattern *synchron*
+
+# Power grid
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set m8_strap {width 1.6 spacing 1.6 pitch 25.0 offset 4.0}
+set m9_strap {width 1.6 spacing 1.6 pitch 25.0 offset 4.0}
+set macro_m5_strap {width 0.12 spacing 0.072 pitch 2.16 offset 0.3}
+set cut_pitch_m6_m8 0.078
+set cut_pitch_m8_m9 0.114
+
+# Placement
+set place_density 0.60
+
+# Clock tree
+set clock_buffer BUFx12_ASAP7_75t_R
+set clock_buffer_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_wire_layer M5
+set clock_max_skew 30
+
+# Timing repair
+set setup_margin 10
+set hold_margin 10
+
+# Routing
+set layer_adjustment 0.25
+
+# Fill
+set fill_cells [lmap cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { string cat $cell _ASAP7_75t_R }]

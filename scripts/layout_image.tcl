@@ -1,0 +1,28 @@
+# Layout picture from a DEF
+# Run: QT_QPA_PLATFORM=offscreen openroad -gui -exit, with LAYOUT_DEF and LAYOUT_IMAGE set
+
+source flow/settings.tcl
+
+# Read the kit and the layout
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+foreach macro $macro_masters {
+  read_lef $platform_dir/lef/$macro.lef
+}
+read_def $::env(LAYOUT_DEF)
+puts "image: read $::env(LAYOUT_DEF)"
+
+# Hide the wires and the grid, so that macros and cells stand out
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Instances/*" visible true
+
+# Draw the whole die, wide enough that cells are drawn; the default view fails to save for a die this large
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDefUnits]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {double($value) / $dbu} }]
+save_image -area $area -width 1000 $::env(LAYOUT_IMAGE)
+puts "image: wrote $::env(LAYOUT_IMAGE)"
