@@ -141,8 +141,9 @@ little logic, within the same 958.7 ps.
 
 Inside the block, every register-to-register path gets 865.9 ps on ``clk``
 (892.857 ps less 27 ps) with the 5% derate. The tone path has a fixed
-latency of 10 cycles, and the schedule keeps up to 4 stages in reserve below
-the limit of 14, to be placed where the first placed timing shows need.
+latency of 12 cycles, two below the limit of 14. The two stages added to the
+first schedule split the sum over terms and the rotation, whose paths failed
+in the first placed timing.
 
 Clock tree
 ----------

@@ -71,8 +71,8 @@ document gives the port budgets.
 Tones
 -----
 
-A tone that is on ``rx_*`` in cycle c is on ``out_*`` in cycle c + 10,
-whether it is cancelled or not. This latency L = 10 holds for every tone
+A tone that is on ``rx_*`` in cycle c is on ``out_*`` in cycle c + 12,
+whether it is cancelled or not. This latency L = 12 holds for every tone
 except the tones that a core reset loses (see Core reset).
 
 A cancelled tone leaves with ``out_cancelled`` = 1 and the corrected value.
@@ -220,7 +220,7 @@ AXI access against LMS on one lane
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The LMS step of a tone that is on ``rx_*`` in cycle c enters its bank's queue
-at the end of cycle c + 14. An AXI write is queued after both its address and
+at the end of cycle c + 16. An AXI write is queued after both its address and
 its data have been taken and before BVALID rises. A write to a lane that a
 listen burst is adapting therefore falls between two of its steps. Steps
 queued before the write are overwritten, and steps queued after it add to the
@@ -317,7 +317,7 @@ Core reset
 ----------
 
 ``rst_n`` clears the signal path. A tone that is on ``rx_*`` in cycle c leaves
-in cycle c + 10, unless ``rst_n`` is low in some cycle from c - 1 to c + 8,
+in cycle c + 12, unless ``rst_n`` is low in some cycle from c - 1 to c + 10,
 in which case it is lost and ``out_valid`` stays 0 for it.
 
 The block then zeroes the histories and the coupling banks in a sweep of

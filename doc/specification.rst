@@ -236,21 +236,22 @@ burst is taken first. Each counter changes in the cycle after its event.
 Tone path
 ---------
 
-The latency is L = 10: a tone that is on ``rx_*`` in cycle c is on ``out_*``
-in cycle c + 10, whatever the state. The stages are:
+The latency is L = 12: a tone that is on ``rx_*`` in cycle c is on ``out_*``
+in cycle c + 12, whatever the state. The stages are:
 
-======  =============================================================
-Edge    Step
-======  =============================================================
-1       input registers
-2       bank addresses into the SRAMs; index times fractional time
-3       lane select, registered beside each bank
-4, 5    coupling times spectrum, one complex multiplier per term
-6       sum over terms; cosine and sine ready
-7, 8    rotation by the per-tone phase
-9       subtraction from the delayed receive tone, rounding, saturation
-10      output registers
-======  =============================================================
+=======  =====================================================================
+Edge     Step
+=======  =====================================================================
+1        input registers
+2        bank addresses into the SRAMs; tone into the phase generator
+3        lane select, registered beside each bank; index times fractional time
+4, 5     coupling times spectrum, one complex multiplier per term
+6        products registered in each term's slice
+7        sum over terms, rounding, saturation; cosine and sine ready
+8 to 10  rotation by the per-tone phase
+11       subtraction from the delayed receive tone, saturation
+12       output registers
+=======  =====================================================================
 
 For a tone of index k in a cancelled burst, with S_t and C_t the spectrum and
 coupling lanes of term t:
@@ -284,7 +285,7 @@ On a cancelled burst whose half has the listen flag and LMS permission, while
 * g_t.i = erb.i S_t.i + erb.q S_t.q, g_t.q = erb.q S_t.i - erb.i S_t.q.
 * step_t = sat16(g_t >>> mu_t) per part, with mu_t the term's field of
   ``LMS_SHIFT`` (default 20).
-* The step leaves the tone path at edge 14 and is queued as a lane write at
+* The step leaves the tone path at edge 16 and is queued as a lane write at
   the next edge. It adds to the newest value of the lane when it issues:
   C = sat16(C + step) per part.
 
@@ -310,7 +311,7 @@ Core reset
 
 ``rst_n`` is active low and synchronous to ``clk``, registered at the port.
 It clears the signal path: a tone that is on ``rx_*`` in cycle c leaves in
-cycle c + 10 unless ``rst_n`` is low in some cycle from c - 1 to c + 8, in
+cycle c + 12 unless ``rst_n`` is low in some cycle from c - 1 to c + 10, in
 which case it is lost. The sweep follows. It takes the 2,048 cycles that
 begin with the first cycle in which the registered ``rst_n`` is high again,
 and zeroes the histories and coupling banks at one word a cycle, address 0

@@ -246,11 +246,11 @@ cycle without ``step_valid`` and while at least two of the four queue entries
 are free, to keep room for LMS steps.
 
 ``phase_generator``: ``valid``, ``index[9:0]``, ``frac[6:0]`` at edge 1 out;
-``cos_value[15:0]``, ``sin_value[15:0]`` ready at edge 6. The phase is taken
+``cos_value[15:0]``, ``sin_value[15:0]`` ready at edge 7. The phase is taken
 only with ``valid`` and held otherwise.
 
 ``tone_equalizer`` registers ``rx_*`` (edge 1), drives the bank reads, sums,
-rotates and subtracts, drives ``out_*`` (edge 10) and the LMS steps (edge 14).
+rotates and subtracts, drives ``out_*`` (edge 12) and the LMS steps (edge 16).
 Its other signals:
 
 ====================================  ===  ==========================================
@@ -264,8 +264,8 @@ rd_valid, rd_index[9:0], rd_half      out  tone read of every bank (edge 2)
 spectrum_lane[32*T-1:0]               in   ``rd_lane`` of the spectrum banks (edge 3)
 coupling_lane[32*T-1:0]               in   ``rd_lane`` of the coupling banks (edge 3)
 phase_valid, phase_index, phase_frac  out  to ``phase_generator``
-cos_value, sin_value                  in   from ``phase_generator`` (edge 6)
-step_valid[T-1:0]                     out  one per coupling bank (edge 14)
+cos_value, sin_value                  in   from ``phase_generator`` (edge 7)
+step_valid[T-1:0]                     out  one per coupling bank (edge 16)
 step_index[10*T-1:0]                  out  one per coupling bank
 step_i[16*T-1:0], step_q[16*T-1:0]    out  LMS steps per term
 ====================================  ===  ==========================================
@@ -275,7 +275,7 @@ The step registers are repeated per term so that each sits in its own slice.
 The tone equalizer relies on tones at least four cycles apart: each term's
 two complex multipliers form one product over two cycles with two real
 multipliers, and three slots hold the spectrum lanes of LMS tones from edge 4
-to edge 11.
+to edge 13.
 
 AXI side
 --------

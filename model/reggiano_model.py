@@ -12,8 +12,8 @@ from halfband_coefficients import COEFFICIENTS, SCALE_BITS
 CYCLES_PER_SAMPLE = 7
 SILENCE_CYCLES = 56000
 SWEEP_CYCLES = 2048
-TONE_LATENCY = 10
-LMS_QUEUE_EDGE = 14
+TONE_LATENCY = 12
+LMS_QUEUE_EDGE = 16
 HISTORY_DEPTH = 2048
 WINDOW = 1024
 
@@ -663,7 +663,7 @@ class ReggianoModel:
         return False
 
     def tone_lost(self, cycle):
-        return any(start - 8 <= cycle <= start + length for start, length in self.core_resets)
+        return any(start - (TONE_LATENCY - 2) <= cycle <= start + length for start, length in self.core_resets)
 
     def hazard(self, text):
         self.hazards.append(text)

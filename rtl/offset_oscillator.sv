@@ -31,6 +31,7 @@ module offset_oscillator (
   logic [15:0] previous_time;
 
   logic [31:0] extended_time;
+  logic [31:0] next_time;
   logic [31:0] elapsed;
   logic [11:0] held_i;
   logic [11:0] held_q;
@@ -42,6 +43,7 @@ module offset_oscillator (
   logic [2:0]  multiply_step;
   logic        multiply_done;
   logic [5:0]  chunk;
+  logic [5:0]  next_chunk;
   logic [31:0] chunk_product;
   logic [31:0] phase;
 
@@ -85,6 +87,7 @@ module offset_oscillator (
 
   // Extended time
   assign elapsed = stage_ticks + {{16{stage_delta[15]}}, stage_delta};
+  assign next_time = stage_first ? {16'd0, stage_time} : extended_time + elapsed;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -95,11 +98,7 @@ module offset_oscillator (
       held_new_run <= 1'b0;
       held_freq <= '0;
     end else if (stage_valid) begin
-      if (stage_first) begin
-        extended_time <= {16'd0, stage_time};
-      end else begin
-        extended_time <= extended_time + elapsed;
-      end
+      extended_time <= next_time;
       held_i <= stage_i;
       held_q <= stage_q;
       held_time <= stage_time;
@@ -109,15 +108,26 @@ module offset_oscillator (
   end
 
   // Phase as FREQ times E, six bits of E per cycle from the top
+  // The chunk for the next step is selected a cycle ahead and registered,
+  // to keep the step multiplexer off the path through the multiplier.
   always_comb begin
     case (multiply_step)
-      3'd0:    chunk = {4'd0, extended_time[31:30]};
-      3'd1:    chunk = extended_time[29:24];
-      3'd2:    chunk = extended_time[23:18];
-      3'd3:    chunk = extended_time[17:12];
-      3'd4:    chunk = extended_time[11:6];
-      default: chunk = extended_time[5:0];
+      3'd0:    next_chunk = extended_time[29:24];
+      3'd1:    next_chunk = extended_time[23:18];
+      3'd2:    next_chunk = extended_time[17:12];
+      3'd3:    next_chunk = extended_time[11:6];
+      default: next_chunk = extended_time[5:0];
     endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      chunk <= '0;
+    end else if (stage_valid) begin
+      chunk <= {4'd0, next_time[31:30]};
+    end else if (multiply_busy) begin
+      chunk <= next_chunk;
+    end
   end
 
   assign chunk_product = held_freq * chunk;

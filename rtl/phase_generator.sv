@@ -10,6 +10,9 @@ module phase_generator (
   output logic [15:0] sin_value
 );
 
+  logic        tone_valid;
+  logic [9:0]  tone_index;
+  logic [6:0]  tone_frac;
   logic [16:6] theta;
   logic [9:0]  step;
   logic [8:0]  cos_address;
@@ -23,16 +26,31 @@ module phase_generator (
   logic        cos_negative_late;
   logic        sin_negative_late;
 
-  // Multiply index by fractional time (edge 2)
+  // Register the tone (edge 2)
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      theta <= '0;
-    end else if (valid) begin
-      theta <= 11'(({{7{index[9]}}, index} * {10'd0, frac}) >> 6);
+      tone_valid <= 1'b0;
+      tone_index <= '0;
+      tone_frac <= '0;
+    end else begin
+      tone_valid <= valid;
+      if (valid) begin
+        tone_index <= index;
+        tone_frac <= frac;
+      end
     end
   end
 
-  // Round to a table step (edge 3)
+  // Multiply index by fractional time (edge 3)
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      theta <= '0;
+    end else if (tone_valid) begin
+      theta <= 11'(({{7{tone_index[9]}}, tone_index} * {10'd0, tone_frac}) >> 6);
+    end
+  end
+
+  // Round to a table step (edge 4)
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       step <= '0;
@@ -41,7 +59,7 @@ module phase_generator (
     end
   end
 
-  // Fold into the first quadrant (edge 4)
+  // Fold into the first quadrant (edge 5)
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       cos_address <= '0;
@@ -56,7 +74,7 @@ module phase_generator (
     end
   end
 
-  // Look up the magnitudes (edge 5)
+  // Look up the magnitudes (edge 6)
   cosine_table u_cos_table (
     .address   (cos_address),
     .magnitude (cos_lookup)
@@ -81,7 +99,7 @@ module phase_generator (
     end
   end
 
-  // Apply the signs (edge 6)
+  // Apply the signs (edge 7)
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       cos_value <= '0;

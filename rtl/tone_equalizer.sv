@@ -70,14 +70,14 @@ module tone_equalizer #(
   endfunction
 
   // Tone pipeline, indexed by the edge that loads it
-  logic        valid_pipe   [1:9];
-  logic [5:0]  frame_pipe   [1:9];
-  logic [9:0]  index_pipe   [1:13];
-  logic [31:0] receive_pipe [1:8];
-  logic        cancel_pipe  [2:9];
-  logic        lms_pipe     [2:13];
-  logic [1:0]  slot_pipe    [4:10];
-  logic [31:0] phase_pipe   [7:9];
+  logic        valid_pipe   [1:11];
+  logic [5:0]  frame_pipe   [1:11];
+  logic [9:0]  index_pipe   [1:15];
+  logic [31:0] receive_pipe [1:10];
+  logic        cancel_pipe  [2:11];
+  logic        lms_pipe     [2:15];
+  logic [1:0]  slot_pipe    [4:12];
+  logic [31:0] phase_pipe   [8:11];
 
   logic        held_cancel;
   logic        held_half;
@@ -147,47 +147,47 @@ module tone_equalizer #(
   // Delay the tone beside the arithmetic
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      for (int n = 2; n <= 9; n++) begin
+      for (int n = 2; n <= 11; n++) begin
         valid_pipe[n] <= 1'b0;
         frame_pipe[n] <= '0;
         cancel_pipe[n] <= 1'b0;
       end
-      for (int n = 2; n <= 8; n++) begin
+      for (int n = 2; n <= 10; n++) begin
         receive_pipe[n] <= '0;
       end
-      for (int n = 2; n <= 13; n++) begin
+      for (int n = 2; n <= 15; n++) begin
         index_pipe[n] <= '0;
         lms_pipe[n] <= 1'b0;
       end
-      for (int n = 5; n <= 10; n++) begin
+      for (int n = 5; n <= 12; n++) begin
         slot_pipe[n] <= '0;
       end
-      for (int n = 8; n <= 9; n++) begin
+      for (int n = 9; n <= 11; n++) begin
         phase_pipe[n] <= '0;
       end
     end else begin
-      for (int n = 2; n <= 9; n++) begin
+      for (int n = 2; n <= 11; n++) begin
         valid_pipe[n] <= valid_pipe[n-1];
         frame_pipe[n] <= frame_pipe[n-1];
       end
       cancel_pipe[2] <= tone_cancel;
-      for (int n = 3; n <= 9; n++) begin
+      for (int n = 3; n <= 11; n++) begin
         cancel_pipe[n] <= cancel_pipe[n-1];
       end
-      for (int n = 2; n <= 8; n++) begin
+      for (int n = 2; n <= 10; n++) begin
         receive_pipe[n] <= receive_pipe[n-1];
       end
-      for (int n = 2; n <= 13; n++) begin
+      for (int n = 2; n <= 15; n++) begin
         index_pipe[n] <= index_pipe[n-1];
       end
       lms_pipe[2] <= tone_lms;
-      for (int n = 3; n <= 13; n++) begin
+      for (int n = 3; n <= 15; n++) begin
         lms_pipe[n] <= lms_pipe[n-1];
       end
-      for (int n = 5; n <= 10; n++) begin
+      for (int n = 5; n <= 12; n++) begin
         slot_pipe[n] <= slot_pipe[n-1];
       end
-      for (int n = 8; n <= 9; n++) begin
+      for (int n = 9; n <= 11; n++) begin
         phase_pipe[n] <= phase_pipe[n-1];
       end
     end
@@ -197,6 +197,7 @@ module tone_equalizer #(
   logic signed [32:0] term_product_i [0:TERMS-1];
   logic signed [32:0] term_product_q [0:TERMS-1];
   logic signed [32:0] term_sum_i     [0:TERMS-1];
+  logic signed [32:0] term_sum_q     [0:TERMS-1];
 
   for (genvar t = 0; t < TERMS; t++) begin : g_term
     serial_complex_multiplier #(
@@ -215,18 +216,22 @@ module tone_equalizer #(
       .product_q  (term_product_q[t])
     );
 
+    // Register each part in its own slice (edges 5 and 6)
     always_ff @(posedge clk) begin
       if (!core_rst_n) begin
         term_sum_i[t] <= '0;
+        term_sum_q[t] <= '0;
       end else begin
         term_sum_i[t] <= term_product_i[t];
+        term_sum_q[t] <= term_product_q[t];
       end
     end
   end
 
-  // Sum over terms and round the estimate (edge 6)
+  // Sum over terms and round the estimate (edges 6 and 7)
   logic signed [35:0] total_i;
   logic signed [35:0] total_q;
+  logic signed [17:0] early_estimate_i;
   logic signed [17:0] estimate_i;
   logic signed [17:0] estimate_q;
 
@@ -235,21 +240,23 @@ module tone_equalizer #(
     total_q = '0;
     for (int t = 0; t < TERMS; t++) begin
       total_i = total_i + 36'(term_sum_i[t]);
-      total_q = total_q + 36'(term_product_q[t]);
+      total_q = total_q + 36'(term_sum_q[t]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
+      early_estimate_i <= '0;
       estimate_i <= '0;
       estimate_q <= '0;
     end else begin
-      estimate_i <= round_saturate18(total_i);
+      early_estimate_i <= round_saturate18(total_i);
+      estimate_i <= early_estimate_i;
       estimate_q <= round_saturate18(total_q);
     end
   end
 
-  // Rotate by the tone phase (edges 7 and 8)
+  // Rotate by the tone phase (edges 8 to 10)
   logic signed [34:0] rotation_product_i;
   logic signed [34:0] rotation_product_q;
   logic signed [17:0] rotated_i;
@@ -258,7 +265,8 @@ module tone_equalizer #(
   complex_multiplier #(
     .A_WIDTH   (18),
     .B_WIDTH   (16),
-    .CONJUGATE (1'b0)
+    .CONJUGATE (1'b0),
+    .STAGES    (2)
   ) u_rotation (
     .clk        (clk),
     .core_rst_n (core_rst_n),
@@ -274,28 +282,28 @@ module tone_equalizer #(
     if (!core_rst_n) begin
       rotated_i <= '0;
       rotated_q <= '0;
-      phase_pipe[7] <= '0;
+      phase_pipe[8] <= '0;
     end else begin
       rotated_i <= round_saturate18(36'(rotation_product_i));
       rotated_q <= round_saturate18(36'(rotation_product_q));
-      phase_pipe[7] <= {cos_value, sin_value};
+      phase_pipe[8] <= {cos_value, sin_value};
     end
   end
 
-  // Subtract from the receive tone (edge 9)
+  // Subtract from the receive tone (edge 11)
   logic signed [15:0] receive_i;
   logic signed [15:0] receive_q;
   logic signed [15:0] error_i;
   logic signed [15:0] error_q;
 
-  assign receive_i = receive_pipe[8][31:16];
-  assign receive_q = receive_pipe[8][15:0];
+  assign receive_i = receive_pipe[10][31:16];
+  assign receive_q = receive_pipe[10][15:0];
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       error_i <= '0;
       error_q <= '0;
-    end else if (cancel_pipe[8]) begin
+    end else if (cancel_pipe[10]) begin
       error_i <= saturate16(36'(receive_i) - 36'(rotated_i));
       error_q <= saturate16(36'(receive_q) - 36'(rotated_q));
     end else begin
@@ -304,7 +312,7 @@ module tone_equalizer #(
     end
   end
 
-  // Drive the output registers (edge 10)
+  // Drive the output registers (edge 12)
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       out_valid <= 1'b0;
@@ -316,18 +324,18 @@ module tone_equalizer #(
       out_q <= '0;
       out_cancelled <= 1'b0;
     end else begin
-      out_valid <= valid_pipe[9];
-      out_first <= frame_pipe[9][5];
-      out_last <= frame_pipe[9][4];
-      out_tag <= frame_pipe[9][3:0];
-      out_index <= index_pipe[9];
+      out_valid <= valid_pipe[11];
+      out_first <= frame_pipe[11][5];
+      out_last <= frame_pipe[11][4];
+      out_tag <= frame_pipe[11][3:0];
+      out_index <= index_pipe[11];
       out_i <= error_i;
       out_q <= error_q;
-      out_cancelled <= cancel_pipe[9];
+      out_cancelled <= cancel_pipe[11];
     end
   end
 
-  // Rotate the error back (edges 10 and 11)
+  // Rotate the error back (edges 12 and 13)
   logic signed [32:0] back_product_i;
   logic signed [32:0] back_product_q;
   logic signed [17:0] back_i;
@@ -342,8 +350,8 @@ module tone_equalizer #(
     .core_rst_n (core_rst_n),
     .a_i        (error_i),
     .a_q        (error_q),
-    .b_i        (phase_pipe[9][31:16]),
-    .b_q        (phase_pipe[9][15:0]),
+    .b_i        (phase_pipe[11][31:16]),
+    .b_q        (phase_pipe[11][15:0]),
     .product_i  (back_product_i),
     .product_q  (back_product_q)
   );
@@ -352,15 +360,15 @@ module tone_equalizer #(
     if (!core_rst_n) begin
       back_i <= '0;
       back_q <= '0;
-    end else if (lms_pipe[10]) begin
+    end else if (lms_pipe[12]) begin
       back_i <= round_saturate18(36'(back_product_i));
       back_q <= round_saturate18(36'(back_product_q));
     end
   end
 
-  // Hold the spectrum lanes of LMS tones until edge 11. Three slots are
+  // Hold the spectrum lanes of LMS tones until edge 13. Three slots are
   // enough, because LMS tones come at least four cycles apart and each slot
-  // is read seven cycles after it is written.
+  // is read nine cycles after it is written.
   logic [1:0]  write_slot;
   logic [31:0] spectrum_hold [0:2][0:TERMS-1];
 
@@ -382,7 +390,7 @@ module tone_equalizer #(
     end
   end
 
-  // Correlate with the conjugate spectrum and scale (edges 12 to 14)
+  // Correlate with the conjugate spectrum and scale (edges 14 to 16)
   logic signed [34:0] gradient_product_i [0:TERMS-1];
   logic signed [34:0] gradient_product_q [0:TERMS-1];
   logic signed [34:0] gradient_i         [0:TERMS-1];
@@ -397,8 +405,8 @@ module tone_equalizer #(
     always_ff @(posedge clk) begin
       if (!core_rst_n) begin
         held_lane <= '0;
-      end else if (lms_pipe[10]) begin
-        held_lane <= slot_pipe[10][1] ? spectrum_hold[2][t] : spectrum_hold[{1'b0, slot_pipe[10][0]}][t];
+      end else if (lms_pipe[12]) begin
+        held_lane <= slot_pipe[12][1] ? spectrum_hold[2][t] : spectrum_hold[{1'b0, slot_pipe[12][0]}][t];
       end
     end
 
@@ -409,7 +417,7 @@ module tone_equalizer #(
     ) u_gradient_multiplier (
       .clk        (clk),
       .core_rst_n (core_rst_n),
-      .first      (lms_pipe[11]),
+      .first      (lms_pipe[13]),
       .a_i        (back_i),
       .a_q        (back_q),
       .b_i        (held_lane[31:16]),
@@ -429,8 +437,8 @@ module tone_equalizer #(
         gradient_i[t] <= gradient_product_i[t];
         term_step_i[t] <= saturate16(36'(gradient_i[t]) >>> lms_shift[5*t +: 5]);
         term_step_q[t] <= saturate16(36'(gradient_product_q[t]) >>> lms_shift[5*t +: 5]);
-        term_step_valid[t] <= lms_pipe[13];
-        term_step_index[t] <= index_pipe[13];
+        term_step_valid[t] <= lms_pipe[15];
+        term_step_index[t] <= index_pipe[15];
       end
     end
 

@@ -2,7 +2,7 @@
 
 module phase_generator_tb;
 
-  localparam int LATENCY = 5;
+  localparam int LATENCY = 6;
 
   logic        clk;
   logic        core_rst_n = 1'b0;

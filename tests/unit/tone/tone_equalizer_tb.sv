@@ -4,8 +4,8 @@ module tone_equalizer_tb;
 
   parameter int TERMS = 3;
 
-  localparam int LATENCY = 10;
-  localparam int STEP_LATENCY = 14;
+  localparam int LATENCY = 12;
+  localparam int STEP_LATENCY = 16;
 
   logic clk;
   logic core_rst_n = 1'b0;
