@@ -3,9 +3,10 @@
 FLOW_DIR ?= build/flow
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
-.PHONY: all synth floorplan pdn place cts global_route route final gds image check-floorplan FORCE
+.PHONY: all synth floorplan pdn place cts global_route route final gds image check-floorplan timing-by-unit FORCE
 all: gds
 FORCE:
+.DELETE_ON_ERROR:
 
 include tools/flow.mk
 
@@ -42,7 +43,7 @@ $(FLOW_DIR)/3_pdn.inputs: $(FLOW_DIR)/2_floorplan.odb flow/pdn.tcl $(LAYOUT_INPU
 $(FLOW_DIR)/4_place.inputs: $(FLOW_DIR)/3_pdn.odb flow/place.tcl $(LAYOUT_INPUTS) FORCE
 	$(call inputs_record,Platform Layers Scan Placement)
 $(FLOW_DIR)/5_cts.inputs: $(FLOW_DIR)/4_place.odb flow/cts.tcl $(LAYOUT_INPUTS) FORCE
-	$(call inputs_record,Platform Layers Scan Clock_tree Timing_repair)
+	$(call inputs_record,Platform Layers Floorplan Scan Clock_tree Timing_repair)
 $(FLOW_DIR)/6_global_route.inputs: $(FLOW_DIR)/5_cts.odb flow/global_route.tcl $(LAYOUT_INPUTS) FORCE
 	$(call inputs_record,Platform Layers Scan Timing_repair Routing)
 $(FLOW_DIR)/7_route.inputs: $(FLOW_DIR)/6_global_route.odb flow/route.tcl $(LAYOUT_INPUTS) FORCE
@@ -58,3 +59,42 @@ $(FLOW_DIR)/final/reggiano.gds: $(FLOW_DIR)/8_final.odb scripts/merge_gds.py
 # Floorplan and scan check
 check-floorplan: $(FLOW_DIR)/4_place.odb
 	python3 scripts/check_floorplan.py $(FLOW_DIR)/4_place.def
+
+# Failing setup endpoints of the placement by unit
+timing-by-unit: $(FLOW_DIR)/4_place.odb
+	python3 scripts/slack_by_unit.py $(FLOW_DIR)/4_place_endpoints.rpt
+
+# Equivalence check
+include tools/equivalence.mk
+
+# Continuous integration
+# Run and time every step, but skip the steps that read the layout once the layout has failed.
+SIGNOFF_JOBS ?= 4
+CI_STEPS := ci-function place equivalence ci-early check-floorplan
+
+.PHONY: test ci ci-function ci-early
+
+test:
+	signoff run signoff/reggiano.toml --only bench -j $(SIGNOFF_JOBS) --out build/signoff_test
+
+ci-function:
+	signoff run signoff/reggiano.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff_ci
+
+ci-early: $(FLOW_DIR)/4_place.odb
+	signoff run signoff/reggiano.toml --early $(FLOW_DIR)/4_place.def -j $(SIGNOFF_JOBS) --out build/signoff_early
+
+ci:
+	@mkdir -p build; rm -f build/ci_times.txt; \
+	passed=0; failed=0; skipped=0; layout=good; \
+	for step in $(CI_STEPS); do \
+	  if [ $$layout = failed ] && [ $$step != ci-function ]; then \
+	    echo "ci: $$step skipped, because the layout failed" | tee -a build/ci_times.txt; skipped=$$((skipped + 1)); continue; \
+	  fi; \
+	  echo "ci: $$step started"; start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then result=passed; passed=$$((passed + 1)); \
+	  else result=failed; failed=$$((failed + 1)); [ $$step = place ] && layout=failed; fi; \
+	  echo "ci: $$step $$result in $$(($$(date +%s) - start)) s" | tee -a build/ci_times.txt; \
+	done; \
+	echo "ci: summary"; cat build/ci_times.txt; \
+	echo "$$passed passed, $$failed failed, $$skipped skipped"; \
+	[ $$failed -eq 0 ]
