@@ -12,7 +12,7 @@ threads=${THREADS:-4}
 budget=${BUDGET_SECONDS:-1500}
 
 # Work in the real folder, because the checker refuses a path through a link
-work=$(realpath -m "${WORK:-build/eqcheck}")
+work=$(realpath -m "${WORK:-build/eqcheck/proof}")
 inputs=$work/inputs
 rm -rf "$work"
 mkdir -p "$inputs"
@@ -117,15 +117,13 @@ echo "eqcheck: wrote $job"
 # Run the proof, which passes on exit 0 alone
 echo "eqcheck: proving, at most $budget s"
 cd "$work"
-set +e
-eqcheck --config job.yaml > run.log 2>&1
-status=$?
-set -e
+status=0
+eqcheck --config job.yaml > run.log 2>&1 || status=$?
 tail -n 15 run.log
 case $status in
   0) echo "eqcheck: PASS" ;;
   1) echo "eqcheck: FAIL, the netlist differs from the RTL (see $work/report.json)" ;;
-  2) echo "eqcheck: FAIL, no answer within the budget" ;;
+  2) echo "eqcheck: FAIL, no answer (see $work/report.json)" ;;
   *) echo "eqcheck: FAIL, exit $status (see $work/run.log)" ;;
 esac
 exit $status

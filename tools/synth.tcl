@@ -1,5 +1,4 @@
 # Synthesis of the block
-# Run from the project root: gatesyn tools/synth.tcl OUT_DIR TOP FILES..
 
 set out_dir [lindex $argv 0]
 set top [lindex $argv 1]
