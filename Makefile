@@ -98,3 +98,37 @@ ci:
 	echo "ci: summary"; cat build/ci_times.txt; \
 	echo "$$passed passed, $$failed failed, $$skipped skipped"; \
 	[ $$failed -eq 0 ]
+
+# Project sign-off scripts
+REVISION ?= A
+CHECKS_DIR ?= build/checks
+START_DEF ?= $(FLOW_DIR)/2_floorplan.def
+SCAN_DEF ?= $(FLOW_DIR)/4_place.def
+FINAL_DEF ?= $(FLOW_DIR)/final/reggiano.def
+FINAL_NETLIST ?= $(FLOW_DIR)/final/reggiano.v
+FINAL_SPEF_SLOW ?= $(FLOW_DIR)/final/reggiano_slow.spef
+FINAL_SPEF_FAST ?= $(FLOW_DIR)/final/reggiano_fast.spef
+
+.PHONY: checks check-fourstate check-scan check-figures check-clock-slew check-port-skew
+
+checks: check-fourstate check-scan check-figures check-clock-slew check-port-skew
+
+check-fourstate:
+	bash tools/fourstate.sh
+
+check-scan: $(SCAN_DEF)
+	@mkdir -p $(CHECKS_DIR)/scan
+	NETLIST_DEF=$(SCAN_DEF) NETLIST_OUT=$(CHECKS_DIR)/scan/stitched.v openroad -exit -no_init scripts/write_netlist.tcl > $(CHECKS_DIR)/scan/netlist.log 2>&1 || { tail -5 $(CHECKS_DIR)/scan/netlist.log; exit 1; }
+	python3 scripts/check_scan.py $(CHECKS_DIR)/scan/stitched.v --build $(CHECKS_DIR)/scan
+
+check-figures: $(START_DEF) $(FINAL_DEF)
+	FIGURES_DEF=$(START_DEF) FIGURES_STAGE=start openroad -exit -no_init scripts/check_figures.tcl
+	FIGURES_DEF=$(FINAL_DEF) FIGURES_STAGE=final openroad -exit -no_init scripts/check_figures.tcl
+
+check-clock-slew: $(FINAL_NETLIST)
+	REVISION=$(REVISION) TIMING_CORNER=slow TIMING_NETLIST=$(FINAL_NETLIST) TIMING_SPEF=$(FINAL_SPEF_SLOW) sta -exit -no_init scripts/check_clock_slew.tcl
+	REVISION=$(REVISION) TIMING_CORNER=fast TIMING_NETLIST=$(FINAL_NETLIST) TIMING_SPEF=$(FINAL_SPEF_FAST) sta -exit -no_init scripts/check_clock_slew.tcl
+
+check-port-skew: $(FINAL_NETLIST)
+	TIMING_CORNER=slow TIMING_NETLIST=$(FINAL_NETLIST) TIMING_SPEF=$(FINAL_SPEF_SLOW) sta -exit -no_init scripts/check_port_skew.tcl
+	TIMING_CORNER=fast TIMING_NETLIST=$(FINAL_NETLIST) TIMING_SPEF=$(FINAL_SPEF_FAST) sta -exit -no_init scripts/check_port_skew.tcl

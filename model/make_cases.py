@@ -302,8 +302,9 @@ Sustained traffic: transmit samples every 7 cycles from start to end, seven
 symbols 15,232 cycles apart with full bursts of 1,024 tones in shuffled order
 at one tone per 4 cycles, nonzero fractional times, and listen symbols mixed
 with normal ones. The receive tones are leakage through a fixed coupling plus
-noise, so the residual falls as LMS converges. Counters, status and coupling
-lanes are read at the end.
+noise, so the residual falls as LMS converges. During each listen burst,
+coupling lanes that the burst has already updated are read while LMS steps
+are queued. Counters, status and coupling lanes are read at the end.
 """)
     cycle = case.setup(100, OFFSET_FREQ, TERM_SHIFT, LMS_SHIFT)
 
@@ -317,7 +318,18 @@ lanes are read at the end.
     start = 21500
     for n, flag in enumerate(listen):
         symbol = case.symbol_on(run, start + n * SYMBOL_SPACING, n, flag)
-        case.burst(symbol.cycle + BURST_DELAY, n, shuffled(case, range(1024)), symbol)
+        # Start every other burst on an odd cycle, so that AXI accesses meet
+        # the tone slots in all four phases and not only in the even ones.
+        first_tone = symbol.cycle + BURST_DELAY + n % 2
+        order = shuffled(case, range(1024))
+        case.burst(first_tone, n, order, symbol)
+
+        # Read lanes updated earlier in the burst while LMS keeps the banks busy
+        if flag:
+            for m in range(8):
+                at = first_tone + 800 + 400 * m
+                index = order[(at - first_tone) // TONE_SPACING - 150]
+                case.read_lane(at, (1, 0, 1, 2)[m % 4], index)
     cycle = start + (len(listen) - 1) * SYMBOL_SPACING + BURST_DELAY + 4096 + 200
     cycle = case.read_counters(cycle)
     for index in (0, 1, 300, 511, 512, 700, 1023):
@@ -588,6 +600,31 @@ comes round again, and every later burst is checked against the model.
     return case
 
 
+# Term 0 clamps from a rotated part of 8,192, terms 1 and 2 only above 9,400
+CLAMP_SHIFT = (11, 7, 2)
+
+
+def clamp_q_only(case, time, phase):
+    """Sets the sample of this time so that term 0 clamps in Q alone.
+
+    A magnitude of 1,336 rotates to about 8,800, between the two limits.
+    """
+    sample = next(e for e in case.events if e.kind == model.KIND_TRANSMIT and e.fields["time"] == time % (1 << 16))
+    limit = 1 << 18
+    for degrees in range(-30, 31):
+        angle = np.pi / 2 - 2 * np.pi * phase / (1 << 32) + np.radians(degrees)
+        value_i, value_q = int(round(1336 * np.cos(angle))), int(round(1336 * np.sin(angle)))
+        rotated_i, rotated_q = model.cordic_rotate([value_i], [value_q], [phase])
+        _, _, flags = model.expand_terms(rotated_i, rotated_q, [[s] for s in CLAMP_SHIFT], TERMS)
+        raw_i = int(rotated_i[0]) * (1 << 16) >> CLAMP_SHIFT[0]
+        raw_q = int(rotated_q[0]) * (1 << 16) >> CLAMP_SHIFT[0]
+        if abs(raw_q) > limit and abs(raw_i) < limit - 1 and not flags[1:].any():
+            sample.fields.update(i=value_i, q=value_q)
+            case.notes.append(f"sample at time {time} is ({value_i}, {value_q}), rotated ({rotated_i[0]}, {rotated_q[0]})")
+            return
+    raise SystemExit(f"{case.name}: no sample at time {time} clamps Q alone")
+
+
 def case_r5_sifs():
     case = Case("r5_sifs", 707, """
 Two transmit packets 16 us apart in air time, both 20 us ahead of it. A
@@ -595,7 +632,11 @@ symbol whose window starts 3 us before the first packet's end is started
 after the second packet has begun, so its tail of the first packet comes
 from the older span and the rest of the window (the gap) reads zero. The
 burst is cancelled with that spectrum. Symbols before and after check
-normal cancelling in each packet.
+normal cancelling in each packet. A fourth symbol listens on a window that
+begins with the second packet's first sample, which the half-band filters
+must take with their delay lines cleared of the first packet. TERM_SHIFT is
+lowered in the gap, and one sample of that window clamps only the Q part of
+term 0. That flag alone must keep LMS from adapting.
 """)
     cycle = case.setup(100, OFFSET_FREQ, TERM_SHIFT, LMS_SHIFT)
     first_time = 10000
@@ -603,7 +644,7 @@ normal cancelling in each packet.
     first = case.transmit(SETTLED, first_time, first_count)
     gap = 2560
     second_time = first_time + first_count + gap
-    second = case.transmit(first.last_cycle + 7 * (gap + 1), second_time, 7000)
+    second = case.transmit(first.last_cycle + 7 * (gap + 1), second_time, 7000, rms=300.0)
     indices = list(range(3, 1024, 32))
     write_couplings(case, SETTLED + 50, indices)
     symbol = case.symbol_on(first, 21500, 1, False)
@@ -614,6 +655,24 @@ normal cancelling in each packet.
     across = second.cycle_of(2 * newest)
     symbol = case.symbol(across, 2, window_start, 50, False)
     case.burst(across + BURST_DELAY, 2, shuffled(case, indices), symbol)
+
+    # Lower the term 0 shift while no sample is in flight
+    case.write(first.last_cycle + 7000, model.ADDRESS_TERM_SHIFT, pack_fields(CLAMP_SHIFT))
+
+    # Listen on the first samples of the second packet, with a clamped Q
+    second_start = second_time >> 1
+    opening = second.cycle_of(2 * (second_start + 1200))
+    spike = second_time + 1001
+
+    # Extended time equals tx_time here, because both packets keep to air time
+    clamp_q_only(case, spike, OFFSET_FREQ * spike % (1 << 32))
+    symbol = case.symbol(opening, 4, second_start, 20, True)
+    case.burst(opening + BURST_DELAY, 4, shuffled(case, indices), symbol)
+    def suppressed(case):
+        record = next(r for r in case.result.symbols if r.tag == 4)
+        assert record.present == 1024 and not record.lms_ok, "clamped window was not flagged"
+        print("  listen window of tag 4 is whole and flagged")
+    case.checks.append(suppressed)
     later = across + SYMBOL_SPACING + 6000
     symbol = case.symbol_on(second, later, 3, False)
     case.burst(later + BURST_DELAY, 3, shuffled(case, indices), symbol)

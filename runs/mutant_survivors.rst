@@ -1,0 +1,78 @@
+Surviving mutants
+=================
+
+The mutant check of the sign-off command keeps a mutant as a survivor when no
+bench run fails on it and no proof within about a minute shows that it changes
+no output. The proof starts from zeros with unconstrained inputs, so it cannot
+use the input rules of the interface (transmit samples at least 7 cycles
+apart) or the fact that the tone fields are undefined while ``out_valid`` is
+0. Each survivor below was either answered with new stimulus in
+``model/make_cases.py`` or shown from the RTL to change no defined output.
+
+A caught mutant was applied by hand to a copy of the RTL, and the named case
+fails on that copy, while every case passes on the RTL as written. An
+equivalent mutant was also applied by hand, and every case passes on it, as
+the argument predicts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 50
+
+   * - Mutant
+     - Change
+     - Result
+   * - ``coupling_bank.sv:248`` in ``g_slice[1]``
+     - ``head_kind == KIND_READ`` stuck at 1 in ``answer``
+     - Caught by ``workload``. Every entry that the term 1 bank completes
+       then answers the AXI side, so a coupling read queued behind an LMS
+       step returns the old lane of that step. The case now reads lanes during
+       each listen burst, and every other burst starts on an odd cycle, so the
+       reads meet the tone slots in all four phases.
+   * - ``spectrum_bank.sv:36`` in ``g_slice[2]``
+     - reset held asserted for ``collector[3]``, which is cleared in every
+       cycle that does not write it
+     - Equivalent. Lane 3 is written by output 8a + 6 and read with output
+       8a + 7. Term 2 is the last term, and its outputs leave the transform
+       during the flush, which advances it in every cycle, so the two
+       outputs are always in consecutive cycles.
+   * - ``offset_oscillator.sv:100``
+     - ``held_i[5]`` inverted in every cycle without ``stage_valid``
+     - Equivalent. ``held_i`` is read at ``multiply_done``, exactly 7 cycles
+       after it is loaded, and the 6 cycles in between invert bit 5 an even
+       number of times. Only a sample less than 7 cycles after the previous
+       one would change the result, and the interface does not allow it.
+   * - ``term_expander.sv:210``
+     - ``clamped_q[0]`` loaded in every cycle instead of in step 3
+     - Caught by ``r5_sifs``. The flag is read after step 8, when it holds the
+       I clamp of term 2, so a Q clamp of term 0 alone is lost and LMS adapts.
+       The case now lowers the term 0 shift in the gap between the packets,
+       and one sample of a listen window clamps only in Q.
+   * - ``tone_equalizer.sv:153``
+     - ``cancel_pipe[3]`` keeps its value through a core reset
+     - Equivalent. The stale bit travels in a slot whose ``valid_pipe`` bit
+       was reset, so it only reaches ``error_i``, ``error_q`` and
+       ``out_cancelled`` while ``out_valid`` is 0. LMS reads the error only
+       for LMS tones.
+   * - ``halfband_decimator.sv:147`` in ``g_history[1]``
+     - ``e_new_run`` stuck at 0 in ``chain_clear``
+     - Caught by ``r5_sifs``. A listen window now begins with the first
+       sample of the second packet, while the delay line of term 1 still
+       holds the end of the first packet.
+   * - ``tone_equalizer.sv:159``
+     - ``index_pipe[3]`` keeps its value through a core reset (the reset
+       write also fires in normal operation, but the shift write overrides it)
+     - Equivalent. As for ``cancel_pipe``, the stale index only reaches
+       ``out_index`` while ``out_valid`` is 0, and ``step_index`` is read
+       only with ``step_valid``.
+   * - ``phase_generator.sv:48``
+     - ``theta`` loaded in every cycle
+     - Equivalent. ``theta`` is computed from ``tone_index`` and
+       ``tone_frac``, which change only with ``valid``, so each extra load
+       repeats the value it holds. This mutant came from the draw before
+       the tone pipeline gained its register stages and is no longer drawn.
+   * - ``coupling_bank.sv:133`` in ``g_slice[0]``
+     - ``slot_free`` inverted in ``write_back``
+     - Caught by ``workload``, ``core_reset``, ``r1_lanes``, ``r3_silence``
+       and ``offset_phase``. A dirty buffer waits for the next tone read and
+       is written over that tone's word. This mutant also came from the
+       earlier draw and is no longer drawn.
