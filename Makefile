@@ -132,3 +132,7 @@ check-clock-slew: $(FINAL_NETLIST)
 check-port-skew: $(FINAL_NETLIST)
 	TIMING_CORNER=slow TIMING_NETLIST=$(FINAL_NETLIST) TIMING_SPEF=$(FINAL_SPEF_SLOW) sta -exit -no_init scripts/check_port_skew.tcl
 	TIMING_CORNER=fast TIMING_NETLIST=$(FINAL_NETLIST) TIMING_SPEF=$(FINAL_SPEF_FAST) sta -exit -no_init scripts/check_port_skew.tcl
+
+# Bump feed points for the drop analysis, from the routed layout
+power-sources: $(FLOW_DIR)/final/reggiano.def
+	python3 scripts/bump_sources.py $< signoff/power_sources.toml
