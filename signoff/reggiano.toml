@@ -1,8 +1,8 @@
-include = "signoff/reggiano.limits.toml"
+include = ["signoff/reggiano.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
-synth = "build/synth/reggiano.v"
+synth = "build/flow/1_synth.v"
 def = "build/flow/final/reggiano.def"
 gds = "build/flow/final/reggiano.gds"
 
