@@ -8,6 +8,7 @@ read_db $results/4_place.odb
 read_constraints
 release_scan_enable
 set block [ord::get_db_block]
+set dbu [$block getDefUnits]
 set_wire_rc -clock -layer $clock_wire_layer
 
 # Take the SRAM clock pins off the tree, so that the builder puts no macro subtree ahead of the registers
@@ -26,7 +27,10 @@ foreach inst [$block getInsts] {
 puts "flow: took [llength $macro_clock_pins] SRAM clock pins off the tree"
 
 # Build one tree from clk, with the AXI gate and every clock gate balanced in
-clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer_list -max_skew $clock_max_skew
+# Aim the register clock slew well under the 60 ps that sign-off allows at the
+# typical corner, because the extracted leaf nets come out slower than estimated.
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer_list -max_skew $clock_max_skew \
+  -max_sink_slew $clock_sink_slew
 puts "flow: clock tree built"
 
 # Follow a clock net back to the root, and tell whether a clock gate lies on the way
@@ -49,7 +53,8 @@ proc behind_gate {net} {
   return 0
 }
 
-# Hang each SRAM clock pin on the leaf net of the nearest ungated register
+# Drive each SRAM clock from a buffer of its own beside the pin, fed by the nearest ungated leaf
+# A leaf buffer alone gave the 25 fF macro clock pins a slew of 200 ps over the long wire.
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
@@ -59,22 +64,43 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   dict set leaves [$net getName] [list $x $y $net]
 }
+set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+set macro_pins {}
 foreach pin $macro_clock_pins {
   lassign $pin iterm old_name
-  lassign [[$iterm getInst] getLocation] macro_x macro_y
+  dict lappend macro_pins [[$iterm getInst] getName] $iterm
+}
+set index 0
+dict for {macro_name iterms} $macro_pins {
+  lassign [[lindex $iterms 0] getAvgXY] found pin_x pin_y
+  set macro [$block findInst $macro_name]
+  set step [expr {int(($macro_halo + 1.0) * $dbu)}]
+  set buffer_x [expr {[$macro getOrient] eq "MY" ? $pin_x + $step : $pin_x - $step}]
+  set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$index"]
+  set net [odb::dbNet_create $block "sram_clock_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
   set best ""
   set best_distance 1e18
   dict for {name place} $leaves {
-    lassign $place x y net
-    set distance [expr {abs($x - $macro_x) + abs($y - $macro_y)}]
+    lassign $place x y leaf
+    set distance [expr {abs($x - $buffer_x) + abs($y - $pin_y)}]
     if {$distance < $best_distance} {
-      set best $net
+      set best $leaf
       set best_distance $distance
     }
   }
-  $iterm connect $best
+  [$buffer findITerm A] connect $best
+  $buffer setLocation $buffer_x [expr {$pin_y - [[$buffer getMaster] getHeight]}]
+  $buffer setPlacementStatus PLACED
+  incr index
 }
-puts "flow: hung the SRAM clock pins on [dict size $leaves] candidate leaf nets"
+global_connect
+detailed_placement
+puts "flow: drove $index SRAM clocks from buffers of their own"
 
 # Read the constraints again, so that the port budgets count from the mean register arrival
 set ::clock_tree_built 1

@@ -87,7 +87,8 @@ global_connect
 check_constraints $results/4_place_check_setup.rpt
 release_scan_enable
 
-# Repair slew, load and fanout, then legalize
+# Buffer the ports, then repair slew, load and fanout, and legalize
+buffer_ports
 estimate_parasitics -placement
 repair_design
 detailed_placement

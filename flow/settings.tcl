@@ -52,13 +52,15 @@ set clock_buffer BUFx12_ASAP7_75t_R
 set clock_buffer_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set clock_wire_layer M5
 set clock_max_skew 30
+set clock_sink_slew 35
+set sram_clock_buffer BUFx12_ASAP7_75t_R
 
 # Timing repair
-set setup_margin 10
-set hold_margin 10
+set setup_margin 25
+set hold_margin 18
 
 # Routing
 set layer_adjustment 0.25
 
 # Fill
-set fill_cells [lmap cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { string cat $cell _ASAP7_75t_R }]
+set fill_cells [concat {*}[lmap vt {R L SL} { lmap cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { string cat $cell _ASAP7_75t_ $vt } }]]

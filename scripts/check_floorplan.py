@@ -167,7 +167,7 @@ def trace_chains(layout):
                         step = pin_net.get((instance, "QN"))
                         length += 1
                         break
-                    elif pin == "A" and master.startswith(("BUF", "HB")):
+                    elif pin == "A" and master.startswith(("BUF", "HB", "INV")):
                         following = pin_net.get((instance, "Y"))
                         if following and following not in seen:
                             frontier.append(following)

@@ -1,5 +1,4 @@
 # Layout picture from a DEF
-# Run: QT_QPA_PLATFORM=offscreen openroad -gui -exit, with LAYOUT_DEF and LAYOUT_IMAGE set
 
 source flow/settings.tcl
 

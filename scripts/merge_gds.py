@@ -1,5 +1,4 @@
 # GDS merge
-# Run: klayout -zz -r scripts/merge_gds.py -rd def_file=LAYOUT.def -rd gds_file=LAYOUT.gds
 
 import glob
 import os
