@@ -51,9 +51,17 @@ holds every SRAM chip enable off, so only the chains are timed. The full scan
 has 8 chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, stitched by location
 after the first global placement. ``scan_en`` is not registered at its port,
 because case analysis must reach the scan multiplexers, the clock gates and
-the SRAM enables in both modes. During layout the flow lifts the case
-analysis on ``scan_en`` so that its net is buffered and the shift paths get
-hold repair.
+the SRAM enables in both modes.
+
+The layout flow times ``scan_en`` differently from the SDC. It checks the
+constraints for untimed ports and registers with the case analysis in place,
+as the func mode reads them, and then releases the case analysis, so that
+repair buffers the net of ``scan_en`` and hold repair sees the shift paths
+into the scan inputs. It also cuts the paths that start at the ``scan_en``
+port with a false path, because the port is constant in both modes and its
+own paths would only draw repair into its buffer tree. Both steps are made
+in the flow alone (``release_scan_enable`` in ``flow/common.tcl``), and the
+SDC keeps the case analysis for sign-off.
 
 Resets
 ------
@@ -85,8 +93,8 @@ the same order:
 The port budgets count from the mean clock arrival at the registers, by the
 procedure that the SDC sources from the sign-off installation. The timer then charges a port path only
 with the skew of its register against that mean, not with the insertion delay
-of the tree. Both files set the minimum delays to 0 at every port. There are
-no false paths, multicycle paths or clock groups.
+of the tree. Both files set the minimum delays to 0 at every port. The SDC
+has no false paths, multicycle paths or clock groups.
 
 ==========================  ============  ============  ==========================
 Setting                     Revision A    Revision B    Note
@@ -148,11 +156,26 @@ in the first placed timing.
 Clock tree
 ----------
 
-The flow settings name what the tree is to be built from: BUFx12 buffers,
-clock wires estimated on M5 and routed on M4 to M7, and a skew of 30 ps at
-most. The tree must balance the registers behind the AXI clock gate
+One tree is built from ``clk``, and its plan stands in the layout document
+(Clock tree). The tree must balance the registers behind the AXI clock gate
 against those on ``clk``, because the paths between the two are timed as
 synchronous, and it must hold the port registers close to the mean arrival
-that the port budgets count from. The clock tree script is not yet in the
-repository. Its plan, with the treatment of the SRAM clock pins and the
-insertion delay that it reaches, belongs in this section.
+that the port budgets count from.
+
+Sign-off measured the tree in func mode on the last layout of the run record
+"First layouts of the full netlist", the run with a clock slew target of
+35 ps and a hold margin of 18 ps. Insertion is the mean
+clock arrival over the registers of a clock, and port skew the largest
+difference between a port register's arrival and that mean.
+
+======  ================  =================  ================  =================
+Corner  clk insertion     aclk insertion     clk port skew     aclk port skew
+        (ps)              (ps)               (ps)              (ps)
+======  ================  =================  ================  =================
+SS      509.8             524.3              13.5              13.0
+TT      363.2             373.5              8.3               8.4
+FF      278.2             286.8              5.8               5.9
+======  ================  =================  ================  =================
+
+The worst register clock slew on that layout was 24 ps, at the typical
+corner.

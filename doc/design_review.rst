@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before design work against the requirements alone, by
 working concrete cases through it. A second set of cases was worked through
 the plan later. Every finding below changed the plan or the specification,
-and each names the test or run that covers it. The results column gives the
-state at the commit that last changed this file.
+and each names what covers it now. A bench case is the top-level testbench
+run on ``tests/cases/NAME``, and a unit test is the ``run.sh`` of its folder.
 
 First review
 ------------
@@ -29,7 +29,8 @@ First review
      - Lane writes wait in one queue per bank and are merged into the newest
        copy of the word when they issue. An LMS result is kept as a step and
        added to the newest lane value.
-     - Bench run ``r1_lanes``, compared lane by lane with the model.
+     - Bench case ``r1_lanes``, compared lane by lane with the model. Unit
+       test ``tests/unit/tone`` (coupling bank, both failing cases).
    * - R2
      - A coupling read is queued in the core when ``rst_n`` falls. The core
        queue is cleared and RVALID never rises. With ``aresetn`` instead, the
@@ -38,8 +39,9 @@ First review
      - A core reset completes an outstanding coupling access with SLVERR. An
        AXI reset cancels the AXI entries in the bank queues, and coupling
        accesses get SLVERR until none is pending.
-     - Bench runs ``core_reset`` and ``axi_reset``, each with an access in
-       flight and another in the first cycle after the reset ends.
+     - Bench cases ``core_reset`` and ``axi_reset``, each with an access in
+       flight and another in the first cycle after the reset ends. Unit
+       test ``tests/unit/axi`` (either reset with a read waiting).
    * - R3
      - ``tx_time`` wraps every 409.6 us. After the transmitter stops, a
        symbol 390.9 us later aliases the old span and is cancelled with a
@@ -47,14 +49,16 @@ First review
      - serious
      - Both spans are cleared after 56,000 cycles (50 us) without a transmit
        sample.
-     - Bench run ``r3_silence``.
+     - Bench case ``r3_silence``. Unit test ``tests/unit/sched``
+       (silence).
    * - R4
      - A tone burst never comes for one tag. Its half stays held, later starts
        are dropped, and 16 symbols later two halves carry the same tag.
      - serious
      - A start that finds both halves held reclaims the older one if its burst
        has not begun, counts the burst as lost and clears its tag.
-     - Bench run ``r4_skip`` (one burst skipped, 17 more symbols).
+     - Bench case ``r4_skip`` (one burst skipped, 17 more symbols). Unit
+       test ``tests/unit/sched`` (reclaim).
    * - R5
      - A packet ends at E and the next starts at E + 16 us (SIFS). A window
        from E - 3 us to E reads zeros, because the only span starts at
@@ -62,7 +66,7 @@ First review
      - serious
      - A second span keeps the previous run. A sample is present if it lies
        in either span and has not been overwritten.
-     - Bench run ``r5_sifs``.
+     - Bench case ``r5_sifs``. Unit test ``tests/unit/sched`` (gap).
    * - R6
      - Registering ``aclk_en`` at its port makes the AXI clock gate pass the
        wrong edge and leaves 93 ps of the 800 ps AXI budgets. Registering
@@ -71,36 +75,42 @@ First review
      - ``clk``, ``aclk_en`` and ``scan_en`` are not registered. ``aclk_en``
        drives the AXI clock gate directly, and ``aclk`` is declared on the
        gate output with its real edges.
-     - Every bench run (AXI master on its own 560 MHz clock with toggling
-       ready signals). Functional-mode timing of the AXI ports at sign-off.
+     - All 11 bench cases (AXI master on its own 560 MHz clock with ready
+       signals at random). Sign-off ``slack`` for the AXI port budgets.
+       ``make check-scan`` (``scripts/check_scan.py``) for a scan enable
+       that does not come from ``scan_en`` through buffers.
    * - R7
      - The tone table registered inputs at edge 1 and outputs at edge 10 but
        called that 10 cycles. The forwarding depth was tied to the first
        schedule.
      - minor
      - L counts from the cycle a tone is on ``rx_*`` to the cycle it is on
-       ``out_*`` (10). The bypass depth follows the frozen schedule.
-     - Every bench run checks the exact output cycle of every tone.
+       ``out_*``, 12 in the frozen schedule. The bypass depth follows that
+       schedule.
+     - All 11 bench cases check the exact output cycle of every tone.
    * - R8
      - Three slices with 2 um halos need 233 to 237 um, wider than the
        231 um core.
      - serious
      - Neighbouring slices abut at the pinless backs of the coupling and
        spectrum macros, with no halo there.
-     - Floorplan check in CI (``make check-floorplan``).
+     - ``make check-floorplan`` (``scripts/check_floorplan.py``), which
+       finds every macro inside the core and no two overlapping.
    * - R9
      - The macros draw about 1.4 W/mm2 over the slices and the history
        column. Single feed points 50 um apart gave 2.7% drop.
      - serious
      - Each bump is fed as a row of points under its 16 um pad.
-     - Sign-off ``ir`` on every routed run.
+     - Sign-off ``ir`` on the routed layout, fed from
+       ``signoff/power_sources.toml``.
    * - R10
      - All three history macros faced east, so two of them faced a
        neighbour's back across a blocked gap.
      - minor
      - H0 and H1 face each other across a 12 um channel, and H2 stands back
        to back with H1.
-     - Floorplan check in CI (pin sides of every macro).
+     - ``make check-floorplan`` (history orientations, and a free channel
+       in front of the pins of every macro).
 
 Second review
 -------------
@@ -121,36 +131,42 @@ Second review
      - serious
      - The phase is the offset frequency times a 32-bit extended air time,
        recovered from ``tx_time`` and the cycles elapsed between samples.
-     - Bench run ``offset_phase``. The model's self-test shows the
-       cancellation across the gap and fails with a per-sample accumulator.
+     - Bench case ``offset_phase``. Unit test ``tests/unit/front``
+       (air time across gaps and silences). ``model/test_model.py`` shows
+       the cancellation across the gap and fails with a per-sample
+       accumulator.
    * - S2
      - A run longer than 409.6 us wraps its 16-bit timestamps, so a span from
        0 to 66,536 reads as 0 to 1,000 and the window reads as missing.
      - serious
      - The newest span start is kept no more than 2,047 samples behind its
        end, and the older span is cleared once overwritten.
-     - Bench run ``long_wrap``.
+     - Bench case ``long_wrap``. Unit test ``tests/unit/sched`` (wrap).
    * - S3
      - An unsigned index times the fractional time gives about half a turn
        of error on the upper 512 bins.
      - serious
      - ``rx_index`` is the FFT bin. The phase generator takes it as a signed
        value from -512 to 511, and the banks take it unsigned.
-     - Bench run ``workload`` (fractional starts, all bins). The model's
-       self-test fails with an unsigned index.
+     - Bench case ``workload`` (fractional starts, all bins). Unit test
+       ``tests/unit/tone`` (phase generator, every index at 128 fractional
+       times). ``model/test_model.py`` fails with an unsigned index.
    * - S4
      - Registered BREADY and RREADY make BVALID and RVALID fall one cycle
        late or early.
      - serious
      - ``s_axi_bready`` and ``s_axi_rready`` are not registered at the port.
-     - Every bench run (ready signals toggling at random).
+     - All 11 bench cases (ready signals at random). Unit test
+       ``tests/unit/axi`` (responses held until taken).
    * - S5
      - No check covers the clock transition limits of 80 ps (revision A) and
        60 ps (revision B).
      - serious
      - The SDC sets the clock transition limit, and a script of the project
        checks every clock pin at SS and FF.
-     - ``make check-clock-slew`` on the routed database.
+     - ``make check-clock-slew`` (``scripts/check_clock_slew.tcl``) on the
+       routed layout at SS and FF. Sign-off ``clocks`` for the slew at the
+       typical corner.
    * - S6
      - A half filled for a tag whose burst never comes is never reclaimed
        when the other half is enough, and the tag matches again 16 symbols
@@ -158,4 +174,7 @@ Second review
      - serious
      - At every symbol start, a filled half with the new tag is freed first
        and its burst counted as lost.
-     - Bench run ``tag_reuse``.
+     - Bench case ``tag_reuse``. Unit test ``tests/unit/sched`` (reuse).
+
+Every bench case named in these tables passed at the last commit that
+changed the RTL or the cases.

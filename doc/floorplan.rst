@@ -56,32 +56,33 @@ The macros take 24,285 um2 in all.
 Outline
 -------
 
-The outline is derived from the netlist of the first synthesis, after the
-floorplan script has swapped every flop for its scan flop. Utilization is
-cells, taps and macros over the core, 52% at the start. The script sums the
-cell area A_cells and the macro area A_macros = 24,285 um2 from the masters,
-and estimates the taps. With a tap every 2 x 25 um and an end cap at both
-ends of every row, the estimate is rows x (2 + ceil(W / 50)) cells of
-0.108 x 0.27 um. It then sizes the core on the row grid (sites of 0.054 um,
-rows of 0.27 um):
+The outline is derived from the netlist of synthesis, after the floorplan
+script has swapped every flop for its scan flop. Utilization is cells, taps
+and macros over the core, 52% at the start. The script sums the cell area
+A_cells and the macro area A_macros from the masters. It sizes the core once
+without taps, estimates the taps of that outline as rows x (2 + ceil(W / 50))
+cells of 0.108 x 0.27 um (a tap every 2 x 25 um and an end cap at both ends
+of every row), and sizes the core again with them on the row grid (sites of
+0.054 um, rows of 0.27 um). For the build at ``TERMS`` = 3 the steps are:
 
-* A_core = (A_cells + A_taps + A_macros) / 0.52
-* W = sqrt(A_core / 1.2), rounded to a whole number of sites
-* H = 0.27 x round(A_core / W / 0.27)
-* die = (W + 4.32) x (H + 4.32), with a margin of 2.16 um on every side
+* A_core = (A_cells + A_taps + A_macros) / 0.52 = 73,917 um2
+* W = sqrt(A_core / 1.2) = 248.19 um, rounded to 4,596 sites
+* H = 0.27 x round(A_core / W / 0.27), which is 1,103 rows
+* die = core with a margin of 2.16 um on every side
 
-The plan's estimate of about 9,000 um2 of cells gives a core of about
-64,000 um2, 231 um wide and 277 um tall. The figures of the build stand in
-the table below.
+The core is then 1.2000 times as tall as wide, to four digits. The tap step
+places fewer cells than the estimate, because no taps stand under the
+macros, so the starting utilization comes out just under the target.
 
 ======================================  ================================
 Figure                                  Value
 ======================================  ================================
-Macro area                              24,285 um2
-Cell area, scan flops included          from the first synthesis
-Tap estimate                            from the first synthesis
-Core, W x H                             from the first synthesis
-Die                                     from the first synthesis
+Cell area, 16,301 scan flops included   13,927 um2
+Tap estimate                            7,700 cells, 225 um2
+Core, W x H                             248.184 x 297.810 um
+Die                                     252.504 x 302.130 um
+Taps and end caps placed                6,750 cells, 197 um2
+Starting utilization                    51.97%
 ======================================  ================================
 
 The macros set two lower bounds on the outline. The slice row is 224.9 um
@@ -92,7 +93,7 @@ the tone band (4 um) and the history column (166.6 um), 265.4 um in all. At
 the width bound the core is 269.9 um tall, so the width binds first. A
 netlist too small for either bound stops the floorplan script, which checks
 that every macro lies inside the core and that the history column clears the
-slices.
+slices by two halos. The build clears both bounds.
 
 Term slices
 -----------
@@ -111,20 +112,20 @@ wider than the core of the plan (design review R8). The slices therefore abut
 at the pinless backs of C0 and S1 and of C1 and S2, with no gap and no halo
 there, and the row starts at the west edge of the core. Each coupling bank is
 placed on the site grid, so each channel is 25 um to within one site, and the
-row ends 224.9 um from the west edge. A strip of the core that is left east of the
-row is blocked for placement when it is narrower than 14 um, because cells
-there could not be reached by the router.
+row ends 224.9 um from the west edge. The strip of the core east of the row
+is 23.3 um wide in the build and holds logic like a channel. A narrower
+strip is blocked (see Halos and blockages).
 
 History column
 --------------
 
 The three history macros stand side by side in the north-west corner, with
 their top edges at the top of the core. H0 (MY) and H1 (R0) face each other
-across a channel of 12 um, which their pins share. H2 (MY) stands back to back
+across a channel of 12 um, which their pins share and which carries only
+wires (see Halos and blockages). H2 (MY) stands back to back
 with H1, its pins facing east towards the front end and the FFT (design review
 R10). The column is 73.0 um wide and 166.6 um tall. Each macro's origin is
-placed on the 0.048 um M4 track grid in y and on the site grid in x, and a
-sliver left above the column is blocked for placement.
+placed on the 0.048 um M4 track grid in y and on the site grid in x.
 
 FFT delays
 ----------
@@ -132,7 +133,9 @@ FFT delays
 The four FFT delay macros are stacked down the east edge from the top of the
 core, in R0 so that their pins face west towards the FFT. From the top down
 they are the 512 delay (fakeram_256x64), the 256 delay (fakeram7_128x64) and
-the 128 and 64 delays (two fakeregfile_64x64), 119.6 um in all. Each one is
+the 128 and 64 delays (two fakeregfile_64x64). Neighbours are kept one halo
+(2 um) apart, because abutting delay macros put their M4 pins too close
+together for the spacing rules, so the stack is 125.6 um tall. Each macro is
 flush with the east edge of the core and placed on the M4 track grid in y.
 
 Tone band and pins
@@ -166,10 +169,16 @@ Halos and blockages
 
 Every macro has a halo of 2 um, in which the tap step cuts the rows, so no
 cell is placed against a macro edge. The halo is absent only where two macros
-abut. Placement blockages cover the strip east of the slice row when it is
-narrower than 14 um, and the strip above the history column when the track
-grid leaves one. The channels between facing macros stay open, since they
-hold the logic next to the macro pins.
+abut. The tap step also drops every row piece narrower than 14 um, because
+the taps beside a macro leave such a short row unprotected and no useful
+logic fits there. The channel between H0 and H1 keeps only 8 um of rows
+between its halos, so it holds no cells and carries only the wires to the
+pins of both macros, whose logic is placed below and east of the column. The
+slice channels keep 21 um of rows and hold their logic.
+
+A soft placement blockage covers the strip east of the slice row when it is
+narrower than 14 um, and the sliver above the history column that the track
+grid leaves. In the build only the sliver above the column is blocked.
 
 Power grid
 ----------
@@ -203,10 +212,25 @@ requirements give: 5 mW for each fakeram7_2048x39 and fakeram7_256x256, 4 mW
 for each fakeram_256x128 and 2 mW for each other macro, 50 mW in all. Of
 this, 42 mW falls on the slices and the history column, about 31,000 um2, or
 about 1.4 W/mm2 before any logic. With single feed points 50 um apart this
-kit gave 2.7% at 1.6 W/mm2 (design review R9). Sign-off therefore feeds each
-bump as a row of points along the M9 strap under its 16 um pad, with the
-chip's bumps every 50 um on each rail, as the integration notes state. The
-drop is analysed as soon as the grid is built.
+kit gave 2.7% at 1.6 W/mm2 (design review R9). Sign-off therefore feeds
+each bump as a row of points along the M9 strap under its pad, as the chip's
+bumps are laid out in the integration notes.
+
+The feed points are listed in ``signoff/power_sources.toml``, which
+``scripts/bump_sources.py`` writes from the M9 straps of the routed layout
+(``make power-sources``). Each rail has a bump every 50 um along every second
+one of its own M9 straps. The VSS bumps start half a pitch (25 um) higher
+than the VDD bumps, and their straps lie between the VDD bump straps, so the
+bumps of the two rails interleave. A bump is placed only where its whole
+16 um pad lies on the strap, and it is fed at nine points 2 um apart across
+the pad. Sign-off analyses the drop on the routed layout.
+
+======  ===========  =====  ======
+Rail    M9 straps    Bumps  Points
+======  ===========  =====  ======
+VDD     5            30     270
+VSS     5            25     225
+======  ===========  =====  ======
 
 Routing layers
 --------------

@@ -18,6 +18,8 @@ Documents
 ---------
 
 The plan of the block is the specification with its floorplan and clocking.
+The layout flow and the project checks describe how the block is built and
+judged.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +29,8 @@ The plan of the block is the specification with its floorplan and clocking.
      - Contents
    * - `Specification <specification.rst>`_
      - the arithmetic and timing of every unit, exactly, as the reference
-       model computes them
+       model computes them, including the `half-band coefficients
+       <halfband_coefficients.rst>`_
    * - `Units <units.rst>`_
      - the internal interfaces between the units
    * - `Interface <interface.rst>`_
@@ -38,6 +41,8 @@ The plan of the block is the specification with its floorplan and clocking.
        routing layers, with their derivation
    * - `Clocking and timing <clocking.rst>`_
      - clocks, modes, resets, the constraints and the timing budgets
+   * - `Layout flow <layout.rst>`_
+     - the stages from synthesis to GDS, the scan chains and the clock tree
    * - `Project checks <checks.rst>`_
      - the project's own scripts for the targets that sign-off does not
        measure

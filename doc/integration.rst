@@ -68,8 +68,9 @@ inside the block is derived in the clocking document (Timing budgets).
 Power
 -----
 
-The supply pins VDD and VSS are the M9 straps of the block's grid. Feed each rail from a
-bump every 50 um along its M9 straps, with a 16 um pad. The block's
-sign-off feeds each bump as a row of points along the strap under the pad.
+The supply pins VDD and VSS are the M9 straps of the block's grid. Feed
+each rail from a bump every 50 um along every second one of its M9 straps,
+with a 16 um pad. The block's sign-off feeds each bump as a row of points
+along the strap under the pad, as the floorplan document describes.
 The block's own static drop must stay within its share of the chip's 2%
 budget, since the drops of the package, the chip grid and the block add.

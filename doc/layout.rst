@@ -51,10 +51,8 @@ the other, from ``scan_in[i]`` to a buffer on ``scan_out[i]``, so the chains
 differ in length by one flop at most. No chain ends on the first stage of a
 synchronizer.
 
-The constraints are checked on the stitched design with ``scan_en`` held at
-0, as the func mode reads them. The later steps then release ``scan_en`` and
-cut its own paths. Repair buffers its net, and hold repair sees the chain
-paths into the scan inputs, which shift mode times.
+The constraints are checked on the stitched design, and the later steps then
+time ``scan_en`` as the clocking document describes (Modes).
 
 Clock tree
 ----------
@@ -72,7 +70,7 @@ Clock layers        M4 to M7
 Skew bound          30 ps
 Register clock      35 ps slew at the register clock pins, against the
                     60 ps that sign-off allows at the typical corner
-SRAM clock pins     one BUFx12 beside each macro's clock pin, fed by the
+SRAM clock pins     one BUFx12 beside each macro's clock pins, fed by the
                     nearest ungated leaf net of the register tree
 ==================  =====================================================
 
