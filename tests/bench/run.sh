@@ -36,9 +36,10 @@ for name in "${cases[@]}"; do
   log="$build/$name.log"
   start=$(date +%s.%N)
   (cd "$root" && "$build/obj_dir/reggiano_tb" +case="$name" ${PLUSARGS:-}) > "$log" 2>&1
+  status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -n 1)
-  if [ "$verdict" != "BENCH PASS" ]; then
+  if [ "$verdict" != "BENCH PASS" ] || [ $status -ne 0 ]; then
     failures=$((failures + 1))
     reason=$(grep -m 1 -E '^FAIL|%Error' "$log")
     printf '%-14s %-10s %7.1f s  %s\n' "$name" "${verdict:-NO VERDICT}" "$seconds" "$reason"
