@@ -100,14 +100,24 @@ ci:
 	[ $$failed -eq 0 ]
 
 # Project sign-off scripts
+# ASAP7 has one RC set, so both corners read the same parasitics.
 REVISION ?= A
-CHECKS_DIR ?= build/checks
 START_DEF ?= $(FLOW_DIR)/2_floorplan.def
-SCAN_DEF ?= $(FLOW_DIR)/4_place.def
+ifeq ($(REVISION),B)
+ECO_DIR ?= build/eco_b
+CHECKS_DIR ?= build/checks_b
+FINAL_DEF ?= $(ECO_DIR)/reggiano_b.def
+FINAL_NETLIST ?= $(ECO_DIR)/reggiano_b.v
+FINAL_SPEF ?= $(ECO_DIR)/reggiano_b.spef
+else
+CHECKS_DIR ?= build/checks
 FINAL_DEF ?= $(FLOW_DIR)/final/reggiano.def
 FINAL_NETLIST ?= $(FLOW_DIR)/final/reggiano.v
-FINAL_SPEF_SLOW ?= $(FLOW_DIR)/final/reggiano_slow.spef
-FINAL_SPEF_FAST ?= $(FLOW_DIR)/final/reggiano_fast.spef
+FINAL_SPEF ?= $(FLOW_DIR)/8_final.spef
+endif
+SCAN_DEF ?= $(FINAL_DEF)
+FINAL_SPEF_SLOW ?= $(FINAL_SPEF)
+FINAL_SPEF_FAST ?= $(FINAL_SPEF)
 
 .PHONY: checks check-fourstate check-scan check-figures check-clock-slew check-port-skew
 
@@ -136,3 +146,154 @@ check-port-skew: $(FINAL_NETLIST)
 # Bump feed points for the drop analysis, from the routed layout
 power-sources: $(FLOW_DIR)/final/reggiano.def
 	python3 scripts/bump_sources.py $< signoff/power_sources.toml
+
+# Revision B ECO
+# Revision B is an ECO on revision A's routed database, with its own limits and sign-off configuration.
+ECO_DIR ?= build/eco_b
+ECO_START ?= $(FLOW_DIR)/7_route.odb
+ECO_START_DEF ?= $(FLOW_DIR)/final/reggiano.def
+ECO_START_NETLIST ?= $(FLOW_DIR)/final/reggiano.v
+ECO_TIMING := $(foreach mode,func shift,$(foreach corner,slow fast,$(mode)_$(corner).txt))
+
+.PHONY: eco-b eco-report
+eco-b: $(ECO_DIR)/reggiano_b.gds $(ECO_DIR)/reggiano_b.spef
+
+$(ECO_DIR)/start.spef: $(ECO_START_DEF) scripts/extract_spef.tcl
+	@mkdir -p $(ECO_DIR)
+	@echo "eco: extracting revision A"
+	@EXTRACT_DEF=$< EXTRACT_SPEF=$@ openroad -no_init -threads $(THREADS) -exit scripts/extract_spef.tcl > $(ECO_DIR)/start_spef.log 2>&1 || { tail -20 $(ECO_DIR)/start_spef.log; exit 1; }
+
+$(ECO_DIR)/reggiano_b.odb: $(ECO_START) $(ECO_DIR)/start.spef eco/revision_b.tcl constraints/func_b.sdc constraints/func.sdc flow/common.tcl flow/settings.tcl
+	@echo "eco: revision B on $(ECO_START)"
+	@RESULTS_DIR=$(ECO_DIR) ECO_START=$(ECO_START) ECO_SPEF=$(ECO_DIR)/start.spef \
+	  $(LAYOUT) -threads $(THREADS) -exit eco/revision_b.tcl > $(ECO_DIR)/revision_b.log 2>&1 || { tail -20 $(ECO_DIR)/revision_b.log; exit 1; }
+	$(call check_names,$(ECO_DIR)/revision_b.log)
+	@grep -E '^eco:|^flow:' $(ECO_DIR)/revision_b.log
+
+$(ECO_DIR)/reggiano_b.spef: $(ECO_DIR)/reggiano_b.odb scripts/extract_spef.tcl
+	@echo "eco: extracting revision B"
+	@EXTRACT_DEF=$(ECO_DIR)/reggiano_b.def EXTRACT_SPEF=$@ openroad -no_init -threads $(THREADS) -exit scripts/extract_spef.tcl > $(ECO_DIR)/reggiano_b_spef.log 2>&1 || { tail -20 $(ECO_DIR)/reggiano_b_spef.log; exit 1; }
+
+$(ECO_DIR)/reggiano_b.gds: $(ECO_DIR)/reggiano_b.odb scripts/merge_gds.py
+	klayout -zz -r scripts/merge_gds.py -rd def_file=$(ECO_DIR)/reggiano_b.def -rd gds_file=$@ > $(ECO_DIR)/merge.log 2>&1 || { tail -20 $(ECO_DIR)/merge.log; exit 1; }
+	@grep '^merge: wrote' $(ECO_DIR)/merge.log
+
+# Time each revision in each mode, one corner a session
+eco_mode = $(firstword $(subst _, ,$(1)))
+eco_corner = $(lastword $(subst _, ,$(1)))
+$(ECO_DIR)/timing/before/%.txt: $(ECO_START_NETLIST) $(ECO_DIR)/start.spef scripts/eco_timing.tcl constraints/func_b.sdc constraints/shift_b.sdc
+	@mkdir -p $(@D)
+	@TIMING_CORNER=$(call eco_corner,$*) TIMING_NETLIST=$(ECO_START_NETLIST) TIMING_SPEF=$(ECO_DIR)/start.spef \
+	  TIMING_SDC=constraints/$(call eco_mode,$*)_b.sdc TIMING_FIGURES=$@ \
+	  $(LAYOUT) -threads 2 -exit scripts/eco_timing.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
+	@echo "eco: revision A timed in $(call eco_mode,$*) mode at the $(call eco_corner,$*) corner"
+$(ECO_DIR)/timing/after/%.txt: $(ECO_DIR)/reggiano_b.spef scripts/eco_timing.tcl constraints/func_b.sdc constraints/shift_b.sdc
+	@mkdir -p $(@D)
+	@TIMING_CORNER=$(call eco_corner,$*) TIMING_NETLIST=$(ECO_DIR)/reggiano_b.v TIMING_SPEF=$(ECO_DIR)/reggiano_b.spef \
+	  TIMING_SDC=constraints/$(call eco_mode,$*)_b.sdc TIMING_FIGURES=$@ \
+	  $(LAYOUT) -threads 2 -exit scripts/eco_timing.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
+	@echo "eco: revision B timed in $(call eco_mode,$*) mode at the $(call eco_corner,$*) corner"
+
+eco-report: $(addprefix $(ECO_DIR)/timing/before/,$(ECO_TIMING)) $(addprefix $(ECO_DIR)/timing/after/,$(ECO_TIMING))
+	python3 scripts/eco_report.py --start-def $(ECO_START_DEF) --final-def $(ECO_DIR)/reggiano_b.def \
+	  --before $(ECO_DIR)/timing/before --after $(ECO_DIR)/timing/after --cells-out $(ECO_DIR)/touched_cells.txt
+
+# Hand-off views
+# Each timing view is written in a session of its own corner, because with
+# both corners loaded the fast view would carry the slow delays.
+VIEWS_DIR ?= $(FLOW_DIR)/views
+VIEWS_B_DIR ?= $(ECO_DIR)/views
+VIEWS_A := $(addprefix $(VIEWS_DIR)/reggiano,.gds .v .spef .lef .sdc _slow.lib _fast.lib)
+VIEWS_B := $(addprefix $(VIEWS_B_DIR)/reggiano_b,.gds .v .spef .lef .sdc _slow.lib _fast.lib)
+
+.PHONY: views views-b
+
+# Run one step of the views script: step, name, database, parasitics, constraints, folder
+define view_step
+	@mkdir -p $(6)
+	@RESULTS_DIR=$(6) VIEWS_STEP=$(1) VIEWS_NAME=$(2) VIEWS_DB=$(3) VIEWS_SPEF=$(4) VIEWS_SDC=$(5) \
+	  $(LAYOUT) -threads $(THREADS) -exit flow/views.tcl > $(6)/$(1).log 2>&1; \
+	  status=$$?; grep '^views:' $(6)/$(1).log; [ $$status -eq 0 ] || { tail -5 $(6)/$(1).log; exit 1; }
+	$(call check_names,$(6)/$(1).log)
+endef
+
+# Link a view that the flow has written already
+define link_view
+	@mkdir -p $(@D)
+	@ln -sfr $(1) $@
+	@echo "views: linked $@"
+endef
+
+views: $(VIEWS_A)
+	$(call view_step,check,reggiano,$(FLOW_DIR)/final/reggiano.odb,,,$(VIEWS_DIR))
+
+views-b: $(VIEWS_B)
+	$(call view_step,check,reggiano_b,$(ECO_DIR)/reggiano_b.odb,,,$(VIEWS_B_DIR))
+
+# Revision A
+$(VIEWS_DIR)/reggiano.gds: $(FLOW_DIR)/final/reggiano.gds
+	$(call link_view,$<)
+$(VIEWS_DIR)/reggiano.v: $(FLOW_DIR)/8_final.odb
+	$(call link_view,$(FLOW_DIR)/final/reggiano.v)
+$(VIEWS_DIR)/reggiano.spef: $(FLOW_DIR)/8_final.odb
+	$(call link_view,$(FLOW_DIR)/8_final.spef)
+$(VIEWS_DIR)/reggiano.lef $(VIEWS_DIR)/reggiano.sdc &: $(FLOW_DIR)/8_final.odb flow/views.tcl constraints/func.sdc
+	$(call view_step,abstract,reggiano,$(FLOW_DIR)/final/reggiano.odb,$(FLOW_DIR)/8_final.spef,constraints/func.sdc,$(@D))
+$(VIEWS_DIR)/reggiano_%.lib: $(FLOW_DIR)/8_final.odb flow/views.tcl constraints/func.sdc
+	$(call view_step,$*,reggiano,$(FLOW_DIR)/final/reggiano.odb,$(FLOW_DIR)/8_final.spef,constraints/func.sdc,$(@D))
+
+# Revision B
+$(VIEWS_B_DIR)/reggiano_b.gds: $(ECO_DIR)/reggiano_b.gds
+	$(call link_view,$<)
+$(VIEWS_B_DIR)/reggiano_b.v: $(ECO_DIR)/reggiano_b.odb
+	$(call link_view,$(ECO_DIR)/reggiano_b.v)
+$(VIEWS_B_DIR)/reggiano_b.spef: $(ECO_DIR)/reggiano_b.spef
+	$(call link_view,$<)
+$(VIEWS_B_DIR)/reggiano_b.lef $(VIEWS_B_DIR)/reggiano_b.sdc &: $(ECO_DIR)/reggiano_b.spef flow/views.tcl constraints/func_b.sdc
+	$(call view_step,abstract,reggiano_b,$(ECO_DIR)/reggiano_b.odb,$(ECO_DIR)/reggiano_b.spef,constraints/func_b.sdc,$(@D))
+$(VIEWS_B_DIR)/reggiano_b_%.lib: $(ECO_DIR)/reggiano_b.spef flow/views.tcl constraints/func_b.sdc
+	$(call view_step,$*,reggiano_b,$(ECO_DIR)/reggiano_b.odb,$(ECO_DIR)/reggiano_b.spef,constraints/func_b.sdc,$(@D))
+
+# Full sign-off
+# Rebuild both revisions and sign them off one after the other, because each
+# sign-off run takes about 36 GB. Every step runs unless the layout that it
+# reads has failed, every check runs despite an earlier one failing (-k), and
+# the summary lists them all.
+SIGNOFF_STEPS := gds eco-b views views-b signoff-a signoff-b checks checks-b eco-report
+
+.PHONY: signoff signoff-a signoff-b checks-b
+
+signoff-a:
+	signoff run signoff/reggiano.toml --out build/signoff_a
+
+signoff-b:
+	signoff run signoff/reggiano_b.toml --out build/signoff_b
+
+checks-b:
+	$(MAKE) --no-print-directory checks REVISION=B
+
+signoff:
+	@mkdir -p build; rm -f build/signoff_steps.txt; \
+	passed=0; failed=0; skipped=0; broken=" "; \
+	for step in $(SIGNOFF_STEPS); do \
+	  case $$step in \
+	    eco-b|views|signoff-a|checks) layout=gds;; \
+	    views-b|signoff-b|checks-b|eco-report) layout=eco-b;; \
+	    *) layout=none;; \
+	  esac; \
+	  if [ "$${broken#* $$layout }" != "$$broken" ]; then \
+	    echo "signoff: $$step skipped, because $$layout failed" | tee -a build/signoff_steps.txt; \
+	    skipped=$$((skipped + 1)); broken="$$broken$$step "; continue; \
+	  fi; \
+	  echo "signoff: $$step started"; start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory -k $$step; then result=passed; passed=$$((passed + 1)); \
+	  else result=failed; failed=$$((failed + 1)); broken="$$broken$$step "; fi; \
+	  case $$step in \
+	    signoff-a|signoff-b) verdict=$$(grep -o '"verdict": *"[A-Z]*"' build/signoff_$${step#signoff-}/report.json 2>/dev/null | head -1 | tr -d '"'); \
+	      result="$$result, $${verdict:-no report}";; \
+	  esac; \
+	  echo "signoff: $$step $$result in $$(($$(date +%s) - start)) s" | tee -a build/signoff_steps.txt; \
+	done; \
+	echo "signoff: summary"; cat build/signoff_steps.txt; \
+	echo "$$passed passed, $$failed failed, $$skipped skipped"; \
+	[ $$failed -eq 0 ] && [ $$skipped -eq 0 ]

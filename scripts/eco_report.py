@@ -1,0 +1,171 @@
+#!/usr/bin/env python3
+"""Revision B ECO report"""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+MODES = ("func", "shift")
+CORNERS = (("slow", "SS"), ("fast", "FF"))
+FILL_PREFIXES = ("FILLER", "DECAP")
+
+
+def read_cells(path):
+    """Return the DEF's units and a dict of instance name to (master, x, y)."""
+    text = Path(path).read_text()
+    units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text)
+    section = re.search(r"^COMPONENTS\s+\d+\s*;(.*?)^END COMPONENTS", text, re.S | re.M)
+    if not units or not section:
+        raise ValueError(f"{path} has no units or no COMPONENTS section")
+    cells = {}
+    for entry in section.group(1).split(";"):
+        fields = re.match(r"\s*-\s+(\S+)\s+(\S+)", entry)
+        if not fields:
+            continue
+        name, master = fields.groups()
+        if master.startswith(FILL_PREFIXES):
+            continue
+        place = re.search(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        x, y = (int(place.group(1)), int(place.group(2))) if place else (None, None)
+        cells[name] = (master, x, y)
+    return int(units.group(1)), cells
+
+
+def read_figures(path):
+    """Return the figures of one timing run as a dict of floats."""
+    figures = {}
+    for line in Path(path).read_text().splitlines():
+        parts = line.split()
+        if len(parts) == 2:
+            figures[parts[0]] = float(parts[1])
+    for key in ("setup_wns_ps", "setup_tns_ps", "hold_wns_ps", "hold_tns_ps", "slew_pins_over", "slew_clock_over"):
+        if key not in figures:
+            raise ValueError(f"{path} has no {key}")
+    return figures
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Compare revision B with revision A")
+    parser.add_argument("--start-def", required=True, help="revision A layout")
+    parser.add_argument("--final-def", required=True, help="revision B layout")
+    parser.add_argument("--before", required=True, help="folder of revision A timing figures")
+    parser.add_argument("--after", required=True, help="folder of revision B timing figures")
+    parser.add_argument("--cells-out", help="file that lists every touched instance")
+    parser.add_argument("--max-share", type=float, default=3.0, help="touched instances, percent")
+    parser.add_argument("--max-move", type=float, default=2.0, help="largest move, um")
+    args = parser.parse_args()
+
+    # Read the timing of both revisions
+    print("eco report: reading the timing figures")
+    try:
+        timing = {}
+        for revision, folder in (("before", args.before), ("after", args.after)):
+            for mode in MODES:
+                for corner, _ in CORNERS:
+                    timing[revision, mode, corner] = read_figures(Path(folder) / f"{mode}_{corner}.txt")
+    except (OSError, ValueError) as error:
+        print(f"eco report: FAIL {error}")
+        return 2
+
+    # Read the cells of both layouts
+    print(f"eco report: reading {args.start_def} and {args.final_def}")
+    try:
+        start_units, start = read_cells(args.start_def)
+        final_units, final = read_cells(args.final_def)
+    except (OSError, ValueError) as error:
+        print(f"eco report: FAIL {error}")
+        return 2
+    if start_units != final_units:
+        print(f"eco report: FAIL the layouts use {start_units} and {final_units} units per micron")
+        return 2
+
+    # Sort the instances into added, removed, resized and moved
+    added = sorted(set(final) - set(start))
+    removed = sorted(set(start) - set(final))
+    resized = []
+    moved = []
+    largest_move = 0.0
+    largest_name = "none"
+    for name in sorted(set(start) & set(final)):
+        master, x, y = start[name]
+        new_master, new_x, new_y = final[name]
+        if master != new_master:
+            resized.append(name)
+        if (x, y) != (new_x, new_y):
+            if None in (x, y, new_x, new_y):
+                distance = float("inf")
+            else:
+                distance = (abs(new_x - x) + abs(new_y - y)) / start_units
+            moved.append((name, distance))
+            if distance > largest_move:
+                largest_move = distance
+                largest_name = name
+    touched = set(added) | set(removed) | set(resized) | {name for name, _ in moved}
+    share = 100.0 * len(touched) / len(start)
+
+    # Print the timing table
+    failures = []
+    print()
+    print(f"{'Mode':6} {'Corner':6} {'Setup WNS ps':>22} {'Setup TNS ps':>24} {'Hold WNS ps':>20} {'Hold TNS ps':>20}")
+    for mode in MODES:
+        for corner, label in CORNERS:
+            before = timing["before", mode, corner]
+            after = timing["after", mode, corner]
+            cells = []
+            for key in ("setup_wns_ps", "setup_tns_ps", "hold_wns_ps", "hold_tns_ps"):
+                cells.append(f"{before[key]:9.1f} -> {after[key]:9.1f}")
+            print(f"{mode:6} {label:6} {cells[0]:>22} {cells[1]:>24} {cells[2]:>20} {cells[3]:>20}")
+            if after["setup_wns_ps"] < 0:
+                failures.append(f"setup misses by {-after['setup_wns_ps']:.1f} ps in {mode} at {label}")
+            if after["hold_wns_ps"] < 0:
+                failures.append(f"hold misses by {-after['hold_wns_ps']:.1f} ps in {mode} at {label}")
+            if after["slew_pins_over"] > 0:
+                failures.append(f"{after['slew_pins_over']:.0f} pins over a transition limit in {mode} at {label}")
+            if after["slew_clock_over"] > 0:
+                failures.append(f"{after['slew_clock_over']:.0f} clock pins over 60 ps in {mode} at {label}")
+    print()
+    print(f"{'Mode':6} {'Corner':6} {'Pins over a limit':>22} {'Clock pins over 60 ps':>24}")
+    for mode in MODES:
+        for corner, label in CORNERS:
+            before = timing["before", mode, corner]
+            after = timing["after", mode, corner]
+            data = f"{before['slew_pins_over']:.0f} -> {after['slew_pins_over']:.0f}"
+            clock = f"{before['slew_clock_over']:.0f} -> {after['slew_clock_over']:.0f}"
+            print(f"{mode:6} {label:6} {data:>22} {clock:>24}")
+
+    # Print the instances touched
+    print()
+    print(f"figure eco_cells_start {len(start)}")
+    print(f"figure eco_cells_added {len(added)}")
+    print(f"figure eco_cells_removed {len(removed)}")
+    print(f"figure eco_cells_resized {len(resized)}")
+    print(f"figure eco_cells_moved {len(moved)}")
+    print(f"figure eco_cells_touched {len(touched)} ({share:.2f}% of all, at most {args.max_share:g}%)")
+    print(f"figure eco_largest_move_um {largest_move:.3f} at {largest_name} (at most {args.max_move:g})")
+    if share > args.max_share:
+        failures.append(f"{share:.2f}% of the instances are touched")
+    if largest_move > args.max_move:
+        failures.append(f"{largest_name} moved {largest_move:.3f} um")
+    if removed:
+        failures.append(f"{len(removed)} instances removed, such as {removed[0]}")
+
+    # Write the list of touched instances
+    if args.cells_out:
+        lines = [f"added {name} {final[name][0]}" for name in added]
+        lines += [f"removed {name} {start[name][0]}" for name in removed]
+        lines += [f"resized {name} {start[name][0]} {final[name][0]}" for name in resized]
+        lines += [f"moved {name} {distance:.3f}" for name, distance in moved]
+        Path(args.cells_out).write_text("\n".join(lines) + "\n")
+        print(f"eco report: wrote {args.cells_out}")
+
+    for failure in failures:
+        print(f"eco report: FAIL {failure}")
+    if failures:
+        return 1
+    print("eco report: PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
