@@ -3,7 +3,7 @@
 FLOW_DIR ?= build/flow
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
-.PHONY: all synth floorplan pdn place cts global_route route final gds image check-floorplan timing-by-unit FORCE
+.PHONY: all synth floorplan pdn place cts global_route route hold final gds image check-floorplan timing-by-unit FORCE
 all: gds
 FORCE:
 .DELETE_ON_ERROR:
@@ -18,6 +18,7 @@ place: $(FLOW_DIR)/4_place.odb
 cts: $(FLOW_DIR)/5_cts.odb
 global_route: $(FLOW_DIR)/6_global_route.odb
 route: $(FLOW_DIR)/7_route.odb
+hold: $(FLOW_DIR)/7_hold.odb
 final: $(FLOW_DIR)/8_final.odb
 gds: $(FLOW_DIR)/final/reggiano.gds
 image: runs/layout.png
@@ -48,7 +49,9 @@ $(FLOW_DIR)/6_global_route.inputs: $(FLOW_DIR)/5_cts.odb flow/global_route.tcl $
 	$(call inputs_record,Platform Layers Scan Timing_repair Routing)
 $(FLOW_DIR)/7_route.inputs: $(FLOW_DIR)/6_global_route.odb flow/route.tcl $(LAYOUT_INPUTS) FORCE
 	$(call inputs_record,Platform Layers Routing)
-$(FLOW_DIR)/8_final.inputs: $(FLOW_DIR)/7_route.odb flow/final.tcl $(LAYOUT_INPUTS) FORCE
+$(FLOW_DIR)/7_hold.inputs: $(FLOW_DIR)/7_route.odb flow/hold.tcl $(LAYOUT_INPUTS) FORCE
+	$(call inputs_record,Platform Layers Scan Timing_repair Routing)
+$(FLOW_DIR)/8_final.inputs: $(FLOW_DIR)/7_hold.odb flow/final.tcl $(LAYOUT_INPUTS) FORCE
 	$(call inputs_record,Platform Layers Fill)
 
 # GDS merge
@@ -150,7 +153,7 @@ power-sources: $(FLOW_DIR)/final/reggiano.def
 # Revision B ECO
 # Revision B is an ECO on revision A's routed database, with its own limits and sign-off configuration.
 ECO_DIR ?= build/eco_b
-ECO_START ?= $(FLOW_DIR)/7_route.odb
+ECO_START ?= $(FLOW_DIR)/7_hold.odb
 ECO_START_DEF ?= $(FLOW_DIR)/final/reggiano.def
 ECO_START_NETLIST ?= $(FLOW_DIR)/final/reggiano.v
 ECO_TIMING := $(foreach mode,func shift,$(foreach corner,slow fast,$(mode)_$(corner).txt))

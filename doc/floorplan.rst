@@ -192,17 +192,28 @@ M1, M2       horizontal  0.018                     0.54                   rails
 M5           vertical    0.12         0.072        5.4         0.3        core
 M6           horizontal  0.288        0.096        5.4         0.513      core
 M5           vertical    0.12         0.072        2.16        0.3        each SRAM
-M8           horizontal  1.6          1.6          25          4.0        core
-M9           vertical    1.6          1.6          25          4.0        core, pins
+M7           vertical    0.544        0.512        12.48       2.0        core
+M8           horizontal  1.6          1.6          25          8.0        core
+M9           vertical    1.6          1.6          25          9.0        core, pins
 ===========  ==========  ===========  ===========  ==========  =========  ==========
 
 The rails follow every row. The core grid joins M1 to M2, M2 to M5, M5 to M6,
-M6 to M8 and M8 to M9. Over every SRAM a macro grid of M5 straps, with the
-same 2 um halo, joins the macro's M4 supply pins to the core's M6 straps. The
-cuts from M6 up to M8 and from M8 to M9 are placed at a set cut pitch (0.078
-and 0.114 um), because the kit's spacing rules reject the default via arrays.
-M7 carries no straps and is left to the signals. The block's supply pins are
-its M9 straps. The power grid script checks that both nets are connected.
+M6 to M7, M7 to M8 and M8 to M9. M6 and M8 both run horizontally, so they
+meet only through the vertical M7 straps, which feed every M6 strap each
+12.5 um. Over every SRAM a macro grid of M5 straps, with the same 2 um halo,
+joins the macro's M4 supply pins to the core's M6 straps. The cuts from M6 to
+M7, M7 to M8 and M8 to M9 are placed at a set cut pitch (0.078, 0.078 and
+0.114 um), because the kit's spacing rules reject the default via arrays.
+The M7 straps take about 8% of the M7 tracks from the signals. The M8 and
+M9 straps are centred in the core, so that the last pair lies about 10 um
+from each edge and the east column of FFT memories is fed like the rest.
+The block's supply pins are its M9 straps. The power grid script checks that
+both nets are connected.
+
+The first routed layout had no M7 straps. Its M6 straps then met the M8
+straps only where the two overlapped, at five rows, and sign-off read a
+static drop of 20.1% on VDD and 20.9% on VSS, worst at the two register
+files on the east edge (run record 03).
 
 Static IR drop
 --------------

@@ -22,6 +22,7 @@ Placement and chains      ``place``           ``4_place.odb``, ``.def``
 Clock tree and repair     ``cts``             ``5_cts.odb``, ``.def``
 Global routing            ``global_route``    ``6_global_route.odb``, ``.def``
 Detailed routing          ``route``           ``7_route.odb``, ``.def``
+Hold repair on the wires  ``hold``            ``7_hold.odb``, ``.def``
 Fill and hand-off views   ``final``           ``final/reggiano.odb``, ``.def``,
                                               ``.v``
 GDS merge                 ``gds``             ``final/reggiano.gds``

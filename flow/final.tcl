@@ -4,7 +4,7 @@ source flow/common.tcl
 puts "flow: fill and hand-off views"
 
 read_libraries {slow fast}
-read_db $results/7_route.odb
+read_db $results/7_hold.odb
 set ::clock_tree_built 1
 read_constraints
 set block [ord::get_db_block]

@@ -11,11 +11,11 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Core grid: rails on M1 and M2, straps on M5 and M6, supply pins on the M8 and M9 straps
+# Core grid: rails on M1 and M2, straps on M5 to M9, supply pins on the M9 straps
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-foreach {layer strap} [list M5 $m5_strap M6 $m6_strap M8 $m8_strap M9 $m9_strap] {
+foreach {layer strap} [list M5 $m5_strap M6 $m6_strap M7 $m7_strap M8 $m8_strap M9 $m9_strap] {
   add_pdn_stripe -grid core -layer $layer -width [dict get $strap width] -spacing [dict get $strap spacing] \
     -pitch [dict get $strap pitch] -offset [dict get $strap offset]
 }
@@ -23,8 +23,10 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Space the stacked cuts up to M8 and M9 apart, because the kit's spacing rules reject the default arrays
-add_pdn_connect -grid core -layers {M6 M8} -cut_pitch $cut_pitch_m6_m8
+# Space the cuts from M6 up to M9 apart, because the kit's spacing rules reject the default arrays.
+# M6 and M8 both run horizontally and meet only through the vertical M7 straps.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $cut_pitch_m7_m8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
 # Macro grid: M5 straps over every SRAM, joined to its M4 pins and to the core M6 straps

@@ -38,10 +38,14 @@ set synchronizer_pattern *synchron*
 set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
-set m8_strap {width 1.6 spacing 1.6 pitch 25.0 offset 4.0}
-set m9_strap {width 1.6 spacing 1.6 pitch 25.0 offset 4.0}
+# M7 runs across M6 and M8, which both run horizontally, so that every M6 strap is fed each 12.5 um
+set m7_strap {width 0.544 spacing 0.512 pitch 12.48 offset 2.0}
+# The M8 and M9 pairs are centred in the core, so that the east and west edges are fed alike
+set m8_strap {width 1.6 spacing 1.6 pitch 25.0 offset 8.0}
+set m9_strap {width 1.6 spacing 1.6 pitch 25.0 offset 9.0}
 set macro_m5_strap {width 0.12 spacing 0.072 pitch 2.16 offset 0.3}
-set cut_pitch_m6_m8 0.078
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m7_m8 0.078
 set cut_pitch_m8_m9 0.114
 
 # Placement
@@ -58,6 +62,8 @@ set sram_clock_buffer BUFx12_ASAP7_75t_R
 # Timing repair
 set setup_margin 25
 set hold_margin 18
+# Hold margin over the limit when the routed wires are timed, for the gap to the sign-off timer
+set routed_hold_margin 4
 
 # Routing
 set layer_adjustment 0.25
