@@ -21,12 +21,13 @@ route: $(FLOW_DIR)/7_route.odb
 hold: $(FLOW_DIR)/7_hold.odb
 final: $(FLOW_DIR)/8_final.odb
 gds: $(FLOW_DIR)/final/reggiano.gds
-image: runs/layout.png
+image: runs/layout.png runs/layout_routed.png
 
 # Record the content of a stage's inputs and of the settings sections it reads;
-# the stage is redone only when this record changes
+# the stage is redone only when this record changes. A section's title is a
+# comment after a blank line, so that comments inside a section stay in it.
 hash := \#
-settings_sections = true; $(foreach section,$(1),awk -v want='$(section)' '/^$(hash) /{name = substr($$0, 3); gsub(/ /, "_", name); on = (name == want)} on' flow/settings.tcl;)
+settings_sections = true; $(foreach section,$(1),awk -v want='$(section)' '/^$(hash) / && previous == "" {name = substr($$0, 3); gsub(/ /, "_", name); on = (name == want)} {previous = $$0} on' flow/settings.tcl;)
 define inputs_record
 	@mkdir -p $(FLOW_DIR)
 	@{ md5sum $(filter-out FORCE,$^); { $(call settings_sections,$(1)) } | md5sum; } > $@.new
@@ -266,11 +267,14 @@ SIGNOFF_STEPS := gds eco-b views views-b signoff-a signoff-b checks checks-b eco
 
 .PHONY: signoff signoff-a signoff-b checks-b
 
+# Write a run's figures to runs/signoff.csv with SIGNOFF_FLAGS=--record
+SIGNOFF_FLAGS ?=
+
 signoff-a:
-	signoff run signoff/reggiano.toml --out build/signoff_a
+	signoff run signoff/reggiano.toml --out build/signoff_a $(SIGNOFF_FLAGS)
 
 signoff-b:
-	signoff run signoff/reggiano_b.toml --out build/signoff_b
+	signoff run signoff/reggiano_b.toml --out build/signoff_b $(SIGNOFF_FLAGS)
 
 checks-b:
 	$(MAKE) --no-print-directory checks REVISION=B

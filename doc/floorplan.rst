@@ -191,36 +191,49 @@ Layer        Direction   Width (um)   Spacing      Pitch (um)  Offset     Grid
 M1, M2       horizontal  0.018                     0.54                   rails
 M5           vertical    0.12         0.072        5.4         0.3        core
 M6           horizontal  0.288        0.096        5.4         0.513      core
-M5           vertical    0.12         0.072        2.16        0.3        each SRAM
-M7           vertical    0.544        0.512        12.48       2.0        core
-M8           horizontal  1.6          1.6          25          8.0        core
-M9           vertical    1.6          1.6          25          9.0        core, pins
+M7           vertical    0.544        0.512        8.32        8.0        core
+M8           horizontal  1.6          1.6          12.5        3.0        core
+M9           vertical    4.0          2.0          25          13.0       core, pins
+M5           vertical    0.312        0.072        2.16        0.3        each SRAM
+M6           horizontal  0.544        0.096        2.7         0.5        each SRAM
+M7           vertical    0.544        0.512        4.16        0.5        each SRAM
 ===========  ==========  ===========  ===========  ==========  =========  ==========
 
 The rails follow every row. The core grid joins M1 to M2, M2 to M5, M5 to M6,
 M6 to M7, M7 to M8 and M8 to M9. M6 and M8 both run horizontally, so they
 meet only through the vertical M7 straps, which feed every M6 strap each
-12.5 um. Over every SRAM a macro grid of M5 straps, with the same 2 um halo,
-joins the macro's M4 supply pins to the core's M6 straps. The cuts from M6 to
+8.3 um. Over every SRAM a macro grid, with the same 2 um halo, takes the
+place of the core straps on M5 to M7. It joins the macro's M4 supply pins
+through M5, M6 and M7 to the core's M8 straps, with straps wider or twice as
+dense as the core's, because a macro draws its current into a small area.
+Sign-off's drop analysis gives each FFT register file 8.2 mW in 234 um2. The cuts from M6 to
 M7, M7 to M8 and M8 to M9 are placed at a set cut pitch (0.078, 0.078 and
 0.114 um), because the kit's spacing rules reject the default via arrays.
-The M7 straps take about 8% of the M7 tracks from the signals. The M8 and
-M9 straps are centred in the core, so that the last pair lies about 10 um
-from each edge and the east column of FFT memories is fed like the rest.
+The core's M7 straps take about 13% of the M7 tracks from the signals. The
+kit allows M7 no wider than 0.544 um, so the M7 pairs stand close together.
+M8 carries no signals, so its pairs stand every 12.5 um, and no M7 strap
+carries current more than about 6 um to reach one. The M8 pairs are centred
+in the core. The M9 pairs are set so that the east pair lies over the east
+column of FFT register files, which draw the most current for their area.
 The block's supply pins are its M9 straps. The power grid script checks that
 both nets are connected.
 
 The first routed layout had no M7 straps. Its M6 straps then met the M8
 straps only where the two overlapped, at five rows, and sign-off read a
 static drop of 20.1% on VDD and 20.9% on VSS, worst at the two register
-files on the east edge (run record 03).
+files on the east edge. Run record 03 follows the grid from there to its
+present drop of 1.15%.
 
 Static IR drop
 --------------
 
 The limit is 2% per rail. For the analysis the macros draw the power that the
 requirements give: 5 mW for each fakeram7_2048x39 and fakeram7_256x256, 4 mW
-for each fakeram_256x128 and 2 mW for each other macro, 50 mW in all. Of
+for each fakeram_256x128 and 2 mW for each other macro, 50 mW in all.
+Sign-off adds these figures to the power that the macros' Liberty views give
+on the simulated workload (47 mW), so its analysis draws 97 mW from the
+macros, about twice what the requirements give, and its drop is pessimistic
+by that much. Of
 this, 42 mW falls on the slices and the history column, about 31,000 um2, or
 about 1.4 W/mm2 before any logic. With single feed points 50 um apart this
 kit gave 2.7% at 1.6 W/mm2 (design review R9). Sign-off therefore feeds
@@ -229,12 +242,13 @@ bumps are laid out in the integration notes.
 
 The feed points are listed in ``signoff/power_sources.toml``, which
 ``scripts/bump_sources.py`` writes from the M9 straps of the routed layout
-(``make power-sources``). Each rail has a bump every 50 um along every second
-one of its own M9 straps. The VSS bumps start half a pitch (25 um) higher
-than the VDD bumps, and their straps lie between the VDD bump straps, so the
-bumps of the two rails interleave. A bump is placed only where its whole
-16 um pad lies on the strap, and it is fed at nine points 2 um apart across
-the pad. Sign-off analyses the drop on the routed layout.
+(``make power-sources``). The bumps stand on every second M9 pair, counted
+from the east edge, so that the east pair over the FFT register files has
+bumps. Along a pair the two rails alternate 25 um apart, so each rail has a
+bump every 50 um along its strap and a column every 50 um across the block.
+A bump is placed only where its whole 16 um pad lies on the strap, and it is
+fed at nine points 2 um apart across the pad. Sign-off analyses the drop on
+the routed layout.
 
 ======  ===========  =====  ======
 Rail    M9 straps    Bumps  Points

@@ -35,7 +35,7 @@ Build revision A first, then run::
   make eco-report
 
 ``make eco-b`` extracts revision A's final DEF, runs ``eco/revision_b.tcl``
-on ``build/flow/7_route.odb`` and writes ``build/eco_b/reggiano_b.odb``,
+on ``build/flow/7_hold.odb`` and writes ``build/eco_b/reggiano_b.odb``,
 ``.def``, ``.v``, ``.spef`` and ``.gds``. The GDS is merged with
 ``scripts/merge_gds.py``, as for revision A. To run the ECO on another
 revision A layout, set ``ECO_START``, ``ECO_START_DEF`` and

@@ -29,13 +29,17 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $cut_pitch_m7_m8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
-# Macro grid: M5 straps over every SRAM, joined to its M4 pins and to the core M6 straps
+# Macro grid: M5 to M7 straps over every SRAM, joined to its M4 pins and to the core M8 straps
 define_pdn_grid -name sram -macro -cells {fakeram.* fakeregfile.*} -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] \
   -voltage_domains CORE
-add_pdn_stripe -grid sram -layer M5 -width [dict get $macro_m5_strap width] -spacing [dict get $macro_m5_strap spacing] \
-  -pitch [dict get $macro_m5_strap pitch] -offset [dict get $macro_m5_strap offset]
+foreach {layer strap} [list M5 $macro_m5_strap M6 $macro_m6_strap M7 $macro_m7_strap] {
+  add_pdn_stripe -grid sram -layer $layer -width [dict get $strap width] -spacing [dict get $strap spacing] \
+    -pitch [dict get $strap pitch] -offset [dict get $strap offset]
+}
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+add_pdn_connect -grid sram -layers {M7 M8} -cut_pitch $cut_pitch_m7_m8
 
 pdngen
 

@@ -38,12 +38,18 @@ set synchronizer_pattern *synchron*
 set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
-# M7 runs across M6 and M8, which both run horizontally, so that every M6 strap is fed each 12.5 um
-set m7_strap {width 0.544 spacing 0.512 pitch 12.48 offset 2.0}
-# The M8 and M9 pairs are centred in the core, so that the east and west edges are fed alike
-set m8_strap {width 1.6 spacing 1.6 pitch 25.0 offset 8.0}
-set m9_strap {width 1.6 spacing 1.6 pitch 25.0 offset 9.0}
-set macro_m5_strap {width 0.12 spacing 0.072 pitch 2.16 offset 0.3}
+# M7 runs across M6 and M8, which both run horizontally, so that every M6 strap is fed each 8.3 um.
+# The kit allows M7 no wider than 0.544 um, so the pairs stand close, and one lies over the east register files.
+set m7_strap {width 0.544 spacing 0.512 pitch 8.32 offset 8.0}
+# The M8 pairs are centred in the core. The east M9 pair lies over the east FFT register files, which draw
+# the most current for their area, so that both rails reach them without a run along M8.
+set m8_strap {width 1.6 spacing 1.6 pitch 12.5 offset 3.0}
+set m9_strap {width 4.0 spacing 2.0 pitch 25.0 offset 13.0}
+# Over the macros, M5 to M7 stand wider or denser than in the core, because each FFT register file draws
+# over 8 mW into 234 um2, and the core straps alone dropped 15 mV between its pins and M8.
+set macro_m5_strap {width 0.312 spacing 0.072 pitch 2.16 offset 0.3}
+set macro_m6_strap {width 0.544 spacing 0.096 pitch 2.7 offset 0.5}
+set macro_m7_strap {width 0.544 spacing 0.512 pitch 4.16 offset 0.5}
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m7_m8 0.078
 set cut_pitch_m8_m9 0.114

@@ -13,11 +13,16 @@ foreach macro $macro_masters {
 read_def $::env(LAYOUT_DEF)
 puts "image: read $::env(LAYOUT_DEF)"
 
-# Hide the wires and the grid, so that macros and cells stand out
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
+# Hide the wires and the grid, so that macros and cells stand out, unless the routed wires are asked for
+set wires [expr {[info exists ::env(LAYOUT_WIRES)] && $::env(LAYOUT_WIRES)}]
+gui::set_display_controls "Layers/*" visible $wires
+gui::set_display_controls "Nets/Power" visible $wires
+gui::set_display_controls "Nets/Ground" visible $wires
 gui::set_display_controls "Instances/*" visible true
+
+# Hide the M8 and M9 straps, which would cover the signal layers below
+gui::set_display_controls "Layers/M8" visible false
+gui::set_display_controls "Layers/M9" visible false
 
 # Draw the whole die, wide enough that cells are drawn; the default view fails to save for a die this large
 set die [[ord::get_db_block] getDieArea]
