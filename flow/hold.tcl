@@ -36,6 +36,13 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
+# Repair transitions and loads on the routed wires, since the last repair of
+# setup can leave a small rebuffer driving a large cell
+set cells_before [llength [$block getInsts]]
+repair_design -slew_margin 5 -cap_margin 5
+puts "flow: design repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"
+detailed_placement -max_displacement {2 1}
+
 # Hold every placed cell, so that the repair adds buffers and moves nothing
 set placed_cells {}
 foreach inst [$block getInsts] {
@@ -111,5 +118,8 @@ detailed_route -output_drc $results/7_hold_drc.rpt \
   -top_routing_layer [lindex [split $signal_layers -] 1] \
   -verbose 0
 puts "flow: detailed routing done with [detailed_route_num_drvs] violations"
+
+# Count what is still over a limit, on the wires before this stage's routing
+puts "flow: [sta::max_slew_violation_count] pins over a transition limit, [sta::max_capacitance_violation_count] over a load limit"
 
 write_stage 7_hold
