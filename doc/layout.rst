@@ -88,3 +88,16 @@ after it with a margin of 18 ps. Both are repaired again on the global
 routes. The hold margin covers the AXI inputs in shift mode, where their
 registers are timed against the mean arrival of all of ``clk`` and so lose
 the delay of the AXI clock gate, which the func mode never shows.
+
+Repair on the routed wires
+--------------------------
+
+The repairs before routing work on estimated wires. The routed clock wires
+can take up to about 25 ps of the hold margin, and a small buffer that
+setup repair left can drive a large cell over its transition limit. The
+``hold`` stage therefore extracts the routed wires, repairs transitions and
+loads with a margin of 5%, then repairs hold at both corners against the
+limit plus 4 ps, with every placed cell locked and the port delays of shift
+mode added. It routes again only the nets whose pins changed, and prints the
+pins still over a limit. On the signed-off layout it resized one driver and
+added no cell.

@@ -109,11 +109,12 @@ clock slew check, ``make check-clock-slew REVISION=B``.
 Result on the current revision A layout
 ---------------------------------------
 
+These figures come from the revision A layout of commit ``b44831f``.
 Revision A already meets hold with 10 ps of uncertainty, because its own
-hold repair keeps 10 ps in hand. The ECO therefore adds no hold buffer. It
-adds 38 buffers on the data nets that were over 90 ps at SS, resizes four
-clock drivers and moves three cells, 43 of 128,454 instances (0.03%).
-Two of the resized drivers (``sram_clock_buffer_11`` and ``_12``) stand
+hold repair keeps 14 ps in hand. The ECO therefore adds no hold buffer. It
+adds 39 buffers on the data nets that were over 90 ps at SS, resizes three
+SRAM clock buffers and moves three cells, 43 of 128,182 instances (0.03%).
+Two of the resized buffers (``sram_clock_buffer_11`` and ``_12``) stand
 against the east row-end tap and grew westward by 0.756 um, the largest
 move.
 
@@ -121,14 +122,13 @@ move.
 Mode    Corner  Setup WNS (ps)  Setup TNS (ps)  Hold WNS (ps)   Hold TNS (ps)
                 A, then B       A, then B       A, then B       A, then B
 ======  ======  ==============  ==============  ==============  ==============
-func    SS      22.2, 22.2      0, 0            32.1, 32.1      0, 0
-func    FF      211.9, 210.9    0, 0            9.5, 8.5        0, 0
-shift   SS      4533.4, 4541.2  0, 0            32.1, 32.1      0, 0
-shift   FF      4764.4, 4768.5  0, 0            6.8, 9.0        0, 0
+func    SS      25.4, 25.4      0, 0            30.4, 30.3      0, 0
+func    FF      214.5, 214.3    0, 0            7.7, 7.5        0, 0
+shift   SS      4535.1, 4535.1  0, 0            30.3, 30.3      0, 0
+shift   FF      4765.3, 4764.5  0, 0            7.3, 6.5        0, 0
 ======  ======  ==============  ==============  ==============  ==============
 
-Both revisions are timed here under the revision B constraints. At SS, 56
-pins of revision A are over a transition limit and none of revision B. The
-largest clock-pin transition of revision B is 54.8 ps at SS and 44.8 ps at
-FF. Sign-off of revision B (slack, electrical and frozen only) reads a
-setup slack of 22.9 ps and a hold slack of 7.8 ps.
+Both revisions are timed here under the revision B constraints. At SS, 37
+data pins and two clock pins of revision A are over a transition limit of
+revision B, and none of revision B. Sign-off of revision B is in run record
+04.

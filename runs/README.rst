@@ -2,8 +2,11 @@ Runs
 ====
 
 One row per run that decided something. Timing is at the slow corner with
-5% OCV and the specification's uncertainty. A record of each run stands
-beside this table.
+5% OCV and the specification's uncertainty, from the flow's own timer or from
+sign-off as marked. Overflow is that of global routing, which stops on any.
+Area is the standard-cell area in um2. A record of each run stands beside
+this table, and ``signoff.csv`` holds the figures of the last recorded
+sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -28,3 +31,83 @@ beside this table.
      - not run
      - 36,469 with macros
      - ``01_first_synthesis.rst``
+   * - lay-scan-en
+     - not committed
+     - placement
+     - -121.2
+     - -113.6
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``02_first_layout.rst``
+   * - lay-l12
+     - not committed
+     - detailed route, sign-off in part
+     - -45.0 (sign-off)
+     - not read
+     - -0.5 (sign-off)
+     - 0
+     - 2 router markers
+     - not read
+     - ``02_first_layout.rst``
+   * - lay-hold18
+     - 4ce573b
+     - detailed route, sign-off in part
+     - +22.9 (sign-off)
+     - 0
+     - +10.9 (sign-off)
+     - 0
+     - 0 router markers
+     - 16,172
+     - ``02_first_layout.rst``
+   * - ir-2
+     - 665bf24
+     - routed hold stage
+     - +27.4 (flow)
+     - 0
+     - +14.8 (flow)
+     - 0
+     - 0 router markers
+     - not read
+     - ``03_power_grid.rst``
+   * - ir-3
+     - not committed
+     - full sign-off
+     - +22.9 (sign-off)
+     - 0
+     - +10.7 (sign-off)
+     - 0
+     - pass
+     - 16,171
+     - ``03_power_grid.rst``
+   * - ir-5
+     - ff56441
+     - full sign-off
+     - +26.4 (sign-off)
+     - 0
+     - +11.1 (sign-off)
+     - 0
+     - pass
+     - 16,155
+     - ``04_signoff.rst``
+   * - signoff-a
+     - b44831f
+     - full sign-off
+     - +26.4 (sign-off)
+     - 0
+     - +11.1 (sign-off)
+     - 0
+     - pass
+     - 16,155
+     - ``04_signoff.rst``
+   * - signoff-b
+     - b44831f
+     - ECO, full sign-off
+     - +26.4 (sign-off)
+     - 0
+     - +6.4 (sign-off, 10 ps uncertainty)
+     - 0
+     - pass
+     - 16,158
+     - ``04_signoff.rst``

@@ -67,5 +67,5 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 [frozen]
 start = "$start_def"
 keep = ["pins", "pin_order", "outline", "logic", "clock_tree"]
-except = ["clkbuf_0__017827_", "sram_clock_buffer_0", "sram_clock_buffer_11", "sram_clock_buffer_12"]
+except = ["sram_clock_buffer_0", "sram_clock_buffer_11", "sram_clock_buffer_12"]
 reason = "revision B adds hold and transition buffers and resizes clock drivers on revision A's layout, which keeps its floorplan, pins, logic and clock tree"
