@@ -162,20 +162,19 @@ against those on ``clk``, because the paths between the two are timed as
 synchronous, and it must hold the port registers close to the mean arrival
 that the port budgets count from.
 
-Sign-off measured the tree in func mode on the last layout of the run record
-"First layouts of the full netlist", the run with a clock slew target of
-35 ps and a hold margin of 18 ps. Insertion is the mean
-clock arrival over the registers of a clock, and port skew the largest
-difference between a port register's arrival and that mean.
+Sign-off measured the tree in func mode on the signed-off layout of commit
+``b44831f`` (run record 04). Insertion is the mean clock arrival over the
+registers of a clock, and port skew the largest difference between a port
+register's arrival and that mean.
 
 ======  ================  =================  ================  =================
 Corner  clk insertion     aclk insertion     clk port skew     aclk port skew
         (ps)              (ps)               (ps)              (ps)
 ======  ================  =================  ================  =================
-SS      509.8             524.3              13.5              13.0
-TT      363.2             373.5              8.3               8.4
-FF      278.2             286.8              5.8               5.9
+SS      516.3             529.1              15.0              13.0
+TT      367.7             376.7              9.5               8.6
+FF      281.7             289.0              6.3               6.1
 ======  ================  =================  ================  =================
 
-The worst register clock slew on that layout was 24 ps, at the typical
+The worst register clock slew on that layout was 24.6 ps, at the typical
 corner.
