@@ -68,11 +68,27 @@ of every row), and sizes the core again with them on the row grid (sites of
 * A_core = (A_cells + A_taps + A_macros) / 0.52 = 73,917 um2
 * W = sqrt(A_core / 1.2) = 248.19 um, rounded to 4,596 sites
 * H = 0.27 x round(A_core / W / 0.27), which is 1,103 rows
-* die = core with a margin of 2.16 um on every side
+* die width = W + 2 x 2.16 um = 252.504 um
+* die height = 0.27 x round(1.2 x 252.504 / 0.27) = 0.27 x 1,122 = 302.940 um
+* vertical margins: 1,122 - 1,103 = 19 rows, 9 below the core (2.430 um)
+  and 10 above it (2.700 um)
 
-The core is then 1.2000 times as tall as wide, to four digits. The tap step
-places fewer cells than the estimate, because no taps stand under the
-macros, so the starting utilization comes out just under the target.
+The core is then 1.2000 times as tall as wide, to four digits, and the die
+1.19974 times, within 0.03% of 1.2. The die's area is 76,494 um2. Both
+vertical margins are whole rows, because the M2 tracks repeat every row from
+the die's origin, and rounding the die's height to the row grid moves its
+ratio by at most 0.135 / 252.504, or 0.05%. The floorplan script stops if
+either margin falls under 2.16 um. The tap step places fewer cells than the
+estimate, because no taps stand under the macros, so the starting
+utilization comes out just under the target.
+
+``make check-floorplan`` holds the placed layout to both ratios: the core
+within 1% of 1.2 and the die within 0.1% of 1.2, with at least 2.16 um
+between core and die on the south and north sides. On the die of 252.504 x
+302.130 um that the core had with a margin of 2.16 um on every side, the
+check fails::
+
+    FAIL  die ratio: die 252.504 x 302.130 um, height / width 1.19654 (target 1.2 within 0.1%), margins 2.160 um south and 2.160 um north
 
 ======================================  ================================
 Figure                                  Value
@@ -80,7 +96,8 @@ Figure                                  Value
 Cell area, 16,301 scan flops included   13,927 um2
 Tap estimate                            7,700 cells, 225 um2
 Core, W x H                             248.184 x 297.810 um
-Die                                     252.504 x 302.130 um
+Die                                     252.504 x 302.940 um
+Core origin                             (2.160, 2.430) um
 Taps and end caps placed                6,750 cells, 197 um2
 Starting utilization                    51.97%
 ======================================  ================================

@@ -99,13 +99,22 @@ set sites [expr {round($core_width / $site_width)}]
 set core_width [expr {$sites * $site_width}]
 set rows [expr {round($core_area / $core_width / $row_height)}]
 set core_height [expr {$rows * $row_height}]
+
+# Make the die 1.2 times as tall as wide around the core
+# Both vertical margins are whole rows, because the M2 tracks repeat every row from the die's origin.
+set die_x1 [expr {$core_width + 2 * $core_margin}]
+set die_y1 [expr {round($die_aspect * $die_x1 / $row_height) * $row_height}]
+set margin_rows [expr {round(($die_y1 - $core_height) / $row_height)}]
 set core_x0 $core_margin
-set core_y0 $core_margin
+set core_y0 [expr {($margin_rows / 2) * $row_height}]
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
-set die_x1 [expr {$core_x1 + $core_margin}]
-set die_y1 [expr {$core_y1 + $core_margin}]
+if {$core_y0 < $core_margin || $die_y1 - $core_y1 < $core_margin} {
+  error "the die leaves less than $core_margin um above or below the core"
+}
 puts [format "flow: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" $cell_area $macro_area $core_width $core_height]
+puts [format "flow: die %.3f x %.3f um, height / width %.5f, core at %.3f um from the south edge" \
+  $die_x1 $die_y1 [expr {$die_y1 / $die_x1}] $core_y0]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_x1 $die_y1] \

@@ -19,6 +19,7 @@ set pin_layer_vertical M5
 # Floorplan
 set core_utilization 0.52
 set core_aspect 1.2
+set die_aspect 1.2
 set core_margin 2.16
 set tap_distance 25
 set macro_halo 2.0

@@ -191,16 +191,27 @@ def main():
     check = Checker()
     print(f"check: {arguments.placed_def}")
 
-    # Core outline from the die and the margin
+    # Core outline from the die, the side margin and the rows
     margin = float(settings["core_margin"])
     die = layout["die"]
-    core = (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin)
+    row_ys = sorted({y for _, y, _, _, _ in layout["rows"]})
+    row_height = min(b - a for a, b in zip(row_ys, row_ys[1:]))
+    core = (die[0] + margin, row_ys[0], die[2] - margin, row_ys[-1] + row_height)
     core_width, core_height = core[2] - core[0], core[3] - core[1]
     core_area = core_width * core_height
     aspect = float(settings["core_aspect"])
     ratio = core_height / core_width
-    check.report("outline ratio", abs(ratio - aspect) <= 0.01 * aspect,
+    check.report("core ratio", abs(ratio - aspect) <= 0.01 * aspect,
                  f"core {core_width:.3f} x {core_height:.3f} um, height / width {ratio:.4f} (target {aspect})")
+
+    # Die outline: 1.2 times as tall as wide within 0.1%, around the core
+    die_width, die_height = die[2] - die[0], die[3] - die[1]
+    die_aspect = float(settings["die_aspect"])
+    die_ratio = die_height / die_width
+    south, north = core[1] - die[1], die[3] - core[3]
+    check.report("die ratio", abs(die_ratio - die_aspect) <= 0.001 * die_aspect and min(south, north) >= margin,
+                 f"die {die_width:.3f} x {die_height:.3f} um, height / width {die_ratio:.5f} (target {die_aspect} within 0.1%), "
+                 f"margins {south:.3f} um south and {north:.3f} um north")
 
     # Starting utilization: cells, taps and macros over the core
     target = float(settings["core_utilization"])
