@@ -4,9 +4,16 @@
 set_cmd_units -time ps -capacitance fF
 
 # Shift clock
-# The AXI clock gate is held open by scan_en, so clk is the only clock.
 set clk_period 10000
 create_clock -name clk -period $clk_period [get_ports clk]
+
+# AXI clock
+# Declare aclk on the output of the AXI clock gate as in func mode. scan_en holds
+# the gate open, so aclk follows every clk edge here, and the AXI ports can count
+# from the arrival at the AXI registers, which sit a gate's delay behind clk.
+set axi_gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *u_axi_clock_gate*]
+create_generated_clock -name aclk -source [get_ports clk] -divide_by 1 \
+  [get_pins -of_objects $axi_gate -filter "direction == output"]
 
 # Clock margins
 set_clock_uncertainty -setup 27 [all_clocks]
@@ -34,10 +41,20 @@ set_max_transition 120 [current_design]
 # Port budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl
 set clk_outside [at_mean_arrival clk]
+set aclk_outside [at_mean_arrival aclk]
 
-# Every data port at half the shift period
-set data_inputs [get_ports * -filter "direction == input && name != clk && name != scan_en"]
+# AXI4-Lite, AXI reset and interrupt at half the shift period
+set axi_inputs [get_ports {s_axi_* aresetn} -filter "direction == input"]
+set axi_outputs [get_ports {s_axi_* irq} -filter "direction == output"]
+set_input_delay {*}$aclk_outside -max [expr {0.5 * $clk_period}] $axi_inputs
+set_input_delay {*}$aclk_outside -min 0 $axi_inputs
+set_output_delay {*}$aclk_outside -max [expr {0.5 * $clk_period}] $axi_outputs
+set_output_delay {*}$aclk_outside -min 0 $axi_outputs
+
+# Every other data port at half the shift period
+set data_inputs [get_ports * -filter "direction == input && name != clk && name != scan_en && name !~ s_axi_* && name != aresetn"]
+set data_outputs [get_ports * -filter "direction == output && name !~ s_axi_* && name != irq"]
 set_input_delay {*}$clk_outside -max [expr {0.5 * $clk_period}] $data_inputs
 set_input_delay {*}$clk_outside -min 0 $data_inputs
-set_output_delay {*}$clk_outside -max [expr {0.5 * $clk_period}] [all_outputs]
-set_output_delay {*}$clk_outside -min 0 [all_outputs]
+set_output_delay {*}$clk_outside -max [expr {0.5 * $clk_period}] $data_outputs
+set_output_delay {*}$clk_outside -min 0 $data_outputs

@@ -18,6 +18,8 @@ clk      892.857       port ``clk``
 aclk     1,785.714     output of the AXI clock gate ``u_axi_clock_gate``, a
                        generated clock on ``clk`` edges 1, 2 and 5
 clk      10,000        port ``clk`` in shift mode
+aclk     10,000        output of the AXI clock gate in shift mode, a generated
+                       clock that divides ``clk`` by 1
 =======  ============  ==========================================================
 
 You supply the phase of the AXI clock on ``aclk_en``, high in the ``clk``
@@ -39,10 +41,10 @@ Modes
 
 ========  ====================  ==================================================
 Mode      Clocks                Case analysis
-========  ====================  ==================================================
-func      ``clk``, ``aclk``     ``scan_en`` = 0
-shift     ``clk`` at 100 MHz    ``scan_en`` = 1
-========  ====================  ==================================================
+========  =============================  ==========================================
+func      ``clk``, ``aclk``              ``scan_en`` = 0
+shift     ``clk``, ``aclk`` at 100 MHz   ``scan_en`` = 1
+========  =============================  ==========================================
 
 In func, ``scan_en`` = 0 turns off the scan paths, releases the clock gates'
 test enables and lets the SRAM chip enables follow the logic. In shift,
@@ -81,8 +83,8 @@ one file per mode, in picoseconds and femtofarads. Each file is arranged in
 the same order:
 
 1. units,
-2. the clocks (``clk``, and in func the generated ``aclk`` on the gate's
-   output pin, found by its cell type and instance name),
+2. the clocks (``clk`` and the generated ``aclk`` on the gate's output pin,
+   found by its cell type and instance name),
 3. clock margins (setup and hold uncertainty, clock transition limit),
 4. case analysis on ``scan_en``, with its reason,
 5. port drive (a BUFx2 cell) and load (10 fF),
@@ -135,8 +137,16 @@ output registers to ``out_*``      clk    892.857        450             415.9
 registers to ``s_axi_*`` outputs   aclk   1,785.714      800             958.7
 ``aresetn`` to its register        aclk   1,785.714      892.9 (50%)     865.9
 register to ``irq``                aclk   1,785.714      892.9 (50%)     865.9
-every data port in shift           clk    10,000         5,000 (50%)     4,973
+AXI ports in shift                 aclk   10,000         5,000 (50%)     4,973
+every other data port in shift     clk    10,000         5,000 (50%)     4,973
 =================================  =====  =============  ==============  ===============
+
+In shift, the AXI ports (``s_axi_*``, ``aresetn`` and ``irq``) count from the
+mean arrival of ``aclk``, as in func. scan_en holds the AXI clock gate open,
+so ``aclk`` there is ``clk`` delayed by the gate and its branch. When these
+ports counted from the mean arrival of all of ``clk``, their hold checks lost
+that delay against func mode, about 7 ps at FF, and three AXI address
+registers missed hold by 1.7 ps at sign-off (run record 02).
 
 The tightest input is ``tx_*``, with 375.9 ps. ``aclk_en`` is checked against
 the clock at the gate's own clock pin, which arrives earlier than the

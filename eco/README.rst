@@ -62,8 +62,9 @@ It then makes these edits, in this order:
 2. Every clock cell is marked dont-touch, and every other placed cell is
    locked, so that the repairs add cells but move and resize none.
 3. Data transitions are repaired with an 8% margin.
-4. Hold is repaired at both corners against 14 ps of uncertainty, with the
-   port delays of shift mode added, so that one pass covers both modes.
+4. Hold is repaired at both corners against 14 ps of uncertainty. The
+   ports count from the same clocks in both modes, so the functional
+   constraints cover the shift paths too.
 5. The new cells, and the data cells that overlap a resized clock driver,
    are legalized within 1 um in x and in y. Every clock cell stays where
    it is.
@@ -82,7 +83,7 @@ Report
 
 ``make eco-report`` times revision A (under the revision B constraints)
 and revision B in both modes at SS and FF, one corner a session, with
-``scripts/eco_timing.tcl``. ``scripts/eco_report.py`` then compares the two
+``scripts/layout_timing.tcl``. ``scripts/eco_report.py`` then compares the two
 layouts cell by cell and prints:
 
 * setup and hold WNS and TNS before and after, per mode and corner,

@@ -163,13 +163,6 @@ puts "eco: [llength $clock_cells] clock cells and [llength $placed_cells] placed
 # Repair data transitions with a margin for the sign-off extraction
 repair_design -slew_margin 8
 
-# Time the ports against the core clock too, as shift mode does
-# Shift mode counts every port from the mean arrival of clk, and hold repair must cover both modes.
-set shift_outside [at_mean_arrival clk]
-set shift_inputs [get_ports * -filter "direction == input && name != clk && name != $scan_en_port"]
-set_input_delay {*}$shift_outside -min 0 -add_delay $shift_inputs
-set_output_delay {*}$shift_outside -min 0 -add_delay [all_outputs]
-
 # Repair hold at both corners against 4 ps more than the limit
 # The margin covers the gap to the sign-off timer, and a hold margin just under
 # zero keeps the repair from padding endpoints that already meet it.

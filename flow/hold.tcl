@@ -52,13 +52,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Time the ports against the core clock too, as shift mode does
-# Shift mode counts every port from the mean arrival of clk, and the repair must cover both modes.
-set shift_outside [at_mean_arrival clk]
-set shift_inputs [get_ports * -filter "direction == input && name != clk && name != $scan_en_port"]
-set_input_delay {*}$shift_outside -min 0 -add_delay $shift_inputs
-set_output_delay {*}$shift_outside -min 0 -add_delay [all_outputs]
-
 # Repair hold at both corners against the limit plus the routed-stage margin
 # A hold margin just under zero keeps the repair from padding endpoints that already meet it.
 set_clock_uncertainty -hold [expr {5 + $routed_hold_margin}] [all_clocks]

@@ -28,7 +28,6 @@ uncertainty_ns = [0.010, 0.027]
 
 [[timing.clock]]
 name = "aclk"
-modes = ["func"]
 uncertainty_ns = [0.010, 0.027]
 
 [[macro]]
