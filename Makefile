@@ -3,7 +3,7 @@
 FLOW_DIR ?= build/flow
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
-.PHONY: all synth floorplan pdn place cts global_route route hold final gds image check-floorplan timing-by-unit FORCE
+.PHONY: all synth floorplan pdn place cts global_route route hold final gds image check-floorplan timing-by-unit timing-gap FORCE
 all: gds
 FORCE:
 .DELETE_ON_ERROR:
@@ -11,6 +11,7 @@ FORCE:
 include tools/flow.mk
 
 # Layout stages
+FINAL_TIMING := $(foreach mode,func shift,$(foreach corner,slow fast,$(FLOW_DIR)/timing/$(mode)_$(corner).txt))
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 pdn: $(FLOW_DIR)/3_pdn.odb
@@ -19,7 +20,7 @@ cts: $(FLOW_DIR)/5_cts.odb
 global_route: $(FLOW_DIR)/6_global_route.odb
 route: $(FLOW_DIR)/7_route.odb
 hold: $(FLOW_DIR)/7_hold.odb
-final: $(FLOW_DIR)/8_final.odb
+final: $(FLOW_DIR)/8_final.odb $(FLOW_DIR)/8_final.spef $(FINAL_TIMING)
 gds: $(FLOW_DIR)/final/reggiano.gds
 image: runs/layout.png runs/layout_routed.png
 
@@ -50,10 +51,29 @@ $(FLOW_DIR)/6_global_route.inputs: $(FLOW_DIR)/5_cts.odb flow/global_route.tcl $
 	$(call inputs_record,Platform Layers Scan Timing_repair Routing)
 $(FLOW_DIR)/7_route.inputs: $(FLOW_DIR)/6_global_route.odb flow/route.tcl $(LAYOUT_INPUTS) FORCE
 	$(call inputs_record,Platform Layers Routing)
-$(FLOW_DIR)/7_hold.inputs: $(FLOW_DIR)/7_route.odb flow/hold.tcl $(LAYOUT_INPUTS) FORCE
+$(FLOW_DIR)/7_hold.inputs: $(FLOW_DIR)/7_route.odb $(FLOW_DIR)/7_route.spef flow/hold.tcl $(LAYOUT_INPUTS) FORCE
 	$(call inputs_record,Platform Layers Scan Timing_repair Routing)
 $(FLOW_DIR)/8_final.inputs: $(FLOW_DIR)/7_hold.odb flow/final.tcl $(LAYOUT_INPUTS) FORCE
 	$(call inputs_record,Platform Layers Fill)
+
+# Parasitics of the routed layout, extracted as sign-off extracts them
+$(FLOW_DIR)/%.spef: $(FLOW_DIR)/%.odb scripts/extract_spef.tcl
+	@echo "flow: extracting $*"
+	@EXTRACT_DEF=$(FLOW_DIR)/$*.def EXTRACT_SPEF=$@ openroad -no_init -threads $(THREADS) -exit scripts/extract_spef.tcl > $(FLOW_DIR)/$*_spef.log 2>&1 || { tail -20 $(FLOW_DIR)/$*_spef.log; exit 1; }
+
+# Timing of the final layout in each mode, one corner a session
+timing_mode = $(firstword $(subst _, ,$(1)))
+timing_corner = $(lastword $(subst _, ,$(1)))
+$(FLOW_DIR)/timing/%.txt: $(FLOW_DIR)/8_final.spef scripts/layout_timing.tcl constraints/func.sdc constraints/shift.sdc
+	@mkdir -p $(@D)
+	@TIMING_CORNER=$(call timing_corner,$*) TIMING_NETLIST=$(FLOW_DIR)/final/reggiano.v TIMING_SPEF=$< \
+	  TIMING_SDC=constraints/$(call timing_mode,$*).sdc TIMING_FIGURES=$@ TIMING_SLACK=$(@D)/$*_slack.txt \
+	  $(LAYOUT) -threads 2 -exit scripts/layout_timing.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
+	@grep '^timing: [a-z]* worst' $(@D)/$*.log | sed 's/^/$(call timing_mode,$*) $(call timing_corner,$*) /'
+
+# Gap between the global-route estimate and the routed timing
+timing-gap: $(FLOW_DIR)/6_global_route.odb $(FINAL_TIMING)
+	python3 scripts/timing_gap.py $(FLOW_DIR)/6_global_route_slack.txt $(FLOW_DIR)/timing/func_slow_slack.txt $(FLOW_DIR)/timing/func_fast_slack.txt
 
 # GDS merge
 $(FLOW_DIR)/final/reggiano.gds: $(FLOW_DIR)/8_final.odb scripts/merge_gds.py
@@ -185,17 +205,17 @@ $(ECO_DIR)/reggiano_b.gds: $(ECO_DIR)/reggiano_b.odb scripts/merge_gds.py
 # Time each revision in each mode, one corner a session
 eco_mode = $(firstword $(subst _, ,$(1)))
 eco_corner = $(lastword $(subst _, ,$(1)))
-$(ECO_DIR)/timing/before/%.txt: $(ECO_START_NETLIST) $(ECO_DIR)/start.spef scripts/eco_timing.tcl constraints/func_b.sdc constraints/shift_b.sdc
+$(ECO_DIR)/timing/before/%.txt: $(ECO_START_NETLIST) $(ECO_DIR)/start.spef scripts/layout_timing.tcl constraints/func_b.sdc constraints/shift_b.sdc
 	@mkdir -p $(@D)
 	@TIMING_CORNER=$(call eco_corner,$*) TIMING_NETLIST=$(ECO_START_NETLIST) TIMING_SPEF=$(ECO_DIR)/start.spef \
 	  TIMING_SDC=constraints/$(call eco_mode,$*)_b.sdc TIMING_FIGURES=$@ \
-	  $(LAYOUT) -threads 2 -exit scripts/eco_timing.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
+	  $(LAYOUT) -threads 2 -exit scripts/layout_timing.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
 	@echo "eco: revision A timed in $(call eco_mode,$*) mode at the $(call eco_corner,$*) corner"
-$(ECO_DIR)/timing/after/%.txt: $(ECO_DIR)/reggiano_b.spef scripts/eco_timing.tcl constraints/func_b.sdc constraints/shift_b.sdc
+$(ECO_DIR)/timing/after/%.txt: $(ECO_DIR)/reggiano_b.spef scripts/layout_timing.tcl constraints/func_b.sdc constraints/shift_b.sdc
 	@mkdir -p $(@D)
 	@TIMING_CORNER=$(call eco_corner,$*) TIMING_NETLIST=$(ECO_DIR)/reggiano_b.v TIMING_SPEF=$(ECO_DIR)/reggiano_b.spef \
 	  TIMING_SDC=constraints/$(call eco_mode,$*)_b.sdc TIMING_FIGURES=$@ \
-	  $(LAYOUT) -threads 2 -exit scripts/eco_timing.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
+	  $(LAYOUT) -threads 2 -exit scripts/layout_timing.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
 	@echo "eco: revision B timed in $(call eco_mode,$*) mode at the $(call eco_corner,$*) corner"
 
 eco-report: $(addprefix $(ECO_DIR)/timing/before/,$(ECO_TIMING)) $(addprefix $(ECO_DIR)/timing/after/,$(ECO_TIMING))

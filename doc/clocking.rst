@@ -188,3 +188,41 @@ FF      281.7             289.0              6.3               6.1
 
 The worst register clock slew on that layout was 24.6 ps, at the typical
 corner.
+
+Layout margins
+--------------
+
+Placement, the tree and global routing repair timing on estimated wires,
+and the routed hold stage on wires extracted as sign-off extracts them
+(``scripts/extract_spef.tcl``: the kit's extraction rules with the vias'
+resistance). Each repair aims at a margin over the constraints' uncertainty,
+and each margin is the sum of what it must cover, as run record 05 measured
+it on the layout of this commit's flow.
+
+===========================================  ============  ============
+Part                                         Setup (ps)    Hold (ps)
+===========================================  ============  ============
+Uncertainty of the constraints (limit)       27            5
+Global route estimate against routed wires   13            repaired on
+                                                           the routed
+                                                           wires
+Flow's timer against sign-off's, same wires  0 (flow 0.9   1 (0.0
+                                             pessimistic)  measured)
+Revision B's further 5 ps of hold            none          not carried
+Margin in ``flow/settings.tcl``              15            1
+Target of repair                             42            6
+===========================================  ============  ============
+
+The estimate of global routing read the SRAM write-data pins up to 13 ps
+better than the routed wires, and setup was not repaired after detailed
+routing, so the setup margin must cover that gap; 2 ps cover the spread
+between runs. The hold margin needs to cover only the timers' gap, since the
+routed hold stage mends what the routed wires break.
+
+Revision A does not carry revision B's 10 ps of hold uncertainty. With a
+hold margin of 2 ps, the ECO took revision A to revision B with 7 hold
+buffers and 40 instances touched in all (0.03%, against 3%), because the
+hold repair leaves almost every endpoint well above its target: delay cells
+come in steps of 15 to 30 ps. Carrying the further 5 ps in revision A changed
+the hold buffers by 20 cells, so it would buy nothing.
+

@@ -61,6 +61,19 @@ proc report_corners {corners} {
   }
 }
 
+# Write the slack of every endpoint within 100 ps of failing, for the gap to sign-off
+proc write_endpoint_slack {file_name} {
+  set out [open $file_name w]
+  foreach {check delay corners} {setup max slow hold min {slow fast}} {
+    foreach corner $corners {
+      foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1000000 -endpoint_path_count 1 -slack_max 100] {
+        puts $out [format "%s %s %s %.2f" $check $corner [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+      }
+    }
+  }
+  close $out
+}
+
 # Report the SLVT share of the cells and the area of the hold buffers
 proc report_cell_mix {} {
   set cells 0

@@ -42,5 +42,6 @@ report_tns -digits 1
 report_design_area
 report_cell_mix
 report_checks -path_delay max -group_path_count 100000 -slack_max 0 -format end > $results/6_global_route_endpoints.rpt
+write_endpoint_slack $results/6_global_route_slack.txt
 
 write_stage 6_global_route

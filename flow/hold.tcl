@@ -4,21 +4,16 @@ source flow/common.tcl
 puts "flow: hold repair on the routed wires"
 
 # The last hold repair before this stage works on global-route estimates, and
-# the routed clock wires can take up to about 25 ps of its margin. This stage
-# times the routed wires themselves and mends what they break.
+# the routed clock wires can take some of its margin. This stage times the
+# routed wires, extracted as sign-off extracts them, and mends what they break.
 read_libraries {slow fast}
 read_db $results/7_route.odb
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-
-# Extract the routed wires, as the final stage does
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results/7_hold_start.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $results/7_hold_start.spef
+  read_spef -corner $corner $results/7_route.spef
 }
 puts "flow: timing of the routed wires before the repair"
 report_corners {slow fast}
@@ -52,9 +47,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Repair hold at both corners against the limit plus the routed-stage margin
+# Repair hold at both corners against the limit plus the hold margin
 # A hold margin just under zero keeps the repair from padding endpoints that already meet it.
-set_clock_uncertainty -hold [expr {5 + $routed_hold_margin}] [all_clocks]
+set_clock_uncertainty -hold [expr {5 + $hold_margin}] [all_clocks]
 set cells_before [llength [$block getInsts]]
 repair_timing -hold -hold_margin -0.01
 puts "flow: hold repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"

@@ -67,10 +67,10 @@ set clock_sink_slew 35
 set sram_clock_buffer BUFx12_ASAP7_75t_R
 
 # Timing repair
-set setup_margin 25
-set hold_margin 18
-# Hold margin over the limit when the routed wires are timed, for the gap to the sign-off timer
-set routed_hold_margin 4
+# The setup margin covers the global route's estimate, which read the SRAM write data up to 13 ps
+# better than the routed wires, and the hold margin the timers' gap on the same wires (run record 05).
+set setup_margin 15
+set hold_margin 1
 
 # Routing
 set layer_adjustment 0.25

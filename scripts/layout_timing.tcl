@@ -9,18 +9,18 @@ set spef $::env(TIMING_SPEF)
 set sdc $::env(TIMING_SDC)
 set figures $::env(TIMING_FIGURES)
 if {![dict exists $corner_tags $corner]} {
-  puts "eco timing: FAIL unknown corner $corner, give slow or fast"
+  puts "timing: FAIL unknown corner $corner, give slow or fast"
   exit 2
 }
 foreach file [list $netlist $spef $sdc] {
   if {![file exists $file]} {
-    puts "eco timing: FAIL missing $file"
+    puts "timing: FAIL missing $file"
     exit 2
   }
 }
 
 # Read the corner's cells and macros
-puts "eco timing: reading the $corner corner"
+puts "timing: reading the $corner corner"
 set tag [dict get $corner_tags $corner]
 foreach vt {RVT LVT SLVT} {
   foreach file [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}_${tag}_nldm_2*.lib*]] {
@@ -34,7 +34,7 @@ foreach macro $macro_masters {
 
 # Read the netlist, the parasitics and the mode's constraints after the tree
 # Read the parasitics first, because the port budgets take the mean clock arrival as the SDC is read.
-puts "eco timing: reading $netlist, $spef and $sdc"
+puts "timing: reading $netlist, $spef and $sdc"
 read_verilog $netlist
 link_design reggiano
 read_spef $spef
@@ -56,7 +56,19 @@ foreach {check delay} {setup max hold min} {
   puts $out [format "%s_wns_ps %.2f" $check $worst]
   puts $out [format "%s_tns_ps %.2f" $check $total]
   puts $out "${check}_failing $failing"
-  puts [format "eco timing: %s worst %.1f ps, total %.1f ps, %d endpoints failing" $check $worst $total $failing]
+  puts [format "timing: %s worst %.1f ps, total %.1f ps, %d endpoints failing" $check $worst $total $failing]
+}
+
+# Write the slack of every endpoint within 100 ps of failing, when asked
+if {[info exists ::env(TIMING_SLACK)]} {
+  set slack_file [open $::env(TIMING_SLACK) w]
+  foreach {check delay} {setup max hold min} {
+    foreach path [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 -slack_max 100] {
+      puts $slack_file [format "%s %s %s %.2f" $check $corner [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+    }
+  }
+  close $slack_file
+  puts "timing: wrote $::env(TIMING_SLACK)"
 }
 
 # Count the pins over a transition limit of the constraints
@@ -94,6 +106,6 @@ puts $out "slew_pins_over $pins_over"
 puts $out "slew_clock_over $clock_over"
 puts $out [format "slew_clock_worst_ps %.2f" $clock_worst]
 close $out
-puts [format "eco timing: %d pins over their transition limit, %d clock pins over %.0f ps, worst %.1f ps" \
+puts [format "timing: %d pins over their transition limit, %d clock pins over %.0f ps, worst %.1f ps" \
   $pins_over $clock_over $clock_slew_limit $clock_worst]
-puts "eco timing: wrote $figures"
+puts "timing: wrote $figures"
