@@ -61,10 +61,14 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
 # Revision B is an ECO on revision A's routed layout
-# The clock drivers that the ECO resizes are listed under except, because the clock tree
-# kind counts a new size as a change. Take the list from build/eco_b/touched_cells.txt when revision A changes.
+# The placement kind shows that the macros and every cell of revision A stay where they are, and the
+# layers kind that the grid's own layers (M8, M9 and the cuts V7 and V8, which carry no signal) are unchanged.
+# The power grid on M1 to M7 shares its layers with signal wires, which the ECO reroutes, so no kind covers it.
+# Under except stand the cells that the ECO resized or moved, as build/eco_b/touched_cells.txt lists them:
+# the clock drivers that grew (a new size counts as a change of the clock tree) and the cells that made room for them.
 [frozen]
 start = "$start_def"
-keep = ["pins", "pin_order", "outline", "logic", "clock_tree"]
-except = ["sram_clock_buffer_0", "sram_clock_buffer_11", "sram_clock_buffer_12"]
-reason = "revision B adds hold and transition buffers and resizes clock drivers on revision A's layout, which keeps its floorplan, pins, logic and clock tree"
+keep = ["pins", "pin_order", "outline", "logic", "clock_tree", "placement"]
+layers = ["V7", "M8", "V8", "M9"]
+except = ["sram_clock_buffer_0", "sram_clock_buffer_1", "sram_clock_buffer_11", "sram_clock_buffer_12", "hold34548", "hold34585", "rebuffer11366"]
+reason = "revision B adds hold and transition buffers and resizes clock drivers on revision A's layout, which keeps its floorplan, macros, power grid, pins, logic and clock tree"
