@@ -227,8 +227,8 @@ eco-report: $(addprefix $(ECO_DIR)/timing/before/,$(ECO_TIMING)) $(addprefix $(E
 # both corners loaded the fast view would carry the slow delays.
 VIEWS_DIR ?= $(FLOW_DIR)/views
 VIEWS_B_DIR ?= $(ECO_DIR)/views
-VIEWS_A := $(addprefix $(VIEWS_DIR)/reggiano,.gds .v .spef .lef .sdc _slow.lib _fast.lib)
-VIEWS_B := $(addprefix $(VIEWS_B_DIR)/reggiano_b,.gds .v .spef .lef .sdc _slow.lib _fast.lib)
+VIEWS_A := $(addprefix $(VIEWS_DIR)/reggiano,.gds .v .spef .lef _func.sdc _shift.sdc _slow.lib _fast.lib)
+VIEWS_B := $(addprefix $(VIEWS_B_DIR)/reggiano_b,.gds .v .spef .lef _func.sdc _shift.sdc _slow.lib _fast.lib)
 
 .PHONY: views views-b
 
@@ -261,9 +261,11 @@ $(VIEWS_DIR)/reggiano.v: $(FLOW_DIR)/8_final.odb
 	$(call link_view,$(FLOW_DIR)/final/reggiano.v)
 $(VIEWS_DIR)/reggiano.spef: $(FLOW_DIR)/8_final.odb
 	$(call link_view,$(FLOW_DIR)/8_final.spef)
-$(VIEWS_DIR)/reggiano.lef $(VIEWS_DIR)/reggiano.sdc &: $(FLOW_DIR)/8_final.odb flow/views.tcl constraints/func.sdc
+$(VIEWS_DIR)/reggiano.lef: $(FLOW_DIR)/8_final.spef flow/views.tcl constraints/func.sdc
 	$(call view_step,abstract,reggiano,$(FLOW_DIR)/final/reggiano.odb,$(FLOW_DIR)/8_final.spef,constraints/func.sdc,$(@D))
-$(VIEWS_DIR)/reggiano_%.lib: $(FLOW_DIR)/8_final.odb flow/views.tcl constraints/func.sdc
+$(VIEWS_DIR)/reggiano_%.sdc: $(FLOW_DIR)/8_final.spef flow/views.tcl constraints/%.sdc
+	$(call view_step,$*,reggiano,$(FLOW_DIR)/final/reggiano.odb,$(FLOW_DIR)/8_final.spef,constraints/$*.sdc,$(@D))
+$(VIEWS_DIR)/reggiano_%.lib: $(FLOW_DIR)/8_final.spef flow/views.tcl constraints/func.sdc
 	$(call view_step,$*,reggiano,$(FLOW_DIR)/final/reggiano.odb,$(FLOW_DIR)/8_final.spef,constraints/func.sdc,$(@D))
 
 # Revision B
@@ -273,8 +275,10 @@ $(VIEWS_B_DIR)/reggiano_b.v: $(ECO_DIR)/reggiano_b.odb
 	$(call link_view,$(ECO_DIR)/reggiano_b.v)
 $(VIEWS_B_DIR)/reggiano_b.spef: $(ECO_DIR)/reggiano_b.spef
 	$(call link_view,$<)
-$(VIEWS_B_DIR)/reggiano_b.lef $(VIEWS_B_DIR)/reggiano_b.sdc &: $(ECO_DIR)/reggiano_b.spef flow/views.tcl constraints/func_b.sdc
+$(VIEWS_B_DIR)/reggiano_b.lef: $(ECO_DIR)/reggiano_b.spef flow/views.tcl constraints/func_b.sdc
 	$(call view_step,abstract,reggiano_b,$(ECO_DIR)/reggiano_b.odb,$(ECO_DIR)/reggiano_b.spef,constraints/func_b.sdc,$(@D))
+$(VIEWS_B_DIR)/reggiano_b_func.sdc $(VIEWS_B_DIR)/reggiano_b_shift.sdc: $(VIEWS_B_DIR)/reggiano_b_%.sdc: $(ECO_DIR)/reggiano_b.spef flow/views.tcl constraints/%_b.sdc constraints/%.sdc
+	$(call view_step,$*,reggiano_b,$(ECO_DIR)/reggiano_b.odb,$(ECO_DIR)/reggiano_b.spef,constraints/$*_b.sdc,$(@D))
 $(VIEWS_B_DIR)/reggiano_b_%.lib: $(ECO_DIR)/reggiano_b.spef flow/views.tcl constraints/func_b.sdc
 	$(call view_step,$*,reggiano_b,$(ECO_DIR)/reggiano_b.odb,$(ECO_DIR)/reggiano_b.spef,constraints/func_b.sdc,$(@D))
 

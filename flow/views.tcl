@@ -3,8 +3,8 @@
 source flow/common.tcl
 set step $::env(VIEWS_STEP)
 set name $::env(VIEWS_NAME)
-if {$step ni {abstract slow fast check}} {
-  error "views: unknown step $step, give abstract, slow, fast or check"
+if {$step ni {abstract func shift slow fast check}} {
+  error "views: unknown step $step, give abstract, func, shift, slow, fast or check"
 }
 puts "views: $step step for $name"
 
@@ -17,14 +17,20 @@ if {$step ne "check"} {
   set ::clock_tree_built 1
 }
 
-# Write the abstract and the constraints after the tree
+# Write the abstract
 if {$step eq "abstract"} {
   read_sdc $::env(VIEWS_SDC)
   set_propagated_clock [all_clocks]
   write_abstract_lef $results/$name.lef
   puts "views: wrote $results/$name.lef"
-  write_sdc $results/$name.sdc
-  puts "views: wrote $results/$name.sdc"
+}
+
+# Write one mode's constraints after the tree, in a session of their own
+if {$step in {func shift}} {
+  read_sdc $::env(VIEWS_SDC)
+  set_propagated_clock [all_clocks]
+  write_sdc $results/${name}_$step.sdc
+  puts "views: wrote $results/${name}_$step.sdc"
 }
 
 # Copy the constraints without the input drive
@@ -62,7 +68,7 @@ if {$step eq "check"} {
 
   # Check that every view has content
   set texts {}
-  foreach view [list $name.gds $name.v $name.spef $name.sdc $name.lef ${name}_slow.lib ${name}_fast.lib] {
+  foreach view [list $name.gds $name.v $name.spef ${name}_func.sdc ${name}_shift.sdc $name.lef ${name}_slow.lib ${name}_fast.lib] {
     set path $results/$view
     set bytes [expr {[file exists $path] ? [file size $path] : 0}]
     if {$bytes == 0} {
@@ -70,7 +76,7 @@ if {$step eq "check"} {
       incr failures
       continue
     }
-    puts [format "views: %-20s %11d bytes" $view $bytes]
+    puts [format "views: %-22s %11d bytes" $view $bytes]
     if {[string match *.lef $view] || [string match *.lib $view]} {
       set file [open $path]
       dict set texts $view [read $file]
