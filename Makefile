@@ -4,7 +4,7 @@ FLOW_DIR ?= build/flow
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
 .PHONY: all synth floorplan pdn place cts global_route route hold final gds image check-floorplan timing-by-unit timing-gap FORCE
-all: gds
+all: gds final
 FORCE:
 .DELETE_ON_ERROR:
 
@@ -287,7 +287,7 @@ $(VIEWS_B_DIR)/reggiano_b_%.lib: $(ECO_DIR)/reggiano_b.spef flow/views.tcl const
 # sign-off run takes about 36 GB. Every step runs unless the layout that it
 # reads has failed, every check runs despite an earlier one failing (-k), and
 # the summary lists them all.
-SIGNOFF_STEPS := gds eco-b views views-b signoff-a signoff-b checks checks-b eco-report
+SIGNOFF_STEPS := gds final eco-b views views-b signoff-a signoff-b checks checks-b eco-report
 
 .PHONY: signoff signoff-a signoff-b checks-b
 
@@ -308,7 +308,7 @@ signoff:
 	passed=0; failed=0; skipped=0; broken=" "; \
 	for step in $(SIGNOFF_STEPS); do \
 	  case $$step in \
-	    eco-b|views|signoff-a|checks) layout=gds;; \
+	    final|eco-b|views|signoff-a|checks) layout=gds;; \
 	    views-b|signoff-b|checks-b|eco-report) layout=eco-b;; \
 	    *) layout=none;; \
 	  esac; \
