@@ -83,21 +83,23 @@ The SRAMs arrive about one buffer delay after the registers around them.
 
 After the tree the constraints are read again, so that the port budgets
 count from the mean clock arrival at the registers. Setup is then repaired
-at the slow and fast corners together with a margin of 25 ps, and hold
-after it with a margin of 18 ps. Both are repaired again on the global
-routes. The hold margin covers the AXI inputs in shift mode, where their
-registers are timed against the mean arrival of all of ``clk`` and so lose
-the delay of the AXI clock gate, which the func mode never shows.
+at the slow and fast corners together with a margin of 15 ps, and hold
+after it with a margin of 1 ps. Both are repaired again on the global
+routes. The setup margin covers the global route's estimate, which reads the
+SRAM write data up to 13 ps better than the routed wires. The clocking
+document derives both margins (Layout margins).
 
 Repair on the routed wires
 --------------------------
 
-The repairs before routing work on estimated wires. The routed clock wires
-can take up to about 25 ps of the hold margin, and a small buffer that
-setup repair left can drive a large cell over its transition limit. The
-``hold`` stage therefore extracts the routed wires, repairs transitions and
-loads with a margin of 5%, then repairs hold at both corners against the
-limit plus 4 ps, with every placed cell locked and the port delays of shift
-mode added. It routes again only the nets whose pins changed, and prints the
-pins still over a limit. On the signed-off layout it resized one driver and
-added no cell.
+The repairs before routing work on estimated wires. The routed wires can
+take part of the hold margin, and a small buffer that setup repair left can
+drive a large cell over its transition limit. The routed layout is therefore
+extracted as sign-off extracts it (``scripts/extract_spef.tcl``, with the
+kit's extraction rules and the vias' resistance), and the ``hold`` stage
+times those wires. It repairs transitions and loads with a margin of 5%,
+then hold at both corners against the limit plus the hold margin, with every
+placed cell locked. It routes again only the nets whose pins changed, and
+prints the pins still over a limit. The final layout is extracted the same
+way, and ``make final`` times it in both modes at both corners. On the same
+wires the flow's timer and sign-off's agree within 1 ps (run record 05).
