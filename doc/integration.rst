@@ -18,7 +18,19 @@ that is edge-aligned with ``clk`` and shares its source, because the paths
 between the two are timed as synchronous.
 
 In scan shift (``scan_en`` high) the AXI clock gate is forced open, and the
-whole block shifts on ``clk`` at 100 MHz.
+whole block shifts on ``clk`` at 100 MHz. The AXI ports then count from the
+arrival of ``clk`` at the AXI registers, behind the open gate, as in func.
+
+Outline
+-------
+
+The block is 252.504 um wide and 302.940 um tall (76,494 um2), 1.2 times as
+tall as wide. Its origin is the lower-left corner of the die, and the core
+starts 2.160 um in from the west and east edges, 2.430 um from the south edge
+and 2.700 um from the north edge. Signal pins lie on M4 (west and east
+edges) and M5 (north and south edges). The block routes signals on M1 to M7
+and its grid on M1 to M9, so the chip can route over it only on layers above
+M9.
 
 Resets
 ------
@@ -76,3 +88,49 @@ each bump as a row of points along the strap under the pad, as the floorplan
 document describes. The block's drop with this feed is 1.15%.
 The block's own static drop must stay within its share of the chip's 2%
 budget, since the drops of the package, the chip grid and the block add.
+
+Hand-off views
+--------------
+
+Each revision has its own set of views, built from its routed layout. Build
+revision A with ``make views`` into ``build/flow/views/`` and revision B
+with ``make views-b`` into ``build/eco_b/views/``. The file names below are
+revision A's; revision B's start with ``reggiano_b``.
+
+=========================  ==================  =====================================================
+View                       Written by          Content
+=========================  ==================  =====================================================
+``reggiano.gds``           make gds            layout, the kit's cells and the SRAMs' own GDS merged
+``reggiano.lef``           make views          abstract: outline, pins, obstructions on M1 to M9
+``reggiano.v``             make final          netlist of the routed layout, fill and decap left out
+``reggiano.spef``          make final          parasitics, extracted as sign-off extracts them
+``reggiano_func.sdc``      make views          func mode constraints, written after the tree
+``reggiano_shift.sdc``     make views          shift mode constraints, written after the tree
+``reggiano_slow.lib``      make views          timing model at SS (0.63 V, 100 C), func mode
+``reggiano_fast.lib``      make views          timing model at FF (0.77 V, 0 C), func mode
+=========================  ==================  =====================================================
+
+The SDC views hold the clocks ``clk`` and ``aclk`` (a generated clock on the
+AXI clock gate's output, with the edges of its mode), the case analysis on
+``scan_en``, the port budgets with the reference pins that the block's tree
+gave them, the derates and the transition limits. The scan ports
+(``scan_in[7:0]``, ``scan_out[7:0]`` and ``scan_en``) are timed in both
+modes. The constraints in ``constraints/`` remain the source: the written
+views are the timer's reading of them on the routed layout.
+
+The Liberty views model the block's ports in func mode at one corner each.
+Each is written in a session that has only its own corner loaded, from
+copies of the constraints without ``set_driving_cell``, so that the clock
+port's driver is not counted into every arc. Paths through the SRAMs rest on
+the SRAMs' typical-only Liberty views (derated by 10%), so every figure of
+such a path in these views is an estimate. The block has no path from an
+input port straight to an output port.
+
+``make views`` ends with a check of the views against the layout
+(``flow/views.tcl``, step check): every view must exist and be non-empty,
+the abstract's size must equal the die to one database unit, the abstract
+must hold one pin per port, each Liberty view must hold one pin per signal
+port under the cell ``reggiano``, and the fast view's largest delay and
+minimum period must be smaller than the slow view's. The abstract is not
+compared shape by shape with the GDS, and no LVS of the abstract was run.
+
