@@ -172,8 +172,8 @@ against those on ``clk``, because the paths between the two are timed as
 synchronous, and it must hold the port registers close to the mean arrival
 that the port budgets count from.
 
-Sign-off measured the tree in func mode on the signed-off layout of commit
-``b44831f`` (run record 04). Insertion is the mean clock arrival over the
+Sign-off measured the tree in func mode on the layout of release 1.0
+(doc/release_notes.rst). Insertion is the mean clock arrival over the
 registers of a clock, and port skew the largest difference between a port
 register's arrival and that mean.
 
@@ -181,13 +181,13 @@ register's arrival and that mean.
 Corner  clk insertion     aclk insertion     clk port skew     aclk port skew
         (ps)              (ps)               (ps)              (ps)
 ======  ================  =================  ================  =================
-SS      516.3             529.1              15.0              13.0
-TT      367.7             376.7              9.5               8.6
-FF      281.7             289.0              6.3               6.1
+SS      425.6             450.4              18.0              10.4
+TT      303.3             323.3              13.5              8.1
+FF      232.8             249.7              10.5              6.9
 ======  ================  =================  ================  =================
 
-The worst register clock slew on that layout was 24.6 ps, at the typical
-corner.
+The worst register clock slew on that layout was 24.7 ps, at the typical
+corner. Shift mode gives the same figures, because its tree is the same.
 
 Layout margins
 --------------
@@ -196,8 +196,8 @@ Placement, the tree and global routing repair timing on estimated wires,
 and the routed hold stage on wires extracted as sign-off extracts them
 (``scripts/extract_spef.tcl``: the kit's extraction rules with the vias'
 resistance). Each repair aims at a margin over the constraints' uncertainty,
-and each margin is the sum of what it must cover, as run record 05 measured
-it on the layout of this commit's flow.
+and each margin is the sum of what it must cover, as run record 05
+measured it.
 
 ===========================================  ============  ============
 Part                                         Setup (ps)    Hold (ps)

@@ -178,14 +178,14 @@ Second review
 
 Every bench case named in these tables passed at the last commit that
 changed the RTL or the cases. The checks on the layout gave these results on
-the routed layout of commit ``b44831f`` (run record 04):
+the routed layout of release 1.0 (doc/release_notes.rst, run record 05):
 
 ========  ==========================================  ========================================
 Finding   Check                                       Result
 ========  ==========================================  ========================================
 R6        sign-off ``slack``, ``make check-scan``     pass, pass (8 chains shifted)
 R8, R10   ``make check-floorplan``                    pass
-R9        sign-off ``ir`` with the bump feed          1.15% (VDD), 1.10% (VSS)
-S5        ``make check-clock-slew``                   59.9 ps at SS, 45.5 ps at FF (limit 80)
+R9        sign-off ``ir`` with the bump feed          1.22% (VDD), 1.11% (VSS)
+S5        ``make check-clock-slew``                   60.7 ps at SS, 46.5 ps at FF (limit 80)
           sign-off ``clocks``                         pass
 ========  ==========================================  ========================================

@@ -107,29 +107,44 @@ A small fixture in ``tests/cases/eco_report_fixture/`` must fail::
 The clock-pin transition of revision B is also checked by the project's
 clock slew check, ``make check-clock-slew REVISION=B``.
 
-Result on the current revision A layout
----------------------------------------
+Result of release 1.0
+---------------------
 
-These figures come from the revision A layout of commit ``b44831f``.
-Revision A already meets hold with 10 ps of uncertainty, because its own
-hold repair keeps 14 ps in hand. The ECO therefore adds no hold buffer. It
-adds 39 buffers on the data nets that were over 90 ps at SS, resizes three
-SRAM clock buffers and moves three cells, 43 of 128,182 instances (0.03%).
-Two of the resized buffers (``sram_clock_buffer_11`` and ``_12``) stand
-against the east row-end tap and grew westward by 0.756 um, the largest
-move.
+These figures come from the release build (doc/release_notes.rst), whose
+revision A has a hold margin of 1 ps over its 5 ps of uncertainty (run
+record 05). Revision A meets hold at FF with 10 ps of uncertainty by only
+2.4 ps, so the ECO adds 13 hold buffers, and 34 buffers on the data nets
+that were over 90 ps at SS. It resizes four SRAM clock buffers and moves
+five cells, 54 of 122,952 instances (0.04%). Two of the resized buffers
+(``sram_clock_buffer_11`` and ``_12``) stand against the east row-end tap
+and grew westward by 0.756 um, the largest move.
 
 ======  ======  ==============  ==============  ==============  ==============
 Mode    Corner  Setup WNS (ps)  Setup TNS (ps)  Hold WNS (ps)   Hold TNS (ps)
                 A, then B       A, then B       A, then B       A, then B
 ======  ======  ==============  ==============  ==============  ==============
-func    SS      25.4, 25.4      0, 0            30.4, 30.3      0, 0
-func    FF      214.5, 214.3    0, 0            7.7, 7.5        0, 0
-shift   SS      4535.1, 4535.1  0, 0            30.3, 30.3      0, 0
-shift   FF      4765.3, 4764.5  0, 0            7.3, 6.5        0, 0
+func    SS      22.9, 19.6      0, 0            13.4, 17.0      0, 0
+func    FF      218.8, 218.8    0, 0            2.4, 4.7        0, 0
+shift   SS      4601.0, 4601.0  0, 0            13.4, 17.0      0, 0
+shift   FF      4800.3, 4800.3  0, 0            2.4, 4.7        0, 0
 ======  ======  ==============  ==============  ==============  ==============
 
-Both revisions are timed here under the revision B constraints. At SS, 37
+Both revisions are timed here under the revision B constraints. At SS, 40
 data pins and two clock pins of revision A are over a transition limit of
-revision B, and none of revision B. Sign-off of revision B is in run record
-04.
+revision B, and none of revision B.
+
+=========================  =====================================
+Instances                  Count
+=========================  =====================================
+Added                      47 (13 hold buffers, 34 transition
+                           buffers)
+Resized                    4 (``sram_clock_buffer_0``, ``_1``,
+                           ``_11`` and ``_12``)
+Moved                      5, up to 0.756 um
+Removed                    0
+Touched in all             54 of 122,952 (0.04%, at most 3%)
+=========================  =====================================
+
+Sign-off's frozen check of revision B passed all 11 items: pins, pin
+order, outline, logic, clock tree, placement and the layers V7, M8, V8 and
+M9, with the seven resized or moved cells under ``except``.

@@ -111,3 +111,34 @@ sign-off run.
      - pass
      - 16,158
      - ``04_signoff.rst``
+   * - extraction-7
+     - not committed
+     - routed hold stage, sign-off in part
+     - +22.0 (sign-off)
+     - 0
+     - +8.6 (sign-off)
+     - 0
+     - 0 router markers
+     - not read
+     - ``05_closure.rst``
+   * - no-carry-2
+     - not committed
+     - ECO, sign-off frozen only
+     - not read
+     - 0
+     - +5.3 (flow, revision B, 10 ps uncertainty)
+     - 0
+     - 0 router markers
+     - not read
+     - ``05_closure.rst``
+   * - margins-15-1
+     - c2936a0
+     - full sign-off of both revisions
+     - +23.9 (sign-off)
+     - 0
+     - +7.4 (sign-off)
+     - 0
+     - pass in revision B; not run in revision A, whose GDS was not yet merged
+     - 15,841
+     - ``05_closure.rst``
+
