@@ -51,3 +51,6 @@ judged.
    * - `Design review <design_review.rst>`_
      - the faults found in the plan, their fixes and the tests that cover
        them
+   * - `Release notes <release_notes.rst>`_
+     - what each release holds, what its sign-off reported and how to
+       rebuild it

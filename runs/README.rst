@@ -141,4 +141,24 @@ sign-off run.
      - pass in revision B; not run in revision A, whose GDS was not yet merged
      - 15,841
      - ``05_closure.rst``
+   * - release-a
+     - 9d3b30e
+     - fresh clone, full sign-off with release bars
+     - +23.9 (sign-off)
+     - 0
+     - +7.4 (sign-off)
+     - 0
+     - pass
+     - 15,841
+     - ``doc/release_notes.rst``
+   * - release-b
+     - 9d3b30e
+     - fresh clone, ECO, full sign-off with release bars
+     - +20.3 (sign-off)
+     - 0
+     - +4.7 (sign-off, 10 ps uncertainty)
+     - 0
+     - pass
+     - 15,845
+     - ``doc/release_notes.rst``
 
