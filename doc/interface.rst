@@ -138,6 +138,7 @@ Offset   Name                 Kind  Default     Fields
 0x020    UNCANCELLED_COUNT    RO    0           [15:0] bursts passed uncancelled
 0x024    LOST_COUNT           RO    0           [15:0] bursts lost to reclaim or reused tag
 0x028    DROPPED_COUNT        RO    0           [15:0] symbol starts dropped
+0x02C    TERM_OFF             RW    0           [t] term t off, for t below TERMS
 0x030    COUPLING_INDEX       RW    0           [9:0] tone index, [17:16] term
 0x034    COUPLING_DATA        RW    none        [31:16] I, [15:0] Q of the selected lane
 =======  ===================  ====  ==========  ==========================================
@@ -191,6 +192,41 @@ and the decision holds until ``rx_last``. A write to CONTROL, OFFSET_FREQ,
 TERM_SHIFT or LMS_SHIFT applies to tones and transmit samples that reach the
 ports after BVALID rises. For a tone up to 16 cycles before that, and for a
 transmit sample up to 40 cycles before it, the old or the new value may apply.
+
+Term switch
+-----------
+
+Set bit t of TERM_OFF to take term t out of the cancellation, for example
+while its coupling has not converged, or when its expansion carries more
+noise than the leakage it models. A tone of a cancelled burst then leaves with
+the estimate of the other terms alone, and the LMS step that it queues for
+term t is zero, so term t's coupling lanes keep their values. The other terms
+adapt on the error of the tone as it left. With every bit set, a cancelled
+tone leaves with ``out_i`` and ``out_q`` equal to ``rx_i`` and ``rx_q`` and
+``out_cancelled`` = 1. Term t's bank stays readable and writable through
+COUPLING_DATA whatever its bit. Bits for a term of TERMS or more read 0 and
+ignore writes. Software written for a block without TERM_OFF never writes
+0x02C, so it sees every term on.
+
+A tone that is on ``rx_*`` in cycle c uses TERM_OFF as it stands in cycle
+c + 1, for its I and Q estimate and its LMS step alike. A write to TERM_OFF
+takes effect at the clock edge at which BVALID rises. If BVALID is first high
+in cycle b, tones that are on ``rx_*`` in cycle b - 1 or later use the new
+value, and tones up to cycle b - 2 the old one.
+
+The LMS step of a tone enters its bank's queue at the end of cycle c + 16, so
+the steps of tones that used the old value still enter up to the end of cycle
+b + 14, and add to the newest value of their lanes as every step does. After
+a switch to off, a COUPLING_DATA write to term t whose later handshake is in
+cycle b + 15 or later keeps its value for as long as the bit stays set, and a
+COUPLING_DATA read sent after its BVALID returns that value. A write with an
+earlier handshake can have the last steps of the old value added to it.
+
+When you clear the bit again, term t adapts from its coefficients as they
+stand, for tones from cycle b - 1 of that write on. A core reset sweeps every
+bank to zero as before and leaves TERM_OFF as it is. An AXI reset returns
+TERM_OFF to 0 with the other registers, so every term is on again for the
+tones that follow, by the same rule.
 
 Where requests meet
 -------------------

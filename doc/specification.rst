@@ -243,11 +243,16 @@ in cycle c + 12, whatever the state. The stages are:
 Edge     Step
 =======  =====================================================================
 1        input registers
-2        bank addresses into the SRAMs; tone into the phase generator
-3        lane select, registered beside each bank; index times fractional time
-4, 5     coupling times spectrum, one complex multiplier per term
-6        products registered in each term's slice
-7        sum over terms, rounding, saturation; cosine and sine ready
+2        bank addresses into the SRAMs; tone into the phase generator;
+         TERM_OFF registered beside each spectrum bank
+3        lane select, registered beside each bank (zero for a term that is
+         off); index times fractional time
+4        first partial products (I times I, Q times Q) in each term's slice
+5        second partial products; I product registered in each slice
+6        Q product registered in each slice; I sum over terms, rounding,
+         saturation
+7        Q sum over terms, rounding, saturation; I estimate delayed to match;
+         cosine and sine ready
 8 to 10  rotation by the per-tone phase
 11       subtraction from the delayed receive tone, saturation
 12       output registers
@@ -256,6 +261,8 @@ Edge     Step
 For a tone of index k in a cancelled burst, with S_t and C_t the spectrum and
 coupling lanes of term t:
 
+* S_t is 0 for a term whose TERM_OFF bit is 1 in the cycle after the tone is
+  on ``rx_*``, and the lane read from the spectrum bank otherwise.
 * P = sum over t of C_t * S_t (complex products, exact).
 * est = sat18(round14(P)) per part.
 * Phase: ks is k as a signed 10-bit value (-512 to 511), theta =
@@ -271,8 +278,20 @@ tag, first and last pass through unchanged.
 
 Whether a burst is cancelled is decided at its first tone, from the burst
 lookup and ``CONTROL.cancel_enable`` in the cycle after that tone is on
-``rx_*``, and holds until ``rx_last``. ``CONTROL.lms_enable`` is taken for
-every tone in the cycle after it is on ``rx_*``.
+``rx_*``, and holds until ``rx_last``. ``CONTROL.lms_enable`` and TERM_OFF are
+taken for every tone in the cycle after it is on ``rx_*``.
+
+Term switch
+-----------
+
+Bit t of TERM_OFF takes term t out of the cancellation. It serves a term whose
+coupling has not converged, or whose expansion carries more noise than the
+leakage it models (at a low transmit power the fifth-order term is mostly
+quantization noise). Writing the coupling bank to zero does not serve, because
+LMS moves it again. The switch zeroes the term's spectrum lane at edge 3, so
+the same zero enters the term's product and its LMS gradient, and every part
+of the tone's result (I and Q estimate and step) uses the same value of the
+bit. A switched-off term still queues its step, which is zero.
 
 LMS
 ---
@@ -282,7 +301,8 @@ On a cancelled burst whose half has the listen flag and LMS permission, while
 
 * e = out (16 bits), erb.i = sat18(round14(e.i c + e.q s)), erb.q =
   sat18(round14(e.q c - e.i s)).
-* g_t.i = erb.i S_t.i + erb.q S_t.q, g_t.q = erb.q S_t.i - erb.i S_t.q.
+* g_t.i = erb.i S_t.i + erb.q S_t.q, g_t.q = erb.q S_t.i - erb.i S_t.q,
+  with S_t as in the tone path (0 for a term that is off).
 * step_t = sat16(g_t >>> mu_t) per part, with mu_t the term's field of
   ``LMS_SHIFT`` (default 20).
 * The step leaves the tone path at edge 16 and is queued as a lane write at

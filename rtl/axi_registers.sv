@@ -30,6 +30,7 @@ module axi_registers #(
   output logic [31:0]        offset_freq,
   output logic [5*TERMS-1:0] term_shift,
   output logic [5*TERMS-1:0] lms_shift,
+  output logic [TERMS-1:0]   term_off,
 
   input  logic               core_ready,
   input  logic               coupling_pending,
@@ -65,6 +66,7 @@ module axi_registers #(
   localparam logic [11:0] ADDRESS_UNCANCELLED_COUNT = 12'h020;
   localparam logic [11:0] ADDRESS_LOST_COUNT = 12'h024;
   localparam logic [11:0] ADDRESS_DROPPED_COUNT = 12'h028;
+  localparam logic [11:0] ADDRESS_TERM_OFF = 12'h02C;
   localparam logic [11:0] ADDRESS_COUPLING_INDEX = 12'h030;
   localparam logic [11:0] ADDRESS_COUPLING_DATA = 12'h034;
 
@@ -92,6 +94,7 @@ module axi_registers #(
       ADDRESS_UNCANCELLED_COUNT,
       ADDRESS_LOST_COUNT,
       ADDRESS_DROPPED_COUNT,
+      ADDRESS_TERM_OFF,
       ADDRESS_COUPLING_INDEX,
       ADDRESS_COUPLING_DATA: return 1'b1;
       default: return 1'b0;
@@ -212,6 +215,7 @@ module axi_registers #(
       ADDRESS_UNCANCELLED_COUNT: read_value = 32'(uncancelled_count);
       ADDRESS_LOST_COUNT: read_value = 32'(lost_count);
       ADDRESS_DROPPED_COUNT: read_value = 32'(dropped_count);
+      ADDRESS_TERM_OFF: read_value = 32'(term_off);
       ADDRESS_COUPLING_INDEX: read_value = {14'b0, coupling_term, 6'b0, coupling_index};
       default: read_value = '0;
     endcase
@@ -327,6 +331,7 @@ module axi_registers #(
   logic [14:0] lms_shift_merged;
   logic [9:0]  coupling_index_merged;
   logic [1:0]  coupling_term_merged;
+  logic [TERMS-1:0] term_off_merged;
 
   assign strobe_mask = {{8{write_strobes[3]}}, {8{write_strobes[2]}}, {8{write_strobes[1]}}, {8{write_strobes[0]}}};
   assign control_merged = (control & ~strobe_mask[1:0]) | (write_data[1:0] & strobe_mask[1:0]);
@@ -336,6 +341,7 @@ module axi_registers #(
   assign lms_shift_merged = (lms_shift_field & ~strobe_mask[14:0]) | (write_data[14:0] & strobe_mask[14:0]);
   assign coupling_index_merged = (coupling_index & ~strobe_mask[9:0]) | (write_data[9:0] & strobe_mask[9:0]);
   assign coupling_term_merged = (coupling_term & ~strobe_mask[17:16]) | (write_data[17:16] & strobe_mask[17:16]);
+  assign term_off_merged = (term_off & ~strobe_mask[TERMS-1:0]) | (write_data[TERMS-1:0] & strobe_mask[TERMS-1:0]);
 
   // Read-write registers
   always_ff @(posedge aclk) begin
@@ -345,6 +351,7 @@ module axi_registers #(
       offset_freq <= '0;
       term_shift_field <= TERM_SHIFT_DEFAULT;
       lms_shift_field <= LMS_SHIFT_DEFAULT;
+      term_off <= '0;
       coupling_index <= '0;
       coupling_term <= '0;
     end else if (write_register) begin
@@ -354,6 +361,7 @@ module axi_registers #(
         ADDRESS_OFFSET_FREQ: offset_freq <= offset_freq_merged;
         ADDRESS_TERM_SHIFT: term_shift_field <= term_shift_merged;
         ADDRESS_LMS_SHIFT: lms_shift_field <= lms_shift_merged;
+        ADDRESS_TERM_OFF: term_off <= term_off_merged;
         ADDRESS_COUPLING_INDEX: begin
           coupling_index <= coupling_index_merged;
           coupling_term <= coupling_term_merged;

@@ -88,6 +88,7 @@ module reggiano #(
   logic [31:0]          offset_freq;
   logic [5*TERMS-1:0]   term_shift;
   logic [5*TERMS-1:0]   lms_shift;
+  logic [TERMS-1:0]     term_off;
 
   // Scheduler state
   logic                 sweep_active;
@@ -441,6 +442,7 @@ module reggiano #(
       .rd_valid   (tone_rd_valid),
       .rd_half    (tone_rd_half),
       .rd_index   (tone_rd_index),
+      .term_off   (term_off[term]),
       .rd_lane    (spectrum_lane[32*term +: 32])
     );
 
@@ -498,6 +500,7 @@ module reggiano #(
     .offset_freq       (offset_freq),
     .term_shift        (term_shift),
     .lms_shift         (lms_shift),
+    .term_off          (term_off),
     .core_ready        (~sweep_active),
     .coupling_pending  (cpl_pending),
     .fft_busy          (fft_busy),

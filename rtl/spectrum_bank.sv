@@ -12,6 +12,7 @@ module spectrum_bank (
   input  logic        rd_valid,
   input  logic        rd_half,
   input  logic [9:0]  rd_index,
+  input  logic        term_off,
   output logic [31:0] rd_lane
 );
 
@@ -26,6 +27,7 @@ module spectrum_bank (
   logic [255:0] read_word;
   logic         read_done;
   logic [2:0]   read_lane;
+  logic         lane_enable;
 
   // Collect eight outputs in bit-reversed lanes
   assign lane = {wr_pos[0], wr_pos[1], wr_pos[2]};
@@ -84,11 +86,18 @@ module spectrum_bank (
     end
   end
 
+  // Take the term switch with the tone (edge 2)
+  // It needs no reset, because it follows its register in every cycle.
+  always_ff @(posedge clk) begin
+    lane_enable <= !term_off;
+  end
+
+  // A switched-off term loads a zero lane, which clears its product and its gradient
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       rd_lane <= '0;
     end else if (read_done) begin
-      rd_lane <= read_word[32*read_lane +: 32];
+      rd_lane <= lane_enable ? read_word[32*read_lane +: 32] : '0;
     end
   end
 
