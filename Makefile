@@ -94,15 +94,19 @@ include tools/equivalence.mk
 # Continuous integration
 # Run and time every step, but skip the steps that read the layout once the layout has failed.
 SIGNOFF_JOBS ?= 4
-CI_STEPS := ci-function place equivalence ci-early check-floorplan
+CI_STEPS := ci-function docs place equivalence ci-early check-floorplan
 
-.PHONY: test ci ci-function ci-early
+.PHONY: test ci ci-function ci-early docs
 
 test:
 	signoff run signoff/reggiano.toml --only bench -j $(SIGNOFF_JOBS) --out build/signoff_test
 
 ci-function:
 	signoff run signoff/reggiano.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff_ci
+
+# Build every document and fail on any warning, such as a malformed table
+docs:
+	python3 scripts/check_docs.py
 
 ci-early: $(FLOW_DIR)/4_place.odb
 	signoff run signoff/reggiano.toml --early $(FLOW_DIR)/4_place.def -j $(SIGNOFF_JOBS) --out build/signoff_early

@@ -39,12 +39,12 @@ core period. No crossing needs a synchronizer, and the block has none.
 Modes
 -----
 
-========  ====================  ==================================================
-Mode      Clocks                Case analysis
-========  =============================  ==========================================
+========  =============================  ==================
+Mode      Clocks                         Case analysis
+========  =============================  ==================
 func      ``clk``, ``aclk``              ``scan_en`` = 0
 shift     ``clk``, ``aclk`` at 100 MHz   ``scan_en`` = 1
-========  =============================  ==========================================
+========  =============================  ==================
 
 In func, ``scan_en`` = 0 turns off the scan paths, releases the clock gates'
 test enables and lets the SRAM chip enables follow the logic. In shift,

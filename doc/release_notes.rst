@@ -111,13 +111,13 @@ With the tools of ``tools/README.rst`` and the ``signoff`` command
 installed, the release was rebuilt from a fresh clone with the README's
 commands alone, in these times on a machine of 15 cores and 47 GB:
 
-==========================================  ============  ====================
-Step                                        Time          Result
-==========================================  ============  ====================
-``git clone`` and ``git checkout``         under 1 s     done
-``make ci``                                 595 s        5 steps passed
-``make signoff``                            4,223 s   10 steps passed
-==========================================  ============  ====================
+======================================  ============  ====================
+Step                                    Time          Result
+======================================  ============  ====================
+``git clone`` and ``git checkout``      under 1 s     done
+``make ci``                             595 s         5 steps passed
+``make signoff``                        4,223 s       10 steps passed
+======================================  ============  ====================
 
 The steps of ``make signoff``, from ``build/signoff_steps.txt``::
 
