@@ -22,12 +22,12 @@ $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.inputs
 	$(call check_names,$(FLOW_DIR)/$*.log)
 	@grep -E '^flow:|^worst slack|^tns|Design area' $(FLOW_DIR)/$*.log
 
-runs/layout.png: $(FLOW_DIR)/4_place.odb scripts/layout_image.tcl
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_DIR)/4_place.def LAYOUT_IMAGE=$(abspath $@) \
-	  $(VIEWER) -gui -exit scripts/layout_image.tcl > $(FLOW_DIR)/layout_image.log 2>&1
+runs/layout.png: $(REV_A_DIR)/2_repair.def scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_IMAGE=$(abspath $@) \
+	  $(VIEWER) -gui -exit scripts/layout_image.tcl > $(REV_A_DIR)/layout_image.log 2>&1
 	@echo "flow: wrote $@"
 
-runs/layout_routed.png: $(FLOW_DIR)/final/reggiano.def scripts/layout_image.tcl
+runs/layout_routed.png: $(REV_A_DIR)/final/reggiano.def scripts/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_WIRES=1 LAYOUT_IMAGE=$(abspath $@) \
-	  $(VIEWER) -gui -exit scripts/layout_image.tcl > $(FLOW_DIR)/layout_routed_image.log 2>&1
+	  $(VIEWER) -gui -exit scripts/layout_image.tcl > $(REV_A_DIR)/layout_routed_image.log 2>&1
 	@echo "flow: wrote $@"
