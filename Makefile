@@ -1,10 +1,11 @@
 # Reggiano-SIC build
 
 FLOW_DIR ?= build/flow
+REV_A_DIR ?= build/eco_a
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
 .PHONY: all synth floorplan pdn place cts global_route route hold final gds image check-floorplan timing-by-unit timing-gap FORCE
-all: gds final
+all: eco-a
 FORCE:
 .DELETE_ON_ERROR:
 
@@ -80,6 +81,101 @@ $(FLOW_DIR)/final/reggiano.gds: $(FLOW_DIR)/8_final.odb scripts/merge_gds.py
 	klayout -zz -r scripts/merge_gds.py -rd def_file=$(FLOW_DIR)/final/reggiano.def -rd gds_file=$@ > $(FLOW_DIR)/8_merge.log 2>&1 || { tail -20 $(FLOW_DIR)/8_merge.log; exit 1; }
 	@grep '^merge: wrote' $(FLOW_DIR)/8_merge.log
 
+# Release 1.0 base
+# Revision A of release 1.1 is a functional ECO on release 1.0's routed layout. The base is
+# built by release 1.0's own Makefile and scripts, taken from the repository's history into a
+# folder of its own, and a routed DEF that differs from release 1.0's stops the build.
+BASE_COMMIT := a76a68f5b855c3392ef86e05dfd0d4c7fffa6221
+BASE_DEF_MD5 := cdc24692fea1d824e917c1b20fc84172
+BASE_DIR ?= build/base
+BASE_SOURCE := $(BASE_DIR)/source
+BASE_FLOW := $(BASE_SOURCE)/build/flow
+
+.PHONY: base
+base: $(BASE_DIR)/base.md5
+
+$(BASE_SOURCE)/commit.txt:
+	@git cat-file -e $(BASE_COMMIT)^{commit} 2>/dev/null || { echo "base: FAIL, release 1.0 ($(BASE_COMMIT)) is not in this clone's history"; exit 1; }
+	@rm -rf $(BASE_SOURCE)
+	@mkdir -p $(BASE_SOURCE)
+	git archive $(BASE_COMMIT) | tar -x -C $(BASE_SOURCE)
+	@echo $(BASE_COMMIT) > $@
+	@echo "base: release 1.0 sources in $(BASE_SOURCE)"
+
+# Build the base and check its routed DEF; the record changes only when the base does
+$(BASE_DIR)/base.md5: $(BASE_SOURCE)/commit.txt FORCE
+	@grep -qx $(BASE_COMMIT) $< || { echo "base: FAIL, $(BASE_SOURCE) holds another commit, remove $(BASE_DIR)"; exit 1; }
+	@echo "base: building release 1.0 in $(BASE_SOURCE)"
+	@$(MAKE) --no-print-directory -C $(BASE_SOURCE) gds final > $(BASE_DIR)/build.log 2>&1 || { tail -20 $(BASE_DIR)/build.log; exit 1; }
+	@md5sum $(BASE_FLOW)/final/reggiano.def | cut -d' ' -f1 > $@.new
+	@if [ "$$(cat $@.new)" != $(BASE_DEF_MD5) ]; then echo "base: FAIL, the routed DEF has MD5 $$(cat $@.new), release 1.0 has $(BASE_DEF_MD5)"; rm -f $@.new; exit 1; fi
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@echo "base: routed DEF equal to release 1.0's (MD5 $(BASE_DEF_MD5))"
+
+# Revision A: the term switch on the base
+# The patch adds the switch's cells and routes them; the repair then times the routed wires,
+# extracted as sign-off extracts them, and fill completes the layout. The database before fill
+# is the start of revision B.
+REV_A_TIMING := $(foreach mode,func shift,$(foreach corner,slow fast,$(REV_A_DIR)/timing/$(mode)_$(corner).txt))
+
+.PHONY: eco-a eco-report-a eco-survey
+eco-a: $(REV_A_DIR)/final/reggiano.gds $(REV_A_DIR)/8_final.spef $(REV_A_TIMING)
+
+$(REV_A_DIR)/1_patch.inputs: $(BASE_DIR)/base.md5 eco/term_switch.tcl $(LAYOUT_INPUTS) FORCE
+	$(call inputs_record,Platform Layers Scan Routing)
+$(REV_A_DIR)/2_repair.inputs: $(REV_A_DIR)/1_patch.spef eco/routed_repair.tcl $(LAYOUT_INPUTS) FORCE
+	$(call inputs_record,Platform Layers Scan Timing_repair Routing)
+$(REV_A_DIR)/8_final.inputs: $(REV_A_DIR)/2_repair.odb flow/final.tcl $(LAYOUT_INPUTS) FORCE
+	$(call inputs_record,Platform Layers Fill)
+
+$(REV_A_DIR)/1_patch.odb: $(REV_A_DIR)/1_patch.inputs
+	@echo "eco: term switch on release 1.0"
+	@RESULTS_DIR=$(REV_A_DIR) ECO_START=$(BASE_FLOW)/7_hold.odb ECO_SPEF=$(BASE_FLOW)/8_final.spef \
+	  $(LAYOUT) -threads $(THREADS) -exit eco/term_switch.tcl > $(REV_A_DIR)/1_patch.log 2>&1 || { tail -20 $(REV_A_DIR)/1_patch.log; exit 1; }
+	$(call check_names,$(REV_A_DIR)/1_patch.log)
+	@grep '^eco:' $(REV_A_DIR)/1_patch.log
+
+$(REV_A_DIR)/2_repair.odb: $(REV_A_DIR)/2_repair.inputs
+	@RESULTS_DIR=$(REV_A_DIR) $(LAYOUT) -threads $(THREADS) -exit eco/routed_repair.tcl > $(REV_A_DIR)/2_repair.log 2>&1 || { tail -20 $(REV_A_DIR)/2_repair.log; exit 1; }
+	$(call check_names,$(REV_A_DIR)/2_repair.log)
+	@grep '^eco:' $(REV_A_DIR)/2_repair.log
+
+$(REV_A_DIR)/8_final.odb: $(REV_A_DIR)/8_final.inputs
+	@RESULTS_DIR=$(REV_A_DIR) FINAL_START=2_repair $(LAYOUT) -threads $(THREADS) -exit flow/final.tcl > $(REV_A_DIR)/8_final.log 2>&1 || { tail -20 $(REV_A_DIR)/8_final.log; exit 1; }
+	$(call check_names,$(REV_A_DIR)/8_final.log)
+	@grep -E '^flow:|Design area' $(REV_A_DIR)/8_final.log
+
+$(REV_A_DIR)/%.spef: $(REV_A_DIR)/%.odb scripts/extract_spef.tcl
+	@echo "eco: extracting $*"
+	@EXTRACT_DEF=$(REV_A_DIR)/$*.def EXTRACT_SPEF=$@ openroad -no_init -threads $(THREADS) -exit scripts/extract_spef.tcl > $(REV_A_DIR)/$*_spef.log 2>&1 || { tail -20 $(REV_A_DIR)/$*_spef.log; exit 1; }
+
+$(REV_A_DIR)/timing/%.txt: $(REV_A_DIR)/8_final.spef scripts/layout_timing.tcl constraints/func.sdc constraints/shift.sdc
+	@mkdir -p $(@D)
+	@TIMING_CORNER=$(call timing_corner,$*) TIMING_NETLIST=$(REV_A_DIR)/final/reggiano.v TIMING_SPEF=$< \
+	  TIMING_SDC=constraints/$(call timing_mode,$*).sdc TIMING_FIGURES=$@ TIMING_SLACK=$(@D)/$*_slack.txt \
+	  $(LAYOUT) -threads 2 -exit scripts/layout_timing.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
+	@grep '^timing: [a-z]* worst' $(@D)/$*.log | sed 's/^/$(call timing_mode,$*) $(call timing_corner,$*) /'
+
+$(REV_A_DIR)/final/reggiano.gds: $(REV_A_DIR)/8_final.odb scripts/merge_gds.py
+	klayout -zz -r scripts/merge_gds.py -rd def_file=$(REV_A_DIR)/final/reggiano.def -rd gds_file=$@ > $(REV_A_DIR)/8_merge.log 2>&1 || { tail -20 $(REV_A_DIR)/8_merge.log; exit 1; }
+	@grep '^merge: wrote' $(REV_A_DIR)/8_merge.log
+
+# Time the endpoints that the term switch touches, and count the free sites around them, on the base and on revision A
+eco-survey: $(BASE_DIR)/base.md5 $(REV_A_DIR)/8_final.spef scripts/eco_survey.tcl
+	@RESULTS_DIR=$(BASE_DIR) SURVEY_DB=$(BASE_FLOW)/7_hold.odb SURVEY_SPEF=$(BASE_FLOW)/8_final.spef SURVEY_REPORT=$(BASE_DIR)/survey.txt \
+	  $(LAYOUT) -threads 4 -exit scripts/eco_survey.tcl > $(BASE_DIR)/survey.log 2>&1 || { tail -20 $(BASE_DIR)/survey.log; exit 1; }
+	@RESULTS_DIR=$(REV_A_DIR) SURVEY_DB=$(REV_A_DIR)/2_repair.odb SURVEY_SPEF=$(REV_A_DIR)/8_final.spef SURVEY_REPORT=$(REV_A_DIR)/survey.txt \
+	  $(LAYOUT) -threads 4 -exit scripts/eco_survey.tcl > $(REV_A_DIR)/survey.log 2>&1 || { tail -20 $(REV_A_DIR)/survey.log; exit 1; }
+	@echo "Release 1.0:"; cat $(BASE_DIR)/survey.txt; echo "Revision A of release 1.1:"; cat $(REV_A_DIR)/survey.txt
+
+# Compare revision A with the base: instances added against the patch, at most 1% touched,
+# and clock pins within revision A's limit of 80 ps
+eco-report-a: $(REV_A_TIMING) $(BASE_DIR)/base.md5
+	python3 scripts/eco_report.py --title "Revision A (term switch on release 1.0)" \
+	  --start-def $(BASE_FLOW)/final/reggiano.def --final-def $(REV_A_DIR)/final/reggiano.def \
+	  --before $(BASE_FLOW)/timing --after $(REV_A_DIR)/timing --max-share 1 --clock-limit 80 \
+	  --patch-log $(REV_A_DIR)/1_patch.log --cells-out $(REV_A_DIR)/touched_cells.txt
+
 # Floorplan and scan check
 check-floorplan: $(FLOW_DIR)/4_place.odb
 	python3 scripts/check_floorplan.py $(FLOW_DIR)/4_place.def
@@ -94,7 +190,7 @@ include tools/equivalence.mk
 # Continuous integration
 # Run and time every step, but skip the steps that read the layout once the layout has failed.
 SIGNOFF_JOBS ?= 4
-CI_STEPS := ci-function docs place equivalence ci-early check-floorplan
+CI_STEPS := ci-function docs base place equivalence ci-early check-floorplan
 
 .PHONY: test ci ci-function ci-early docs
 
@@ -130,7 +226,7 @@ ci:
 # Project sign-off scripts
 # ASAP7 has one RC set, so both corners read the same parasitics.
 REVISION ?= A
-START_DEF ?= $(FLOW_DIR)/2_floorplan.def
+START_DEF ?= $(BASE_FLOW)/2_floorplan.def
 ifeq ($(REVISION),B)
 ECO_DIR ?= build/eco_b
 CHECKS_DIR ?= build/checks_b
@@ -139,9 +235,9 @@ FINAL_NETLIST ?= $(ECO_DIR)/reggiano_b.v
 FINAL_SPEF ?= $(ECO_DIR)/reggiano_b.spef
 else
 CHECKS_DIR ?= build/checks
-FINAL_DEF ?= $(FLOW_DIR)/final/reggiano.def
-FINAL_NETLIST ?= $(FLOW_DIR)/final/reggiano.v
-FINAL_SPEF ?= $(FLOW_DIR)/8_final.spef
+FINAL_DEF ?= $(REV_A_DIR)/final/reggiano.def
+FINAL_NETLIST ?= $(REV_A_DIR)/final/reggiano.v
+FINAL_SPEF ?= $(REV_A_DIR)/8_final.spef
 endif
 SCAN_DEF ?= $(FINAL_DEF)
 FINAL_SPEF_SLOW ?= $(FINAL_SPEF)
@@ -172,15 +268,15 @@ check-port-skew: $(FINAL_NETLIST)
 	TIMING_CORNER=fast TIMING_NETLIST=$(FINAL_NETLIST) TIMING_SPEF=$(FINAL_SPEF_FAST) sta -exit -no_init scripts/check_port_skew.tcl
 
 # Bump feed points for the drop analysis, from the routed layout
-power-sources: $(FLOW_DIR)/final/reggiano.def
+power-sources: $(REV_A_DIR)/final/reggiano.def
 	python3 scripts/bump_sources.py $< signoff/power_sources.toml
 
 # Revision B ECO
-# Revision B is an ECO on revision A's routed database, with its own limits and sign-off configuration.
+# Revision B is an ECO on revision A's routed database before fill, with its own limits and sign-off configuration.
 ECO_DIR ?= build/eco_b
-ECO_START ?= $(FLOW_DIR)/7_hold.odb
-ECO_START_DEF ?= $(FLOW_DIR)/final/reggiano.def
-ECO_START_NETLIST ?= $(FLOW_DIR)/final/reggiano.v
+ECO_START ?= $(REV_A_DIR)/2_repair.odb
+ECO_START_DEF ?= $(REV_A_DIR)/final/reggiano.def
+ECO_START_NETLIST ?= $(REV_A_DIR)/final/reggiano.v
 ECO_TIMING := $(foreach mode,func shift,$(foreach corner,slow fast,$(mode)_$(corner).txt))
 
 .PHONY: eco-b eco-report
@@ -229,7 +325,7 @@ eco-report: $(addprefix $(ECO_DIR)/timing/before/,$(ECO_TIMING)) $(addprefix $(E
 # Hand-off views
 # Each timing view is written in a session of its own corner, because with
 # both corners loaded the fast view would carry the slow delays.
-VIEWS_DIR ?= $(FLOW_DIR)/views
+VIEWS_DIR ?= $(REV_A_DIR)/views
 VIEWS_B_DIR ?= $(ECO_DIR)/views
 VIEWS_A := $(addprefix $(VIEWS_DIR)/reggiano,.gds .v .spef .lef _func.sdc _shift.sdc _slow.lib _fast.lib)
 VIEWS_B := $(addprefix $(VIEWS_B_DIR)/reggiano_b,.gds .v .spef .lef _func.sdc _shift.sdc _slow.lib _fast.lib)
@@ -253,24 +349,24 @@ define link_view
 endef
 
 views: $(VIEWS_A)
-	$(call view_step,check,reggiano,$(FLOW_DIR)/final/reggiano.odb,,,$(VIEWS_DIR))
+	$(call view_step,check,reggiano,$(REV_A_DIR)/final/reggiano.odb,,,$(VIEWS_DIR))
 
 views-b: $(VIEWS_B)
 	$(call view_step,check,reggiano_b,$(ECO_DIR)/reggiano_b.odb,,,$(VIEWS_B_DIR))
 
 # Revision A
-$(VIEWS_DIR)/reggiano.gds: $(FLOW_DIR)/final/reggiano.gds
+$(VIEWS_DIR)/reggiano.gds: $(REV_A_DIR)/final/reggiano.gds
 	$(call link_view,$<)
-$(VIEWS_DIR)/reggiano.v: $(FLOW_DIR)/8_final.odb
-	$(call link_view,$(FLOW_DIR)/final/reggiano.v)
-$(VIEWS_DIR)/reggiano.spef: $(FLOW_DIR)/8_final.odb
-	$(call link_view,$(FLOW_DIR)/8_final.spef)
-$(VIEWS_DIR)/reggiano.lef: $(FLOW_DIR)/8_final.spef flow/views.tcl constraints/func.sdc
-	$(call view_step,abstract,reggiano,$(FLOW_DIR)/final/reggiano.odb,$(FLOW_DIR)/8_final.spef,constraints/func.sdc,$(@D))
-$(VIEWS_DIR)/reggiano_%.sdc: $(FLOW_DIR)/8_final.spef flow/views.tcl constraints/%.sdc
-	$(call view_step,$*,reggiano,$(FLOW_DIR)/final/reggiano.odb,$(FLOW_DIR)/8_final.spef,constraints/$*.sdc,$(@D))
-$(VIEWS_DIR)/reggiano_%.lib: $(FLOW_DIR)/8_final.spef flow/views.tcl constraints/func.sdc
-	$(call view_step,$*,reggiano,$(FLOW_DIR)/final/reggiano.odb,$(FLOW_DIR)/8_final.spef,constraints/func.sdc,$(@D))
+$(VIEWS_DIR)/reggiano.v: $(REV_A_DIR)/8_final.odb
+	$(call link_view,$(REV_A_DIR)/final/reggiano.v)
+$(VIEWS_DIR)/reggiano.spef: $(REV_A_DIR)/8_final.odb
+	$(call link_view,$(REV_A_DIR)/8_final.spef)
+$(VIEWS_DIR)/reggiano.lef: $(REV_A_DIR)/8_final.spef flow/views.tcl constraints/func.sdc
+	$(call view_step,abstract,reggiano,$(REV_A_DIR)/final/reggiano.odb,$(REV_A_DIR)/8_final.spef,constraints/func.sdc,$(@D))
+$(VIEWS_DIR)/reggiano_%.sdc: $(REV_A_DIR)/8_final.spef flow/views.tcl constraints/%.sdc
+	$(call view_step,$*,reggiano,$(REV_A_DIR)/final/reggiano.odb,$(REV_A_DIR)/8_final.spef,constraints/$*.sdc,$(@D))
+$(VIEWS_DIR)/reggiano_%.lib: $(REV_A_DIR)/8_final.spef flow/views.tcl constraints/func.sdc
+	$(call view_step,$*,reggiano,$(REV_A_DIR)/final/reggiano.odb,$(REV_A_DIR)/8_final.spef,constraints/func.sdc,$(@D))
 
 # Revision B
 $(VIEWS_B_DIR)/reggiano_b.gds: $(ECO_DIR)/reggiano_b.gds
@@ -291,7 +387,7 @@ $(VIEWS_B_DIR)/reggiano_b_%.lib: $(ECO_DIR)/reggiano_b.spef flow/views.tcl const
 # sign-off run takes about 36 GB. Every step runs unless the layout that it
 # reads has failed, every check runs despite an earlier one failing (-k), and
 # the summary lists them all.
-SIGNOFF_STEPS := gds final eco-b views views-b signoff-a signoff-b checks checks-b eco-report
+SIGNOFF_STEPS := synth base eco-a eco-b views views-b signoff-a signoff-b checks checks-b eco-report-a eco-report
 
 .PHONY: signoff signoff-a signoff-b checks-b
 
@@ -312,7 +408,8 @@ signoff:
 	passed=0; failed=0; skipped=0; broken=" "; \
 	for step in $(SIGNOFF_STEPS); do \
 	  case $$step in \
-	    final|eco-b|views|signoff-a|checks) layout=gds;; \
+	    eco-a) layout=base;; \
+	    eco-b|views|signoff-a|checks|eco-report-a) layout=eco-a;; \
 	    views-b|signoff-b|checks-b|eco-report) layout=eco-b;; \
 	    *) layout=none;; \
 	  esac; \

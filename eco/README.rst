@@ -1,10 +1,91 @@
-Revision B ECO
-==============
+ECOs
+====
 
-Revision B is revision A with tighter fast-corner and aging limits. It is
-made by an ECO on revision A's routed database, so the floorplan, the
-macros, the pins, the power grid and the clock tree topology stay as
-revision A has them. Both revisions ship.
+Release 1.1 of the block is made by two ECOs, each a script on a routed
+database, so that the floorplan, the macros, the pins, the power grid and
+the clock tree of release 1.0 stay as they are:
+
+* Revision A adds the per-term switch (TERM_OFF) to release 1.0's routed
+  layout. It is a functional ECO: the patch ``eco/term_switch.tcl`` adds
+  the switch's registers and gates by hand, and ``eco/routed_repair.tcl``
+  repairs what they need on the routed wires.
+* Revision B is revision A with tighter fast-corner and aging limits, made
+  by ``eco/revision_b.tcl`` on revision A's routed database before fill.
+
+Both revisions ship.
+
+Term switch
+-----------
+
+The base is revision A of release 1.0. ``make base`` takes release 1.0's
+sources from the repository's history (``git archive`` of its release
+commit, named in the Makefile as ``BASE_COMMIT``) into
+``build/base/source``, builds them there with release 1.0's own Makefile
+and scripts, and compares the MD5 of the routed DEF with release 1.0's
+(``BASE_DEF_MD5``). A base that differs stops the build. A clone without
+that commit in its history cannot build the base.
+
+``make eco-a`` then runs these stages in ``build/eco_a``:
+
+============  ============================  ==============================================
+Stage         Script                        What it does
+============  ============================  ==============================================
+1_patch       ``eco/term_switch.tcl``       adds the switch's cells, legalizes them
+                                            alone and routes the changed nets
+1_patch.spef  ``scripts/extract_spef.tcl``  extracts the patched layout as sign-off does
+2_repair      ``eco/routed_repair.tcl``     repairs setup, transitions and hold on those
+                                            wires, and routes the changed nets again
+8_final       ``flow/final.tcl``            fills the empty sites and writes the layout
+============  ============================  ==============================================
+
+The patch finds every object by a query on the database: the address,
+slot and response registers of ``u_axi_registers``, the AXI reset register,
+a register on the AXI clock tree next to the new ones, and in each
+spectrum bank ``read_done`` and the 32 lane registers ``rd_lane``. It stops
+when a query matches no cell or more than one. Every cell of the base is
+locked before the new cells are legalized, so none of them moves. The
+patch adds these cells for TERMS terms, 19 + 40 TERMS in all (139 for 3),
+and stops when the count differs:
+
+* Shared AXI logic (19): two decodes of the address 0x02C (write and read
+  slot, three gates each), the write and read selects with their
+  inversions, the load and hold enables of TERM_OFF with write strobe 0
+  and the AXI reset, and one gate on the D input of each bit of BRESP and
+  RRESP, which turns DECERR into OKAY at 0x02C.
+* Per term, on the AXI side (5): the TERM_OFF flop, its value taken with
+  the AXI reset, the inverted write data bit, the next-state gate, and a
+  gate on the D input of the read data bit.
+* Per term, in the spectrum bank (35): the flop ``lane_enable``, which
+  takes the inverted TERM_OFF bit at edge 2, the load condition
+  ``read_done`` and a gate that is 0 when the tone loads a switched-off
+  term, and a gate on the D input of each of the 32 lane registers.
+
+The new flops are scan flops (SDFHx1). Each is stitched into the chain of
+the nearest flop of its domain, just ahead of it, and takes that flop's
+scan enable. The TERM_OFF flops are clocked from the clock net of
+``CONTROL``, and each ``lane_enable`` from the clock net of its bank's
+``read_done``.
+
+The gates on the lane registers' D inputs lie on the SRAM read paths of
+the spectrum banks, which had 130.8 ps of setup slack at SS on the base.
+The other candidates for zeroing a term lie on the tightest paths of the
+base (coupling write data 22.9 ps, the 36-bit sums 42.8 ps, the products
+59.8 ps), so the switch acts on the lane registers. ``make eco-survey``
+times every candidate group on the base and on revision A and counts the
+free sites around it (run record 06).
+
+The repair stage holds every base cell locked and dont-touch, so it can
+only add buffers and resize the new cells. It repairs setup on the
+extracted wires with a margin of 1 ps, the gap between the flow's timer
+and sign-off's on the same wires (run record 05), then transitions and
+loads as the flow's routed stage does, and hold at both corners against
+the limit plus 1 ps. Its database before fill, ``build/eco_a/2_repair.odb``,
+is revision B's start.
+
+Revision B
+----------
+
+Revision B takes the reliability group's fast-corner and aging limits:
 
 ================================  ===========  ===========
 Limit                             Revision A   Revision B
@@ -26,16 +107,16 @@ because the included limits already set it to 120 ps, so sign-off takes the
 Setup must still close at SS, and hold must close at SS and FF in both
 modes.
 
-Running the ECO
----------------
+Running the ECOs
+----------------
 
-Build revision A first, then run::
+Build revision A with ``make eco-a`` (or ``make``), then run::
 
   make eco-b
   make eco-report
 
 ``make eco-b`` extracts revision A's final DEF, runs ``eco/revision_b.tcl``
-on ``build/flow/7_hold.odb`` and writes ``build/eco_b/reggiano_b.odb``,
+on ``build/eco_a/2_repair.odb`` and writes ``build/eco_b/reggiano_b.odb``,
 ``.def``, ``.v``, ``.spef`` and ``.gds``. The GDS is merged with
 ``scripts/merge_gds.py``, as for revision A. To run the ECO on another
 revision A layout, set ``ECO_START``, ``ECO_START_DEF`` and

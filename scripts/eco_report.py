@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Revision B ECO report"""
+"""ECO report of a layout against its start"""
 
 import argparse
 import re
@@ -39,24 +39,43 @@ def read_figures(path):
         parts = line.split()
         if len(parts) == 2:
             figures[parts[0]] = float(parts[1])
-    for key in ("setup_wns_ps", "setup_tns_ps", "hold_wns_ps", "hold_tns_ps", "slew_pins_over", "slew_clock_over"):
+    for key in ("setup_wns_ps", "setup_tns_ps", "hold_wns_ps", "hold_tns_ps", "slew_pins_over", "slew_clock_over", "slew_clock_worst_ps"):
         if key not in figures:
             raise ValueError(f"{path} has no {key}")
     return figures
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Compare revision B with revision A")
-    parser.add_argument("--start-def", required=True, help="revision A layout")
-    parser.add_argument("--final-def", required=True, help="revision B layout")
-    parser.add_argument("--before", required=True, help="folder of revision A timing figures")
-    parser.add_argument("--after", required=True, help="folder of revision B timing figures")
+    parser = argparse.ArgumentParser(description="Compare an ECO's layout with its start")
+    parser.add_argument("--title", default="Revision B (ECO on revision A)", help="heading of the report")
+    parser.add_argument("--start-def", required=True, help="layout before the ECO")
+    parser.add_argument("--final-def", required=True, help="layout after the ECO")
+    parser.add_argument("--before", required=True, help="folder of the timing figures before the ECO")
+    parser.add_argument("--after", required=True, help="folder of the timing figures after the ECO")
+    parser.add_argument("--patch-log", help="log of a functional patch, whose cells are counted against its expected count")
     parser.add_argument("--cells-out", help="file that lists every touched instance")
     parser.add_argument("--max-share", type=float, default=3.0, help="touched instances, percent")
     parser.add_argument("--max-move", type=float, default=2.0, help="largest move, um")
+    parser.add_argument("--clock-limit", type=float, default=60.0, help="clock transition limit of the revision, ps")
     args = parser.parse_args()
 
-    # Read the timing of both revisions
+    print(f"eco report: {args.title}")
+
+    # Read the count of cells that the patch added, and the count it expected
+    patch = None
+    if args.patch_log:
+        try:
+            text = Path(args.patch_log).read_text()
+        except OSError as error:
+            print(f"eco report: FAIL {error}")
+            return 2
+        found = re.search(r"^eco: the patch added (\d+) cells, (\d+) of them flops, expected (\d+)$", text, re.M)
+        if not found:
+            print(f"eco report: FAIL {args.patch_log} has no count of the patch's cells")
+            return 2
+        patch = tuple(int(value) for value in found.groups())
+
+    # Read the timing before and after
     print("eco report: reading the timing figures")
     try:
         timing = {}
@@ -122,17 +141,18 @@ def main():
                 failures.append(f"hold misses by {-after['hold_wns_ps']:.1f} ps in {mode} at {label}")
             if after["slew_pins_over"] > 0:
                 failures.append(f"{after['slew_pins_over']:.0f} pins over a transition limit in {mode} at {label}")
-            if after["slew_clock_over"] > 0:
-                failures.append(f"{after['slew_clock_over']:.0f} clock pins over 60 ps in {mode} at {label}")
+            if after["slew_clock_worst_ps"] > args.clock_limit:
+                failures.append(f"a clock pin has {after['slew_clock_worst_ps']:.1f} ps in {mode} at {label}, over {args.clock_limit:g} ps")
     print()
-    print(f"{'Mode':6} {'Corner':6} {'Pins over a limit':>22} {'Clock pins over 60 ps':>24}")
+    print(f"{'Mode':6} {'Corner':6} {'Pins over a limit':>22} {'Clock pins over 60 ps':>24} {'Worst clock pin ps':>22}")
     for mode in MODES:
         for corner, label in CORNERS:
             before = timing["before", mode, corner]
             after = timing["after", mode, corner]
             data = f"{before['slew_pins_over']:.0f} -> {after['slew_pins_over']:.0f}"
             clock = f"{before['slew_clock_over']:.0f} -> {after['slew_clock_over']:.0f}"
-            print(f"{mode:6} {label:6} {data:>22} {clock:>24}")
+            worst = f"{before['slew_clock_worst_ps']:.1f} -> {after['slew_clock_worst_ps']:.1f}"
+            print(f"{mode:6} {label:6} {data:>22} {clock:>24} {worst:>22}")
 
     # Print the instances touched
     print()
@@ -143,6 +163,12 @@ def main():
     print(f"figure eco_cells_moved {len(moved)}")
     print(f"figure eco_cells_touched {len(touched)} ({share:.2f}% of all, at most {args.max_share:g}%)")
     print(f"figure eco_largest_move_um {largest_move:.3f} at {largest_name} (at most {args.max_move:g})")
+    if patch:
+        added_cells, added_flops, expected = patch
+        print(f"figure eco_patch_cells {added_cells} ({added_flops} flops, expected {expected})")
+        print(f"figure eco_repair_cells {len(added) - added_cells}")
+        if added_cells != expected:
+            failures.append(f"the patch added {added_cells} cells, expected {expected}")
     if share > args.max_share:
         failures.append(f"{share:.2f}% of the instances are touched")
     if largest_move > args.max_move:
