@@ -85,7 +85,8 @@
       "+case=tag_reuse",
       "+case=drop_busy",
       "+case=long_wrap",
-      "+case=offset_phase"
+      "+case=offset_phase",
+      "+case=term_off"
     ],
     "timescale": "1ns/1ps"
   },

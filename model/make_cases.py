@@ -103,15 +103,21 @@ class Case:
         return self.symbol(cycle, tag, window_start, frac, listen)
 
     def burst(self, cycle, tag, indices, symbol, spacing=TONE_SPACING, leakage=True):
-        tones = []
-        for n, index in enumerate(indices):
-            tones.append(self.add(cycle + n * spacing, model.KIND_TONE, i=0, q=0, index=int(index), tag=tag,
-                                  first=int(n == 0), last=int(n == len(indices) - 1)))
-        self.bursts.append((tones, symbol, leakage))
+        self.burst_on([cycle + n * spacing for n in range(len(indices))], tag, indices, symbol, leakage)
         return cycle + len(indices) * spacing
 
-    def write(self, cycle, address, data, strobes=15, spacing=AXI_SPACING):
-        self.add(cycle, model.KIND_AXI_WRITE, address=address, data=data & 0xFFFFFFFF, strobes=strobes)
+    def burst_on(self, cycles, tag, indices, symbol, leakage=True):
+        """A burst with one tone in each of the given cycles."""
+        tones = []
+        for n, (cycle, index) in enumerate(zip(cycles, indices)):
+            tones.append(self.add(cycle, model.KIND_TONE, i=0, q=0, index=int(index), tag=tag,
+                                  first=int(n == 0), last=int(n == len(indices) - 1)))
+        self.bursts.append((tones, symbol, leakage))
+        return tones
+
+    def write(self, cycle, address, data, strobes=15, spacing=AXI_SPACING, timed=False, anchored=False):
+        self.add(cycle, model.KIND_AXI_WRITE, address=address, data=data & 0xFFFFFFFF, strobes=strobes,
+                 timed=int(timed), anchored=int(anchored))
         return cycle + spacing
 
     def read(self, cycle, address, spacing=AXI_SPACING):
@@ -182,10 +188,11 @@ class Case:
                 else:
                     tone.fields["i"] = int(self.rng.integers(-3000, 3000))
                     tone.fields["q"] = int(self.rng.integers(-3000, 3000))
-        # An access that an AXI reset abandons may stand close to it
+        # An access that an AXI reset abandons may stand close to it, and so may one after an anchored write
         axi = [e for e in self.events if e.kind in (model.KIND_AXI_WRITE, model.KIND_AXI_READ, model.KIND_AXI_RESET)]
         close = [b.cycle for a, b in zip(axi, axi[1:])
-                 if b.cycle - a.cycle < QUIET_SPACING and model.KIND_AXI_RESET not in (a.kind, b.kind)]
+                 if b.cycle - a.cycle < QUIET_SPACING and model.KIND_AXI_RESET not in (a.kind, b.kind)
+                 and not a.fields.get("anchored")]
         assert not close, f"{self.name}: AXI events closer than {QUIET_SPACING} cycles at {close[:3]}"
         result = model.ReggianoModel(TERMS, check_hazards=True).run(self.events)
         if result.hazards:
@@ -217,7 +224,8 @@ class Case:
             payload = ((fields["i"] & 0xFFFF) | (fields["q"] & 0xFFFF) << 16 | fields["index"] << 32 | fields["tag"] << 42
                        | fields["first"] << 46 | fields["last"] << 47)
         elif kind == model.KIND_AXI_WRITE:
-            payload = fields["address"] | fields["data"] << 12 | fields["strobes"] << 44 | fields["response"] << 48
+            payload = (fields["address"] | fields["data"] << 12 | fields["strobes"] << 44 | fields["response"] << 48
+                       | fields.get("timed", 0) << 50 | fields.get("anchored", 0) << 51)
         elif kind == model.KIND_AXI_READ:
             payload = fields["address"] | fields["expect"] << 12 | fields["mask"] << 44 | fields["response"] << 76
         elif kind in (model.KIND_CORE_RESET, model.KIND_AXI_RESET):
@@ -794,6 +802,243 @@ ahead of air time, and its symbol is cancelled with the learned coupling.
     return case
 
 
+class LaneProbe:
+    """Coupling lanes read over AXI, kept by label for the case's own checks."""
+
+    def __init__(self, case):
+        self.case = case
+        self.reads = {}
+
+    def read(self, cycle, label, indices, terms=range(TERMS)):
+        for index in indices:
+            for term in terms:
+                cycle = self.case.write(cycle, model.ADDRESS_COUPLING_INDEX, term << 16 | index, spacing=QUIET_SPACING)
+                event = self.case.add(cycle, model.KIND_AXI_READ, address=model.ADDRESS_COUPLING_DATA)
+                self.reads.setdefault(label, {})[term, index] = event
+                cycle += QUIET_SPACING
+        return cycle
+
+    def lanes(self, label):
+        number = {id(e): n for n, e in enumerate(self.case.events)}
+        result = self.case.result.axi
+        return {key: result[number[id(event)]].data for key, event in self.reads[label].items()}
+
+
+def answer(case, event):
+    number = next(n for n, e in enumerate(case.events) if e is event)
+    return case.result.axi[number].data
+
+
+def case_term_off():
+    case = Case("term_off", 1212, """
+Per-term switch (TERM_OFF). The register reads 0 after reset, keeps only the
+bits of built terms, takes byte strobes and answers OKAY at 0x02C, while its
+misaligned neighbours and other unlisted addresses still give DECERR. A timed
+write to TERM_OFF gives the bench its write latency. Listen bursts then run
+with each term off alone, and the coupling read back shows that term's lanes
+held while the others adapt. With every term off, cancelled tones leave equal
+to the received ones. In one listen burst, anchored writes switch bits at
+exact cycles, on even and on odd tone phases, so that the last tone with the
+old value is the one in cycle b - 2 or b - 5 and the first with the new value
+the one in cycle b + 2 or b - 1. A COUPLING_DATA write to the switched-off
+term, started so that its handshake is no earlier than b + 15 and so just
+after the last step of the old value, and a later one, must both read back as
+written. A further burst with
+the bits cleared adapts from the held coefficients. A core reset sweeps the
+lanes and leaves TERM_OFF set, and the next burst runs with term 1 off. Last,
+an AXI reset during a cancelled burst with two bits set turns every term on
+again for the tones after it, and TERM_OFF is read in the first AXI cycle
+after the reset.
+""")
+    cycle = case.setup(100, OFFSET_FREQ, TERM_SHIFT, LMS_SHIFT)
+    off = model.ADDRESS_TERM_OFF
+
+    # Probe the register and its neighbours
+    checked = [case.add(cycle, model.KIND_AXI_READ, address=off)]
+    cycle += AXI_SPACING
+    for address, data, strobes in ((off, 0xFFFFFFFF, 15), (off, 0, 0b1110), (off, 0xFFFFFFA2, 0b0001),
+                                   (0x02D, 0x7, 15), (0x03C, 0x5, 15), (off, 0xFFFFFF05, 0b1110)):
+        cycle = case.write(cycle, address, data, strobes)
+        checked.append(case.add(cycle, model.KIND_AXI_READ, address=off))
+        cycle += AXI_SPACING
+    for address in (0x02E, 0x038, 0x028):
+        cycle = case.read(cycle, address)
+
+    # Measure the write latency that the anchored writes rely on
+    cycle = case.write(cycle, off, 0, timed=True)
+    checked.append(case.add(cycle, model.KIND_AXI_READ, address=off))
+    cycle += AXI_SPACING
+
+    def register_values(case):
+        values = [answer(case, event) for event in checked]
+        assert values == [0, 7, 7, 2, 2, 2, 2, 0], values
+        print(f"  TERM_OFF reads {values}")
+    case.checks.append(register_values)
+
+    # Keep transmit away from the edges of the core reset
+    first = 21500
+    reset_start = first + 7000 * 7 + 8500
+    reset_length = 64
+    sweep_end = reset_start + reset_length + model.SWEEP_CYCLES + 2
+    exclude = [(reset_start - 12, reset_start + 12), (reset_start + reset_length - 12, reset_start + reset_length + 12),
+               (sweep_end - 12, sweep_end + 12)]
+    late = first + 7000 * 7 + 41500
+    run = case.transmit(SETTLED, 6000, (late + 1000 - SETTLED) // model.CYCLES_PER_SAMPLE, exclude)
+    probe = LaneProbe(case)
+
+    # Train every term, then switch off one term, then all
+    base = list(range(1, 1024, 4))
+    watched = base[::64]
+    switches = [0, 1, 2, 4, 7]
+    bursts = []
+    for n, value in enumerate(switches):
+        start = first + 7000 * n
+        if n:
+            case.write(start + 1000, off, value)
+        symbol = case.symbol_on(run, start, n + 1, True)
+        bursts.append(case.burst_on([start + 5000 + 4 * m for m in range(len(base))], n + 1,
+                                    shuffled(case, base), symbol))
+        probe.read(start + 6200, n, watched)
+
+    def each_term_off(case):
+        for n, value in enumerate(switches[1:4], 1):
+            before, after = probe.lanes(n - 1), probe.lanes(n)
+            for key in before:
+                held = value >> key[0] & 1
+                assert (before[key] == after[key]) == bool(held), f"burst {n}: lane {key} {before[key]:#x} {after[key]:#x}"
+            print(f"  TERM_OFF {value}: {len(before) // TERMS} lanes of its term held, the other terms adapted")
+    case.checks.append(each_term_off)
+
+    def every_term_off(case):
+        outputs = {t.cycle: t for t in case.result.tones}
+        for tone in bursts[4]:
+            out = outputs[tone.cycle + model.TONE_LATENCY]
+            assert out.cancelled and (out.out_i, out.out_q) == (tone.fields["i"], tone.fields["q"]), out
+        assert probe.lanes(3) == probe.lanes(4), "a lane moved with every term off"
+        print(f"  every term off: {len(bursts[4])} cancelled tones leave as received, no lane moves")
+    case.checks.append(every_term_off)
+
+    # Switch bits on exact tones in one listen burst
+    start = first + 7000 * 5
+    case.write(start + 1000, off, 0)
+    symbol = case.symbol_on(run, start, 6, True)
+    burst_start = start + 5000
+    order = shuffled(case, base)
+    cycles = [burst_start + 4 * m + (m >= 170) for m in range(len(order))]
+    key_tones = (60, 61, 150, 160, 161, 199, 200)
+    keys = [order[m] for m in key_tones]
+    probe.read(start + 1200, "before", keys)
+    case.burst_on(cycles, 6, order, symbol)
+    first_switch = cycles[60] + 2
+    second_switch = cycles[160] + 2
+    third_switch = cycles[200] + 1
+    held_value = case.rng.integers(-9000, 9000, 4)
+    case.write(burst_start + 42, model.ADDRESS_COUPLING_INDEX, 1 << 16 | keys[0])
+    case.write(first_switch, off, 2, anchored=True)
+    case.write(first_switch + 14, model.ADDRESS_COUPLING_DATA, model.pack_lane(*map(int, held_value[:2])),
+               timed=True)
+    case.write(burst_start + 352, model.ADDRESS_COUPLING_INDEX, 1 << 16 | keys[2])
+    case.write(burst_start + 480, model.ADDRESS_COUPLING_DATA, model.pack_lane(*map(int, held_value[2:])))
+    case.write(second_switch, off, 0, anchored=True)
+    case.write(third_switch, off, 5, anchored=True)
+    probe.read(burst_start + 1200, "after", keys)
+    case.notes.append(f"anchored writes at {first_switch}, {second_switch} and {third_switch}, "
+                      f"tones at {[cycles[m] for m in key_tones]}")
+
+    def shifted(case, shift):
+        events = [Event(e.cycle + shift if e.fields.get("anchored") else e.cycle, e.kind, dict(e.fields))
+                  for e in case.events]
+        events.sort(key=lambda e: e.cycle)
+        tones = model.ReggianoModel(TERMS, check_hazards=False).run(events).tones
+        return {t.cycle - model.TONE_LATENCY: (t.out_i, t.out_q) for t in tones}
+
+    def exact_tones(case):
+        # Check that a switch one cycle off would change the tone at its edge
+        outputs = shifted(case, 0)
+        early, late = shifted(case, -1), shifted(case, 1)
+        for c in (first_switch - 2, second_switch - 2):
+            assert early[c] != outputs[c], f"tone at {c} is the same whether or not it takes the new value"
+        assert late[third_switch - 1] != outputs[third_switch - 1], "tone at b - 1 does not show the switch"
+
+        used = {c: value for c, _, value in case.result.tone_log}
+        assert [used[cycles[m]] for m in key_tones] == [0, 2, 2, 2, 0, 0, 5], [used[cycles[m]] for m in key_tones]
+        before, after = probe.lanes("before"), probe.lanes("after")
+        moved = {key: before[key] != after[key] for key in before}
+        expected = {60: (1, None, 1), 61: (1, 0, 1), 160: (1, 0, 1), 161: (1, 1, 1), 199: (1, 1, 1),
+                    200: (0, 1, 0)}
+        for m, pattern in expected.items():
+            for term, flag in enumerate(pattern):
+                if flag is not None:
+                    assert moved[term, order[m]] == bool(flag), f"tone {m} term {term}"
+        written = [model.pack_lane(*map(int, held_value[:2])), model.pack_lane(*map(int, held_value[2:]))]
+        assert [after[1, keys[0]], after[1, keys[2]]] == written
+        print(f"  switches land on tones {key_tones}, written lanes read back as written")
+    case.checks.append(exact_tones)
+
+    # Resume adapting from the held coefficients
+    start = first + 7000 * 5 + 10000
+    case.write(start + 1000, off, 0)
+    symbol = case.symbol_on(run, start, 7, True)
+    case.burst_on([start + 5000 + 4 * m for m in range(len(order))], 7, shuffled(case, order), symbol)
+    probe.read(start + 6200, "resumed", keys)
+
+    def resumed(case):
+        after, resumed = probe.lanes("after"), probe.lanes("resumed")
+        for term in (0, 2):
+            assert after[term, keys[-1]] and after[term, keys[-1]] != resumed[term, keys[-1]]
+        print("  terms 0 and 2 adapt again from their held lanes")
+    case.checks.append(resumed)
+
+    # Sweep the lanes by a core reset with term 1 off
+    case.write(reset_start - 500, off, 2)
+    case.add(reset_start, model.KIND_CORE_RESET, length=reset_length)
+    during = case.add(reset_start + 16, model.KIND_AXI_READ, address=off)
+    cycle = probe.read(sweep_end + 100, "swept", keys[-2:])
+    after_reset = case.add(cycle, model.KIND_AXI_READ, address=off)
+    cycle += AXI_SPACING
+    indices = list(range(2, 1024, 85))
+    for index in indices:
+        for term in range(TERMS):
+            value = case.rng.integers(-12000, 12000, 2)
+            cycle = case.write_lane(cycle, term, index, int(value[0]), int(value[1]), spacing=QUIET_SPACING)
+    later = first + 7000 * 7 + 34500
+    assert run.time_at(later) - WINDOW_LEAD - 100 > run.time_at(sweep_end + 20) and cycle < later
+    symbol = case.symbol_on(run, later, 8, False)
+    case.burst(later + 5000, 8, shuffled(case, indices * 4), symbol)
+
+    def swept(case):
+        lanes = probe.lanes("swept")
+        assert answer(case, during) == 2 and answer(case, after_reset) == 2
+        assert not any(lanes.values()) and any(probe.lanes("resumed").values())
+        print("  core reset zeroes the lanes and keeps TERM_OFF")
+    case.checks.append(swept)
+
+    # Reset the AXI side in mid-burst with two terms off
+    case.write(later + 5600, off, 3)
+    symbol = case.symbol_on(run, late, 9, False)
+    tone_start = late + 5000
+    axi_reset = tone_start + 500
+    reset_cycles = 32
+    spaced = [tone_start + 4 * m for m in range(260)]
+    spaced = [c for c in spaced if not axi_reset - model.AXI_RESET_EARLY <= c <= axi_reset + model.AXI_RESET_LATE]
+    across = case.burst_on(spaced, 9, shuffled(case, indices * 22), symbol)
+    case.add(axi_reset, model.KIND_AXI_RESET, length=reset_cycles)
+    cycle = axi_reset + 2 * reset_cycles + 2
+    first_access = case.add(cycle, model.KIND_AXI_READ, address=off)
+    cycle = case.read(cycle + AXI_SPACING, model.ADDRESS_CONTROL)
+
+    def axi_reset_on(case):
+        used = {c: value for c, _, value in case.result.tone_log}
+        values = [used[t.cycle] for t in across]
+        split = sum(t.cycle < axi_reset for t in across)
+        assert values == [3] * split + [0] * (len(values) - split) and 0 < split < len(values)
+        assert answer(case, first_access) == 0
+        print(f"  AXI reset at {axi_reset}: {split} tones with terms 0 and 1 off, {len(values) - split} with all on")
+    case.checks.append(axi_reset_on)
+    case.end(max(cycle, spaced[-1], run.last_cycle) + 200)
+    return case
+
+
 BUILDERS = {
     "workload": case_workload,
     "core_reset": case_core_reset,
@@ -806,6 +1051,7 @@ BUILDERS = {
     "drop_busy": case_drop_busy,
     "long_wrap": case_long_wrap,
     "offset_phase": case_offset_phase,
+    "term_off": case_term_off,
 }
 
 

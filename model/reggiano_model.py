@@ -22,6 +22,7 @@ FRONT_END_LATENCY = 40
 TRANSFORM_CYCLES = 4500
 AXI_EFFECT_CYCLES = 24
 AXI_DONE_CYCLES = 48
+ANCHOR_LEAD_CYCLES = 24
 
 # Uncertainty windows for the hazard checks
 HISTORY_WRITE_SLACK = 300
@@ -29,6 +30,8 @@ TRANSFORM_SURE_CYCLES = 3072
 TRANSFORM_SETTLED_CYCLES = 4500
 AXI_WINDOW_CYCLES = 120
 COUPLING_SEES_CYCLES = 64
+AXI_RESET_EARLY = 8
+AXI_RESET_LATE = 24
 
 OKAY = 0
 SLVERR = 2
@@ -436,6 +439,7 @@ ADDRESS_LMS_SHIFT = 0x01C
 ADDRESS_UNCANCELLED = 0x020
 ADDRESS_LOST = 0x024
 ADDRESS_DROPPED = 0x028
+ADDRESS_TERM_OFF = 0x02C
 ADDRESS_COUPLING_INDEX = 0x030
 ADDRESS_COUPLING_DATA = 0x034
 
@@ -454,6 +458,7 @@ class RegisterFile:
         self.offset_freq = 0
         self.term_shift = sum(13 << (5 * t) for t in range(self.terms))
         self.lms_shift = sum(20 << (5 * t) for t in range(self.terms))
+        self.term_off = 0
         self.coupling_index = 0
 
     @property
@@ -493,6 +498,8 @@ class RegisterFile:
             self.term_shift = self.merge(self.term_shift, data, strobes, field_mask)
         elif address == ADDRESS_LMS_SHIFT:
             self.lms_shift = self.merge(self.lms_shift, data, strobes, field_mask)
+        elif address == ADDRESS_TERM_OFF:
+            self.term_off = self.merge(self.term_off, data, strobes, (1 << self.terms) - 1)
         elif address == ADDRESS_COUPLING_INDEX:
             self.coupling_index = self.merge(self.coupling_index, data, strobes, 0x303FF)
         elif address in (ADDRESS_ID, ADDRESS_STATUS, ADDRESS_UNCANCELLED, ADDRESS_LOST, ADDRESS_DROPPED):
@@ -690,6 +697,7 @@ class ReggianoModel:
         self.bursts = []
         self.lane_log = {}
         self.register_log = []
+        self.tone_log = []
 
         # Front end state
         self.pending = []
@@ -701,6 +709,9 @@ class ReggianoModel:
         self.count_log = []
         self.axi_reset_log = []
         self.last_start = None
+
+        # TERM_OFF as the tone path takes it, one cycle after the tone
+        self.tone_term_off = 0
 
         # Burst state
         self.burst = None
@@ -743,13 +754,22 @@ class ReggianoModel:
                 free_at = finish
                 previous = None
                 continue
-            start = max(event.cycle, free_at)
-            if start != event.cycle:
-                self.hazard(f"AXI event {number} at {event.cycle} waits until {start}")
-            effect = start + AXI_EFFECT_CYCLES
+            # An anchored write has BVALID first high in its own cycle
+            if event.fields.get("anchored"):
+                effect = event.cycle
+                start = effect - ANCHOR_LEAD_CYCLES
+                if start < free_at:
+                    self.hazard(f"anchored write {number} at {event.cycle} meets the access before it")
+            else:
+                start = max(event.cycle, free_at)
+                if start != event.cycle:
+                    self.hazard(f"AXI event {number} at {event.cycle} waits until {start}")
+                effect = start + AXI_EFFECT_CYCLES
             self.axi[number] = AxiResult(number, start, effect, OKAY)
             push(effect, 2, self.axi_access, number, event)
-            free_at = start + AXI_DONE_CYCLES
+            if event.kind == KIND_AXI_WRITE and event.fields["address"] == ADDRESS_TERM_OFF:
+                push(effect - 1, 2, self.term_off_to_tones, number)
+            free_at = effect + 2 if event.fields.get("anchored") else start + AXI_DONE_CYCLES
             previous = number
 
         self.push = push
@@ -950,11 +970,18 @@ class ReggianoModel:
             half = self.scheduler.halves[burst.half]
             cosine, sine = phase_generator(fields["index"], half.frac)
             spectrum = self.spectra.read(burst.half, fields["index"])
+
+            # Zero the spectrum lane of every term that is off
+            off = self.tone_term_off
+            spectrum = [(0, 0) if off >> t & 1 else lane for t, lane in enumerate(spectrum)]
             coupling = [self.coupling.read(t, fields["index"]) for t in range(self.terms)]
             for t in range(self.terms):
-                self.lane_log.setdefault((t, fields["index"]), []).append(("tone", cycle))
+                if not off >> t & 1:
+                    self.lane_log.setdefault((t, fields["index"]), []).append(("tone", cycle))
             out_i, out_q = cancel_tone(fields["i"], fields["q"], spectrum, coupling, cosine, sine)
             cancelled = True
+            self.register_log.append(("cancel", cycle))
+            self.tone_log.append((cycle, fields["index"], off))
             if burst.listen:
                 self.register_log.append(("lms", cycle))
             if burst.listen and self.registers.lms_enable:
@@ -974,7 +1001,18 @@ class ReggianoModel:
             return
         for t, (step_i, step_q) in enumerate(steps):
             self.coupling.add(t, index, step_i, step_q)
-            self.lane_log.setdefault((t, index), []).append(("lms", self.now))
+
+            # A zero step leaves its lane as it is, in whatever order it lands
+            if step_i or step_q:
+                self.lane_log.setdefault((t, index), []).append(("lms", self.now))
+
+    def term_off_to_tones(self, number):
+        result = self.axi[number]
+        if result.forced or result.abandoned:
+            return
+        fields = self.events[number].fields
+        self.tone_term_off = RegisterFile.merge(self.registers.term_off, fields["data"], fields.get("strobes", 15),
+                                                (1 << self.terms) - 1)
 
     # Resets
     def near_reset_boundary(self, cycle, before=8, after=8):
@@ -1017,6 +1055,7 @@ class ReggianoModel:
         before = RegisterFile(self.terms)
         before.__dict__.update(self.registers.__dict__)
         self.registers.reset()
+        self.tone_term_off = 0
         self.axi_reset_log.append((self.now, finish, before))
         self.register_log.append(("axi_reset", self.now))
         length = event.fields["length"]
@@ -1044,7 +1083,7 @@ class ReggianoModel:
                 else:
                     value_i, value_q = unpack_lane(event.fields["data"])
                     self.coupling.write(term, index, value_i, value_q)
-                    self.lane_log.setdefault((term, index), []).append(("axi", self.now))
+                    self.lane_log.setdefault((term, index), []).append(("axi", self.now, result.start))
             else:
                 result.response = registers.write(address, event.fields["data"], event.fields.get("strobes", 15))
             return
@@ -1065,6 +1104,7 @@ class ReggianoModel:
             ADDRESS_UNCANCELLED: (counters.uncancelled, 0xFFFF),
             ADDRESS_LOST: (counters.lost, 0xFFFF),
             ADDRESS_DROPPED: (counters.dropped, 0xFFFF),
+            ADDRESS_TERM_OFF: (registers.term_off, 0xFFFFFFFF),
             ADDRESS_COUPLING_INDEX: (registers.coupling_index, 0x303FF),
         }
         if address in simple:
@@ -1082,7 +1122,7 @@ class ReggianoModel:
             else:
                 value_i, value_q = self.coupling.read(term, index)
                 result.data = pack_lane(value_i, value_q)
-                self.lane_log.setdefault((term, index), []).append(("axi_read", self.now))
+                self.lane_log.setdefault((term, index), []).append(("axi_read", self.now, result.start))
         else:
             result.response = DECERR
             result.data = 0
@@ -1100,20 +1140,24 @@ class ReggianoModel:
     # Hazard checks
     def check_lane_hazards(self):
         for lane, log in self.lane_log.items():
-            reads = [c for kind, c in log if kind == "tone"]
-            steps = [c for kind, c in log if kind == "lms"]
-            writes = [c for kind, c in log if kind == "axi"]
-            lane_reads = [c for kind, c in log if kind == "axi_read"]
+            reads = [entry[1] for entry in log if entry[0] == "tone"]
+            steps = [entry[1] for entry in log if entry[0] == "lms"]
+            writes = [entry[1:] for entry in log if entry[0] == "axi"]
+            lane_reads = [entry[1:] for entry in log if entry[0] == "axi_read"]
             for c in reads:
                 for q in steps:
                     if c + 2 - COUPLING_SEES_CYCLES - 16 < q <= c + 6:
                         self.hazard(f"lane {lane}: tone at {c} near LMS step queued at {q}")
-                for e in writes:
-                    if e - AXI_EFFECT_CYCLES - COUPLING_SEES_CYCLES - 16 <= c + 2 <= e + AXI_WINDOW_CYCLES:
+
+                # A tone before the handshakes has the old value
+                for e, start in writes:
+                    if start <= c and c + 2 <= e + AXI_WINDOW_CYCLES + COUPLING_SEES_CYCLES:
                         self.hazard(f"lane {lane}: tone at {c} near AXI write at {e}")
-            for e in writes + lane_reads:
+
+            # A step queued by the stamp is queued before the access
+            for e, start in writes + lane_reads:
                 for q in steps:
-                    if e - AXI_EFFECT_CYCLES - 16 <= q <= e + AXI_WINDOW_CYCLES:
+                    if start < q <= e + AXI_WINDOW_CYCLES:
                         self.hazard(f"lane {lane}: AXI access at {e} near LMS step queued at {q}")
 
     def check_register_hazards(self):
@@ -1129,6 +1173,7 @@ class ReggianoModel:
             ADDRESS_OFFSET_FREQ: ("sample",),
             ADDRESS_TERM_SHIFT: ("sample",),
             ADDRESS_LMS_SHIFT: ("lms",),
+            ADDRESS_TERM_OFF: ("cancel",),
         }
         changes = list(self.count_log) + times.get("first", []) + times.get("last", [])
         for record in self.symbols:
@@ -1141,7 +1186,7 @@ class ReggianoModel:
             event = self.events[number]
             low, high = result.start, result.start + AXI_WINDOW_CYCLES
             address = event.fields.get("address")
-            if event.kind == KIND_AXI_WRITE and address in sensitive:
+            if event.kind == KIND_AXI_WRITE and address in sensitive and not event.fields.get("anchored"):
                 for name in sensitive[address]:
                     if meets(name, low, high):
                         self.hazard(f"AXI write {number} at {low} meets a {name} event")
@@ -1161,3 +1206,5 @@ class ReggianoModel:
                     self.hazard(f"AXI reset at {start} meets a transmit sample")
             if before.lms_shift != defaults.lms_shift and meets("lms", low, high):
                 self.hazard(f"AXI reset at {start} meets an LMS tone")
+            if before.term_off and meets("cancel", start - AXI_RESET_EARLY, start + AXI_RESET_LATE):
+                self.hazard(f"AXI reset at {start} meets a cancelled tone while a term is off")

@@ -263,6 +263,42 @@ def hazard_check():
     return window, lane
 
 
+def term_switch_check(off):
+    """A run with TERM_OFF set against one in which the same terms start from zero coupling."""
+    rng = np.random.default_rng(15)
+    tx, _, _ = transmit_events(rng, SETTLED, 30000, 6000)
+    coupling = true_coupling()
+    initial = [[(int(round(c.real)), int(round(c.imag))) for c in coupling[t]] for t in range(TERMS)]
+    zeroed = [[(0, 0)] * 1024 if off >> t & 1 else initial[t] for t in range(TERMS)]
+    start = 30000
+    newest = 30000 + (start - SETTLED) // 7
+    window_start = (newest - 2700) >> 1
+    events = register_events(100, 0x0A3D70A4) + tx
+    events.append(Event(start, model.KIND_SYMBOL, {"tag": 1, "time": window_start << 7 | 33, "listen": 1}))
+    events += burst_events(rng, start + 5200, 1, np.ones((TERMS, 1024)), coupling, rng.permutation(1024)[:300])
+    plain = sorted(events, key=lambda e: e.cycle)
+    events.append(Event(start + 1000, model.KIND_AXI_WRITE, {"address": model.ADDRESS_TERM_OFF, "data": off,
+                                                             "strobes": 15}))
+    events.sort(key=lambda e: e.cycle)
+    switched = model.ReggianoModel(TERMS).run(events, initial_coupling=initial)
+    reference = model.ReggianoModel(TERMS).run(plain, initial_coupling=zeroed)
+    assert not switched.hazards and not reference.hazards
+
+    # Compare tones, then the lanes of the terms that were off and on
+    same = [(t.out_i, t.out_q, t.cancelled) for t in switched.tones] == \
+           [(t.out_i, t.out_q, t.cancelled) for t in reference.tones]
+    start_lanes = model.CouplingBanks(TERMS)
+    for t in range(TERMS):
+        for k in range(1024):
+            start_lanes.write(t, k, *initial[t][k])
+    held = all(np.array_equal(switched.coupling.lanes[t], start_lanes.lanes[t]) for t in range(TERMS) if off >> t & 1)
+    adapted = all(np.array_equal(switched.coupling.lanes[t], reference.coupling.lanes[t])
+                  and not np.array_equal(switched.coupling.lanes[t], start_lanes.lanes[t])
+                  for t in range(TERMS) if not off >> t & 1)
+    received = all(t[1:3] == t[3:5] for t in switched.bursts[-1].tones) and len(switched.bursts[-1].tones) == 300
+    return same, held, adapted, received
+
+
 # Deliberate faults
 def unsigned_phase(index, frac):
     theta = (index * frac) % (1 << 17)
@@ -341,6 +377,21 @@ def main():
     window, lane = hazard_check()
     verdict("window hazard", len(window) > 0, window[0] if window else "none reported")
     verdict("lane hazard", len(lane) > 0, lane[0] if lane else "none reported")
+
+    print("switch: one term off, every term off, and a model that ignores TERM_OFF")
+    same, held, adapted, _ = term_switch_check(2)
+    verdict("term 1 off", same and held and adapted,
+            f"tones as with zero coupling {same}, lanes held {held}, other terms adapt alike {adapted}")
+    same, held, _, received = term_switch_check(7)
+    verdict("every term off", same and held and received, f"tones leave as received {received}, lanes held {held}")
+    switch = model.ReggianoModel.term_off_to_tones
+    model.ReggianoModel.term_off_to_tones = lambda self, number: None
+    try:
+        same, held, _, _ = term_switch_check(2)
+    finally:
+        model.ReggianoModel.term_off_to_tones = switch
+    verdict("term switch fails when the tone path ignores it", not same and not held,
+            f"tones as with zero coupling {same}, lanes held {held}")
 
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0

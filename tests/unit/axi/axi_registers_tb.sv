@@ -27,6 +27,7 @@ module axi_registers_tb #(
   localparam logic [11:0] ADDRESS_UNCANCELLED_COUNT = 12'h020;
   localparam logic [11:0] ADDRESS_LOST_COUNT = 12'h024;
   localparam logic [11:0] ADDRESS_DROPPED_COUNT = 12'h028;
+  localparam logic [11:0] ADDRESS_TERM_OFF = 12'h02C;
   localparam logic [11:0] ADDRESS_COUPLING_INDEX = 12'h030;
   localparam logic [11:0] ADDRESS_COUPLING_DATA = 12'h034;
 
@@ -140,6 +141,7 @@ module axi_registers_tb #(
   logic [31:0]        offset_freq;
   logic [5*TERMS-1:0] term_shift;
   logic [5*TERMS-1:0] lms_shift;
+  logic [TERMS-1:0]   term_off;
 
   // Coupling access wiring
   logic                cpl_req;
@@ -194,6 +196,7 @@ module axi_registers_tb #(
     .offset_freq       (offset_freq),
     .term_shift        (term_shift),
     .lms_shift         (lms_shift),
+    .term_off          (term_off),
     .core_ready        (~sweep_active),
     .coupling_pending  (cpl_pending),
     .fft_busy          (fft_busy),
@@ -451,6 +454,7 @@ module axi_registers_tb #(
   logic [31:0] model_offset_freq;
   logic [14:0] model_term_shift;
   logic [14:0] model_lms_shift;
+  logic [2:0]  model_term_off;
   logic [9:0]  model_coupling_index;
   logic [1:0]  model_coupling_term;
   logic [31:0] model_lanes [4][1024];
@@ -463,6 +467,7 @@ module axi_registers_tb #(
     model_offset_freq = '0;
     model_term_shift = 15'h35AD;
     model_lms_shift = 15'h5294;
+    model_term_off = '0;
     model_coupling_index = '0;
     model_coupling_term = '0;
   endtask
@@ -483,7 +488,8 @@ module axi_registers_tb #(
   function automatic logic address_listed(input logic [11:0] address);
     return address inside {ADDRESS_ID, ADDRESS_CONTROL, ADDRESS_STATUS, ADDRESS_IRQ_STATUS, ADDRESS_IRQ_ENABLE,
                            ADDRESS_OFFSET_FREQ, ADDRESS_TERM_SHIFT, ADDRESS_LMS_SHIFT, ADDRESS_UNCANCELLED_COUNT,
-                           ADDRESS_LOST_COUNT, ADDRESS_DROPPED_COUNT, ADDRESS_COUPLING_INDEX, ADDRESS_COUPLING_DATA};
+                           ADDRESS_LOST_COUNT, ADDRESS_DROPPED_COUNT, ADDRESS_TERM_OFF, ADDRESS_COUPLING_INDEX,
+                           ADDRESS_COUPLING_DATA};
   endfunction
 
   function automatic logic coupling_usable();
@@ -503,6 +509,7 @@ module axi_registers_tb #(
       ADDRESS_UNCANCELLED_COUNT: return 32'(uncancelled_count);
       ADDRESS_LOST_COUNT: return 32'(lost_count);
       ADDRESS_DROPPED_COUNT: return 32'(dropped_count);
+      ADDRESS_TERM_OFF: return 32'(model_term_off);
       ADDRESS_COUPLING_INDEX: return {14'b0, model_coupling_term, 6'b0, model_coupling_index};
       ADDRESS_COUPLING_DATA: return coupling_usable() ? model_lanes[model_coupling_term][model_coupling_index] : '0;
       default: return '0;
@@ -548,6 +555,10 @@ module axi_registers_tb #(
         merged = merge(32'(model_lms_shift), data, strobes);
         model_lms_shift = merged[14:0];
       end
+      ADDRESS_TERM_OFF: begin
+        merged = merge(32'(model_term_off), data, strobes);
+        model_term_off = merged[2:0] & 3'((1 << TERMS) - 1);
+      end
       ADDRESS_COUPLING_INDEX: begin
         merged = merge({14'b0, model_coupling_term, 6'b0, model_coupling_index}, data, strobes);
         model_coupling_index = merged[9:0];
@@ -572,6 +583,7 @@ module axi_registers_tb #(
     check(offset_freq == model_offset_freq, "offset_freq output");
     check(term_shift == model_term_shift[5*TERMS-1:0], "term_shift output");
     check(lms_shift == model_lms_shift[5*TERMS-1:0], "lms_shift output");
+    check(term_off == model_term_off[TERMS-1:0], "term_off output");
   endtask
 
   // Transfers checked against the model
@@ -617,6 +629,7 @@ module axi_registers_tb #(
     read_checked(ADDRESS_UNCANCELLED_COUNT, '1);
     read_checked(ADDRESS_LOST_COUNT, '1);
     read_checked(ADDRESS_DROPPED_COUNT, '1);
+    read_checked(ADDRESS_TERM_OFF, '1);
     read_checked(ADDRESS_COUPLING_INDEX, '1);
   endtask
 
@@ -689,8 +702,8 @@ module axi_registers_tb #(
   endtask
 
   task automatic test_read_write();
-    logic [11:0] registers [6] = '{ADDRESS_CONTROL, ADDRESS_IRQ_ENABLE, ADDRESS_OFFSET_FREQ, ADDRESS_TERM_SHIFT,
-                                   ADDRESS_LMS_SHIFT, ADDRESS_COUPLING_INDEX};
+    logic [11:0] registers [7] = '{ADDRESS_CONTROL, ADDRESS_IRQ_ENABLE, ADDRESS_OFFSET_FREQ, ADDRESS_TERM_SHIFT,
+                                   ADDRESS_LMS_SHIFT, ADDRESS_TERM_OFF, ADDRESS_COUPLING_INDEX};
     test_name = "read write";
     $display("test %s", test_name);
     foreach (registers[i]) begin
@@ -704,8 +717,8 @@ module axi_registers_tb #(
   endtask
 
   task automatic test_strobes();
-    logic [11:0] registers [6] = '{ADDRESS_CONTROL, ADDRESS_IRQ_ENABLE, ADDRESS_OFFSET_FREQ, ADDRESS_TERM_SHIFT,
-                                   ADDRESS_LMS_SHIFT, ADDRESS_COUPLING_INDEX};
+    logic [11:0] registers [7] = '{ADDRESS_CONTROL, ADDRESS_IRQ_ENABLE, ADDRESS_OFFSET_FREQ, ADDRESS_TERM_SHIFT,
+                                   ADDRESS_LMS_SHIFT, ADDRESS_TERM_OFF, ADDRESS_COUPLING_INDEX};
     test_name = "strobes";
     $display("test %s", test_name);
     foreach (registers[i]) begin
@@ -729,8 +742,8 @@ module axi_registers_tb #(
   endtask
 
   task automatic test_decode_errors();
-    logic [11:0] addresses [10] = '{12'h02C, 12'h038, 12'h03C, 12'h040, 12'h100, 12'h800, 12'hFFC, 12'h005,
-                                    12'h036, 12'h033};
+    logic [11:0] addresses [11] = '{12'h02D, 12'h02E, 12'h038, 12'h03C, 12'h040, 12'h100, 12'h800, 12'hFFC,
+                                    12'h005, 12'h036, 12'h033};
     test_name = "decode errors";
     $display("test %s", test_name);
     foreach (addresses[i]) begin
@@ -742,6 +755,28 @@ module axi_registers_tb #(
       write_checked(address, $urandom(), 4'($urandom()));
       read_checked(address, '1);
     end
+    read_all_registers();
+  endtask
+
+  task automatic test_term_off();
+    test_name = "term off";
+    $display("test %s", test_name);
+    read_checked(ADDRESS_TERM_OFF, '1);
+
+    // Set each bit alone, built terms or not
+    for (int term = 0; term < 8; term++) begin
+      write_checked(ADDRESS_TERM_OFF, 32'(1) << term, 4'h1);
+      read_checked(ADDRESS_TERM_OFF, '1);
+    end
+
+    // Keep the bits under strobes that leave byte 0 out
+    write_checked(ADDRESS_TERM_OFF, '1, 4'hF);
+    read_checked(ADDRESS_TERM_OFF, '1);
+    write_checked(ADDRESS_TERM_OFF, '0, 4'hE);
+    read_checked(ADDRESS_TERM_OFF, '1);
+    write_checked(ADDRESS_TERM_OFF, 32'hFFFF_FF02, 4'h1);
+    read_checked(ADDRESS_TERM_OFF, '1);
+    write_checked(ADDRESS_TERM_OFF, '0, 4'hF);
     read_all_registers();
   endtask
 
@@ -871,14 +906,14 @@ module axi_registers_tb #(
 
   // One random transfer against the model
   task automatic random_transfer(input logic allow_index_change);
-    logic [11:0] writable [8] = '{ADDRESS_CONTROL, ADDRESS_IRQ_ENABLE, ADDRESS_OFFSET_FREQ, ADDRESS_TERM_SHIFT,
-                                  ADDRESS_LMS_SHIFT, ADDRESS_COUPLING_DATA, ADDRESS_ID, 12'h03C};
+    logic [11:0] writable [9] = '{ADDRESS_CONTROL, ADDRESS_IRQ_ENABLE, ADDRESS_OFFSET_FREQ, ADDRESS_TERM_SHIFT,
+                                  ADDRESS_LMS_SHIFT, ADDRESS_TERM_OFF, ADDRESS_COUPLING_DATA, ADDRESS_ID, 12'h03C};
     logic [11:0] readable [10] = '{ADDRESS_ID, ADDRESS_CONTROL, ADDRESS_IRQ_ENABLE, ADDRESS_OFFSET_FREQ,
                                    ADDRESS_TERM_SHIFT, ADDRESS_LMS_SHIFT, ADDRESS_COUPLING_INDEX,
-                                   ADDRESS_COUPLING_DATA, ADDRESS_LOST_COUNT, 12'h02C};
+                                   ADDRESS_COUPLING_DATA, ADDRESS_LOST_COUNT, ADDRESS_TERM_OFF};
     automatic int choice = $urandom_range(0, 9);
     if (choice < 4) begin
-      write_checked(writable[$urandom_range(0, 7)], $urandom(), 4'($urandom()));
+      write_checked(writable[$urandom_range(0, 8)], $urandom(), 4'($urandom()));
     end else if (choice < 5 && allow_index_change) begin
       select_lane($urandom_range(0, TERMS - 1), $urandom_range(0, 1023));
     end else begin
@@ -939,6 +974,7 @@ module axi_registers_tb #(
     test_name = "core reset";
     $display("test %s", test_name);
     write_checked(ADDRESS_CONTROL, 32'h3, 4'hF);
+    write_checked(ADDRESS_TERM_OFF, 32'h5, 4'hF);
     select_lane(1, 77);
     write_checked(ADDRESS_COUPLING_DATA, 32'hCAFE_0077, 4'hF);
     wait_coupling_idle();
@@ -1010,6 +1046,7 @@ module axi_registers_tb #(
     write_checked(ADDRESS_COUPLING_DATA, 32'hBEEF_0300, 4'hF);
     write_checked(ADDRESS_OFFSET_FREQ, 32'h0101_0101, 4'hF);
     write_checked(ADDRESS_CONTROL, 32'h3, 4'hF);
+    write_checked(ADDRESS_TERM_OFF, 32'h7, 4'hF);
     wait_coupling_idle();
 
     // Reset the AXI side while a read waits in the bank
@@ -1043,7 +1080,7 @@ module axi_registers_tb #(
     axi_edges(1);
     issue_delay = 0;
     axi_reset_end();
-    check(offset_freq == 0 && !cancel_enable && !lms_enable, "AXI reset restores the core outputs");
+    check(offset_freq == 0 && !cancel_enable && !lms_enable && term_off == 0, "AXI reset restores the core outputs");
     check(cancels[TERMS - 1] > cancels_before, "AXI reset cancels the bank entry");
     check(reads_issued[TERMS - 1] == reads_before, "cancelled read never issues");
 
@@ -1154,6 +1191,7 @@ module axi_registers_tb #(
     test_strobes();
     test_read_only();
     test_decode_errors();
+    test_term_off();
     test_status();
     test_interrupts();
     test_coupling();

@@ -37,7 +37,7 @@ for terms in 2 3; do
   for seed in $seeds; do
     echo "run TERMS=$terms seed=$seed"
     "$out/obj/axi_registers_tb" +seed=$seed > "$out/seed$seed.log" 2>&1 || { tail -40 "$out/seed$seed.log"; exit 1; }
-    tail -2 "$out/seed$seed.log"
+    grep -E "checks|PASS" "$out/seed$seed.log"
   done
 done
 echo "unit_axi PASS"

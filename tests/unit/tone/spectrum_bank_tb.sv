@@ -12,6 +12,7 @@ module spectrum_bank_tb;
   logic        rd_valid = 1'b0;
   logic        rd_half = 1'b0;
   logic [9:0]  rd_index = '0;
+  logic        term_off = 1'b0;
   logic [31:0] rd_lane;
 
   logic [31:0] reference [0:1][0:1023];
@@ -20,11 +21,14 @@ module spectrum_bank_tb;
   int          failed = 0;
   int          cycle = 0;
   int          read_gap = 0;
+  int          zeroed = 0;
+  bit          switch_reads = 1'b0;
 
   // Reads in flight: the lane is registered two edges after the request
   logic        pending_valid [1:2];
   logic        pending_half  [1:2];
   logic [9:0]  pending_index [1:2];
+  logic        pending_off   [1:2];
 
   spectrum_bank dut (
     .clk        (clk),
@@ -38,6 +42,7 @@ module spectrum_bank_tb;
     .rd_valid   (rd_valid),
     .rd_half    (rd_half),
     .rd_index   (rd_index),
+    .term_off   (term_off),
     .rd_lane    (rd_lane)
   );
 
@@ -54,18 +59,37 @@ module spectrum_bank_tb;
     return result;
   endfunction
 
-  // Compare the lane of a read made two cycles ago
+  // Compare the lane of a read made two cycles ago, zero for a term that was off
   task automatic check_read();
+    logic [31:0] expected;
     if (pending_valid[2] && reference_known[pending_half[2]][pending_index[2]]) begin
+      expected = pending_off[2] ? '0 : reference[pending_half[2]][pending_index[2]];
       checked++;
-      if (rd_lane !== reference[pending_half[2]][pending_index[2]]) begin
+      if (pending_off[2]) begin
+        zeroed++;
+      end
+      if (rd_lane !== expected) begin
         failed++;
         if (failed <= 10) begin
-          $display("FAIL cycle %0d: half %0d bin %0d read %h, expected %h", cycle, pending_half[2],
-                   pending_index[2], rd_lane, reference[pending_half[2]][pending_index[2]]);
+          $display("FAIL cycle %0d: half %0d bin %0d off %0d read %h, expected %h", cycle, pending_half[2],
+                   pending_index[2], pending_off[2], rd_lane, expected);
         end
       end
     end
+  endtask
+
+  // Move the reads in flight one cycle on
+  task automatic shift_reads();
+    pending_valid[2] = pending_valid[1];
+    pending_half[2] = pending_half[1];
+    pending_index[2] = pending_index[1];
+    pending_off[2] = pending_off[1];
+  endtask
+
+  // Switch the term on or off at random, also between reads
+  task automatic drive_term_off();
+    term_off = switch_reads && ($urandom % 3) == 0;
+    pending_off[1] = term_off;
   endtask
 
   // Advance one cycle; read_half < 0 means no tone read this cycle
@@ -73,9 +97,7 @@ module spectrum_bank_tb;
     @(negedge clk);
     cycle++;
     check_read();
-    pending_valid[2] = pending_valid[1];
-    pending_half[2] = pending_half[1];
-    pending_index[2] = pending_index[1];
+    shift_reads();
     wr_valid = write;
     wr_pos = position;
     wr_half = half;
@@ -90,6 +112,7 @@ module spectrum_bank_tb;
     pending_valid[1] = rd_valid;
     pending_half[1] = rd_half;
     pending_index[1] = rd_index;
+    drive_term_off();
   endtask
 
   // Write a whole frame, with reads of the other half at most one in four cycles
@@ -128,6 +151,8 @@ module spectrum_bank_tb;
     end
     pending_valid[1] = 1'b0;
     pending_valid[2] = 1'b0;
+    pending_off[1] = 1'b0;
+    pending_off[2] = 1'b0;
     repeat (4) @(negedge clk);
     core_rst_n = 1'b1;
 
@@ -146,9 +171,7 @@ module spectrum_bank_tb;
         @(negedge clk);
         cycle++;
         check_read();
-        pending_valid[2] = pending_valid[1];
-        pending_half[2] = pending_half[1];
-        pending_index[2] = pending_index[1];
+        shift_reads();
         wr_valid = 1'b0;
         rd_valid = 1'b1;
         rd_half = h[0];
@@ -156,13 +179,23 @@ module spectrum_bank_tb;
         pending_valid[1] = 1'b1;
         pending_half[1] = rd_half;
         pending_index[1] = rd_index;
+        drive_term_off();
         repeat (3) step_cycle(1'b0, '0, 1'b0, -1);
       end
     end
     repeat (3) step_cycle(1'b0, '0, 1'b0, -1);
 
-    $display("spectrum_bank: %0d passed, %0d failed", checked - failed, failed);
-    if (failed != 0 || checked < 2048) begin
+    // Read random bins with the term switched at random
+    $display("spectrum_bank: reading 1,024 random bins with the term switched on and off");
+    switch_reads = 1'b1;
+    for (int k = 0; k < 1024; k++) begin
+      step_cycle(1'b0, '0, 1'b0, k % 2);
+      repeat (k % 4) step_cycle(1'b0, '0, 1'b0, -1);
+    end
+    repeat (3) step_cycle(1'b0, '0, 1'b0, -1);
+
+    $display("spectrum_bank: %0d passed, %0d failed, %0d of them with the term off", checked - failed, failed, zeroed);
+    if (failed != 0 || checked < 3072 || zeroed < 100) begin
       $fatal(1, "spectrum_bank: FAIL");
     end
     $display("spectrum_bank: PASS");

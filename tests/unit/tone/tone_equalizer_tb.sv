@@ -21,6 +21,7 @@ module tone_equalizer_tb;
   logic        cancel_enable = 1'b1;
   logic        lms_enable = 1'b1;
   logic [5*TERMS-1:0] lms_shift;
+  logic [TERMS-1:0]   term_off = '0;
 
   // Scheduler model
   logic        burst_start;
@@ -157,6 +158,7 @@ module tone_equalizer_tb;
       .rd_valid   (rd_valid),
       .rd_half    (rd_half),
       .rd_index   (rd_index),
+      .term_off   (term_off[t]),
       .rd_lane    (spectrum_lane[32*t +: 32])
     );
 
@@ -222,6 +224,12 @@ module tone_equalizer_tb;
   int tones_cancelled = 0;
   int steps_out = 0;
   int clamped = 0;
+
+  // Term switch of the last tone, which the banks take in the cycle after it
+  bit               switching = 1'b0;
+  bit               tone_sent = 1'b0;
+  logic [TERMS-1:0] tone_off = '0;
+  int               tones_switched = 0;
 
   // Burst state of the model
   logic held_cancel = 1'b0;
@@ -313,6 +321,8 @@ module tone_equalizer_tb;
         held_cancel = 1'b0;
       end
     end
+    tone_off = switching ? TERMS'($urandom) : '0;
+    tone_sent = 1'b1;
     rx_valid = 1'b1;
     rx_first = first;
     rx_last = last;
@@ -328,6 +338,9 @@ module tone_equalizer_tb;
     tone.i = value_i;
     tone.q = value_q;
     tone.cancelled = cancelled;
+    if (cancelled && tone_off != '0) begin
+      tones_switched++;
+    end
     if (cancelled) begin
       longint sum_i;
       longint sum_q;
@@ -348,8 +361,8 @@ module tone_equalizer_tb;
         longint sq;
         ci = part(coupling[t][index][31:16]);
         cq = part(coupling[t][index][15:0]);
-        si = part(spectrum[t][half][index][31:16]);
-        sq = part(spectrum[t][half][index][15:0]);
+        si = tone_off[t] ? 0 : part(spectrum[t][half][index][31:16]);
+        sq = tone_off[t] ? 0 : part(spectrum[t][half][index][15:0]);
         sum_i += ci * si - cq * sq;
         sum_q += ci * sq + cq * si;
       end
@@ -376,8 +389,8 @@ module tone_equalizer_tb;
           longint sq;
           longint gradient_i;
           longint gradient_q;
-          si = part(spectrum[t][half][index][31:16]);
-          sq = part(spectrum[t][half][index][15:0]);
+          si = tone_off[t] ? 0 : part(spectrum[t][half][index][31:16]);
+          sq = tone_off[t] ? 0 : part(spectrum[t][half][index][15:0]);
           gradient_i = back_i * si + back_q * sq;
           gradient_q = back_q * si - back_i * sq;
           step.i[t] = 16'(clamp(gradient_i >>> shift[t], 16));
@@ -487,6 +500,14 @@ module tone_equalizer_tb;
     cycle++;
     observe();
     run_axi();
+
+    // Hold the last tone's switch for one cycle, and move it at random otherwise
+    if (tone_sent) begin
+      term_off = tone_off;
+    end else begin
+      term_off = switching ? TERMS'($urandom) : '0;
+    end
+    tone_sent = 1'b0;
     rx_valid = 1'b0;
     rx_first = 1'b0;
     rx_last = 1'b0;
@@ -665,6 +686,17 @@ module tone_equalizer_tb;
       idle(100);
     end
 
+    // Switch terms off at random, tone by tone
+    $display("tone_equalizer: listen bursts with terms switched off at random");
+    switching = 1'b1;
+    for (int b = 0; b < 3; b++) begin
+      distinct_indices(indices, 128, 1'b0);
+      send_burst(4'd3, indices, b % 2 == 0, 2000);
+      idle(100);
+    end
+    switching = 1'b0;
+    compare_coupling();
+
     // AXI writes to neighbouring lanes during LMS
     $display("tone_equalizer: AXI writes to neighbouring lanes during LMS");
     for (int w = 0; w < 40; w++) begin
@@ -749,10 +781,11 @@ module tone_equalizer_tb;
     idle(100);
     compare_coupling();
 
-    $display("tone_equalizer: %0d tones out, %0d cancelled, %0d LMS steps, %0d saturated values",
-             tones_out, tones_cancelled, steps_out, clamped);
+    $display("tone_equalizer: %0d tones out, %0d cancelled, %0d with a term off, %0d LMS steps, %0d saturated values",
+             tones_out, tones_cancelled, tones_switched, steps_out, clamped);
     $display("tone_equalizer: %0d passed, %0d failed", checked - failed, failed);
-    if (failed != 0 || expected_tones.size() != 0 || expected_steps.size() != 0 || steps_out < 500) begin
+    if (failed != 0 || expected_tones.size() != 0 || expected_steps.size() != 0 || steps_out < 500 ||
+        tones_switched < 200) begin
       $fatal(1, "tone_equalizer: FAIL");
     end
     $display("tone_equalizer: PASS");
