@@ -387,7 +387,7 @@ $(VIEWS_B_DIR)/reggiano_b_%.lib: $(ECO_DIR)/reggiano_b.spef flow/views.tcl const
 # sign-off run takes about 36 GB. Every step runs unless the layout that it
 # reads has failed, every check runs despite an earlier one failing (-k), and
 # the summary lists them all.
-SIGNOFF_STEPS := synth base eco-a eco-b views views-b signoff-a signoff-b checks checks-b eco-report-a eco-report
+SIGNOFF_STEPS := synth base eco-a eco-b views views-b signoff-a signoff-b checks checks-b eco-report-a eco-survey eco-report
 
 .PHONY: signoff signoff-a signoff-b checks-b
 
@@ -409,7 +409,7 @@ signoff:
 	for step in $(SIGNOFF_STEPS); do \
 	  case $$step in \
 	    eco-a) layout=base;; \
-	    eco-b|views|signoff-a|checks|eco-report-a) layout=eco-a;; \
+	    eco-b|views|signoff-a|checks|eco-report-a|eco-survey) layout=eco-a;; \
 	    views-b|signoff-b|checks-b|eco-report) layout=eco-b;; \
 	    *) layout=none;; \
 	  esac; \

@@ -176,6 +176,81 @@ Second review
        and its burst counted as lost.
      - Bench case ``tag_reuse``. Unit test ``tests/unit/sched`` (reuse).
 
+Release 1.1 review
+------------------
+
+The plan of release 1.1, the term switch made as an ECO on release 1.0's
+routed layout, was reviewed by reading release 1.0's specification,
+interface, tone path and register RTL, the revision B ECO, the Makefile and
+both sign-off configurations. No flow was run for the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A tone on ``rx_*`` in cycle c meets a write that sets term 2's bit at
+       the end of cycle c + 5. Its I sum is registered at edge 6, its Q sum
+       at edge 7 and its step at edge 16, so a gate that reads the live bit
+       gives an I estimate with term 2, a Q estimate without it, and no
+       step. Taking the bit once a burst does not help, because the next
+       burst can start 4 cycles after the last tone of the one before.
+     - serious
+     - The bit is taken for each tone in the cycle after it is on
+       ``rx_*``, as ``lms_enable`` is, and zeroes the term's spectrum lane at
+       edge 3, which feeds both the product and the gradient. The interface
+       gives the exact tone and the tail of steps queued before the switch.
+     - Bench case ``term_off``: writes anchored to the cycle of BVALID in
+       mid-burst, checked against the model on the exact tone, with a
+       COUPLING_DATA write in the tail.
+   * - E2
+     - Release 1.0's tightest setup paths end at the coupling SRAMs' write
+       data, and the slice channels are the fullest rows. A gate on the bank
+       queue, the products or the 36-bit sums lands on those paths.
+     - serious
+     - The candidate endpoints were timed on the base before the RTL was
+       written, and the switch acts on the spectrum lane registers, whose
+       SRAM read paths had 130.8 ps of slack, not on the queue (22.9 ps),
+       the sums (42.8 ps) or the products (59.8 ps). L stays 12.
+     - ``make eco-survey`` on the base and on revision A, with the free
+       sites around each group (run record 06).
+   * - E3
+     - ``rtl/`` and ``design.json`` describe release 1.1, so a base built
+       from them is a new layout, and a base left at release 1.0 would run
+       the bench on the old RTL.
+     - serious
+     - The base is built from release 1.0's sources in the history, in a
+       folder of its own, and a routed DEF whose MD5 differs from release
+       1.0's stops the build.
+     - ``make base`` in ``make ci`` and in ``make signoff``, both in a
+       fresh clone.
+   * - E4
+     - Revision B's start, its files.synth and the ECO's start name the
+       layout of release 1.0, so B would be built and judged without the
+       switch, and its except names would match nothing.
+     - serious
+     - Revision B starts from revision A of release 1.1 before fill, its
+       files.synth is release 1.1's synthesis, and its except list is drawn
+       again from its own report.
+     - Sign-off ``frozen`` and ``equiv`` of revision B against revision A
+       of release 1.1 in ``make signoff``.
+   * - E5
+     - A patch drawn by comparing a new synthesis with the base lists most
+       of its cells: the base holds 19,199 repair buffers, 8,253 hold
+       buffers and scan chains that a synthesis lacks, and its cell names
+       shift with every module.
+     - serious
+     - The patch is written by hand in ``eco/term_switch.tcl``, finds its
+       objects by query, counts its cells against 19 + 40 TERMS, and locks
+       the base cells before any repair.
+     - ``make eco-report-a``: the patch's cells against the expected count,
+       instances touched against 1%.
+
 Every bench case named in these tables passed at the last commit that
 changed the RTL or the cases. The checks on the layout gave these results on
 the routed layout of release 1.0 (doc/release_notes.rst, run record 05):

@@ -93,7 +93,7 @@ Hand-off views
 --------------
 
 Each revision has its own set of views, built from its routed layout. Build
-revision A with ``make views`` into ``build/flow/views/`` and revision B
+revision A with ``make views`` into ``build/eco_a/views/`` and revision B
 with ``make views-b`` into ``build/eco_b/views/``. The file names below are
 revision A's; revision B's start with ``reggiano_b``.
 

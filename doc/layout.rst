@@ -28,6 +28,27 @@ Fill and hand-off views   ``final``           ``final/reggiano.odb``, ``.def``,
 GDS merge                 ``gds``             ``final/reggiano.gds``
 ========================  ==================  ==================================
 
+Release 1.1
+-----------
+
+The layout of release 1.1 is not built by these stages from its own RTL.
+Revision A of release 1.1 is release 1.0's routed layout with the term
+switch added by a functional ECO, so that the floorplan, the clock tree,
+the grid and the closed timing of release 1.0 stay as they are. The base
+is built from committed files: ``make base`` takes the sources of release
+1.0 (commit ``a76a68f``) from the repository's history with ``git
+archive`` into ``build/base/source``, runs release 1.0's own Makefile
+there, and stops unless the MD5 of the routed DEF
+(``build/base/source/build/flow/final/reggiano.def``) is release 1.0's,
+which the Makefile holds as ``BASE_DEF_MD5``. The ECO itself runs in
+``build/eco_a`` (``make eco-a``) and is described in ``eco/README.rst``.
+
+The stages above still run on release 1.1's RTL in ``build/flow``: ``make
+synth`` gives the netlist with which sign-off compares the ECO's layout
+(files.synth), and ``make ci`` places the new RTL to check its
+constraints, floorplan and scan. A layout built from there to GDS would
+be a new layout of release 1.1, not the release.
+
 ``make check-floorplan`` holds the placed design to the floorplan and scan
 targets, ``make timing-by-unit`` lists the failing setup endpoints of the
 placement by unit, and ``make image`` draws the placed layout into

@@ -4,8 +4,8 @@ Release notes
 Reggiano-SIC 1.0
 ----------------
 
-Release 1.0 is the design at commit ``9d3b30e``. The tag ``v1.0`` stands on
-the commit that adds these notes, which changes documents only. The release
+Release 1.0 is the design at commit ``9d3b30e``. Its release commit is
+``a76a68f``, which adds these notes and changes documents only. The release
 holds two revisions of the same block, and both ship:
 
 * Revision A, built by the flow from the RTL frozen at commit ``9ac6645``,

@@ -28,7 +28,7 @@ the argument predicts.
        step returns the old lane of that step. The case now reads lanes during
        each listen burst, and every other burst starts on an odd cycle, so the
        reads meet the tone slots in all four phases.
-   * - ``spectrum_bank.sv:36`` in ``g_slice[2]``
+   * - ``spectrum_bank.sv:38`` in ``g_slice[2]``
      - reset held asserted for ``collector[3]``, which is cleared in every
        cycle that does not write it
      - Equivalent. Lane 3 is written by output 8a + 6 and read with output
@@ -76,3 +76,17 @@ the argument predicts.
        and ``offset_phase``. A dirty buffer waits for the next tone read and
        is written over that tone's word. This mutant also came from the
        earlier draw and is no longer drawn.
+
+Release 1.1
+-----------
+
+The draw on the RTL with the term switch left the same four survivors (the
+collector reset of ``spectrum_bank.sv`` is now line 38), with 28 of 30
+mutants caught and 18 of 20 control mutants caught. It drew no mutant in
+the switch's own logic, so seven were applied by hand to copies of the RTL:
+the switch ignored, TERM_OFF kept through the AXI reset, the write strobes
+ignored, the bit taken one cycle late, only the I part zeroed, two bits
+swapped, and reads of TERM_OFF returning 0. The bench case ``term_off``
+fails on each, and on the one-cycle-late copy at exactly the first tone
+that the switch should have changed.
+

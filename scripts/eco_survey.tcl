@@ -100,5 +100,16 @@ survey_group "spectrum lane select (from read_done)" [get_pins {g_slice*.u_spect
 survey_group "AXI write response" [get_pins {u_axi_registers.s_axi_bresp*/D}]
 survey_group "AXI read response and data" [get_pins {u_axi_registers.s_axi_rresp*/D u_axi_registers.s_axi_rdata[0]*/D u_axi_registers.s_axi_rdata[1]*/D u_axi_registers.s_axi_rdata[2]*/D}]
 survey_group "AXI read-write registers" [get_pins {u_axi_registers.control*/D u_axi_registers.lms_shift_field*/D}]
+# Report the worst setup path through the term switch's cells, where the layout has them
+set new_cells [get_cells -quiet {term_switch_* u_axi_registers.term_off* g_slice*.u_spectrum.lane_enable*}]
+if {[llength $new_cells] > 0} {
+  set pins [get_pins -of_objects $new_cells -filter "direction == output"]
+  set path [lindex [find_timing_paths -path_delay max -through $pins -group_path_count 1] 0]
+  set line [format "worst setup path through the %d new cells: %.1f ps, from %s to %s" [llength $new_cells] \
+    [get_property $path slack] [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  puts "survey: $line"
+  puts $out $line
+  report_checks -path_delay max -through $pins -format full_clock_expanded -fields {fanout cap slew} -digits 1
+}
 close $out
 puts "survey: wrote $survey_report"
