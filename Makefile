@@ -31,7 +31,7 @@ image: runs/layout.png runs/layout_routed.png
 hash := \#
 settings_sections = true; $(foreach section,$(1),awk -v want='$(section)' '/^$(hash) / && previous == "" {name = substr($$0, 3); gsub(/ /, "_", name); on = (name == want)} {previous = $$0} on' flow/settings.tcl;)
 define inputs_record
-	@mkdir -p $(FLOW_DIR)
+	@mkdir -p $(@D)
 	@{ md5sum $(filter-out FORCE,$^); { $(call settings_sections,$(1)) } | md5sum; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(notdir $(basename $@)) changed"; fi
 endef
