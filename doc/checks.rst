@@ -31,6 +31,27 @@ check-port-skew     ``FINAL_NETLIST``, ``FINAL_SPEF``   port-register skew and  
 Set ``REVISION=B`` for the tighter clock transition of revision B. Logs and
 generated harnesses go to ``build/checks/``.
 
+Release 1.1 adds four checks outside ``make checks``:
+
+==================  ===========================================  ==========================================
+Target              Figure                                       Fails when
+==================  ===========================================  ==========================================
+base                MD5 of release 1.0's routed DEF              it differs from ``BASE_DEF_MD5``, or the
+                                                                 history lacks release 1.0's commit
+eco-report-a        cells added by the patch and by the repair,  the patch's count differs from its
+                    instances touched, timing before and after   expected count, more than 1% of instances
+                                                                 are touched, a cell moved over 2 um or was
+                                                                 removed, or timing or a transition limit
+                                                                 is missed
+eco-survey          setup slack and free sites of the endpoints  an endpoint group matches no pin
+                    that the term switch touches
+docs                messages of the document build               any document gives a warning or an error
+==================  ===========================================  ==========================================
+
+``make docs`` was seen to fail on the two tables that docutils rejected in
+release 1.0 (``doc/clocking.rst`` and ``doc/release_notes.rst``) before they
+were mended.
+
 Four-state reset simulation
 ---------------------------
 

@@ -253,14 +253,23 @@ both sign-off configurations. No flow was run for the review.
 
 Every bench case named in these tables passed at the last commit that
 changed the RTL or the cases. The checks on the layout gave these results on
-the routed layout of release 1.0 (doc/release_notes.rst, run record 05):
+the routed layout of release 1.1, in the clean ``make signoff`` of commit
+``20487ff`` (doc/release_notes.rst, run record 06):
 
-========  ==========================================  ========================================
+========  ==========================================  ==================================================
 Finding   Check                                       Result
-========  ==========================================  ========================================
+========  ==========================================  ==================================================
 R6        sign-off ``slack``, ``make check-scan``     pass, pass (8 chains shifted)
-R8, R10   ``make check-floorplan``                    pass
+R8, R10   ``make check-floorplan``                    pass on release 1.0's floorplan, which revision A
+                                                      keeps (sign-off ``frozen``)
 R9        sign-off ``ir`` with the bump feed          1.22% (VDD), 1.11% (VSS)
 S5        ``make check-clock-slew``                   60.7 ps at SS, 46.5 ps at FF (limit 80)
           sign-off ``clocks``                         pass
-========  ==========================================  ========================================
+E1        bench case ``term_off``                     pass, in sign-off ``bench`` and ``gatesim``
+E2        ``make eco-survey``                         lane data 130.8 ps on the base, 101.5 ps after;
+                                                      the tightest groups unchanged (22.9 ps)
+E3        ``make base``                               DEF MD5 equal to release 1.0's
+E4        sign-off ``frozen`` and ``equiv`` of B      11 of 11 and 6 of 6 items passed
+E5        ``make eco-report-a``                       139 patch cells of 139 expected, 161 of 122,952
+                                                      instances (0.13%)
+========  ==========================================  ==================================================

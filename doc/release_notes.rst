@@ -1,6 +1,79 @@
 Release notes
 =============
 
+Reggiano-SIC 1.1
+----------------
+
+Release 1.1 is the design at commit ``20487ff``. It adds one function to
+release 1.0, the per-term switch, and both revisions ship as before.
+
+The change
+~~~~~~~~~~
+
+A new register, TERM_OFF at 0x02C (read-write, default 0), switches term t
+off with bit t. A term whose coupling has not converged, or whose expansion
+carries more noise than the leakage it models (at a low transmit power the
+fifth-order term is mostly quantization noise), adds that noise to every
+cancelled tone. In release 1.0 the only way to take a term out was to write
+its coupling bank to zero, which LMS then moved again. A switched-off term
+adds nothing to the estimate of a tone and gives a step of zero, so its
+coefficients wait where they stand. The bit is taken for each tone in the
+cycle after it is on ``rx_*``; the interface gives the exact tone on which a
+write takes effect and the tail of steps already queued. Software written
+for release 1.0 never writes 0x02C, which was unlisted, so it sees release
+1.0's behaviour. The tone latency stays L = 12.
+
+How it was made
+~~~~~~~~~~~~~~~
+
+The switch is a functional ECO on release 1.0's routed layout, not a new
+layout, so the floorplan, the clock tree, the grid and the closed timing of
+release 1.0 stay as they are. ``make base`` builds release 1.0 from its
+release commit ``a76a68f`` in the history and checks its routed DEF's MD5.
+The hand-written patch ``eco/term_switch.tcl`` adds 139 cells (6 scan flops
+and 133 gates, the count it expects for three terms), the repair on the
+routed wires adds 22 buffers, and no cell of release 1.0 moves or changes.
+Sign-off proves the layout equal to the synthesis of the new RTL, and
+revision A's frozen table shows release 1.0's pins, outline, placement,
+clock tree (the six new flops aside) and grid layers unchanged. Revision B
+is the revision B ECO on this revision A. Run record 06 gives the choice of
+where the switch acts and the figures before and after.
+
+Rebuilding 1.1 and 1.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+Clone the repository with its history, check out ``20487ff`` (or a later
+commit that changes documents only) for release 1.1, or ``a76a68f`` for
+release 1.0, and run ``make ci`` and then ``make signoff``. Release 1.1's
+build makes release 1.0 first, in ``build/base``, from the history.
+
+Sign-off
+~~~~~~~~
+
+Both revisions were built from a fresh clone of commit ``20487ff`` with an
+empty build folder by ``make signoff SIGNOFF_FLAGS=--record``, which passed
+all 13 of its steps in 89 minutes on 15 cores: synthesis, the release 1.0
+base (its routed DEF's MD5 equal to release 1.0's), both ECOs, the views,
+both sign-off runs, the project's checks of both revisions, both ECO
+reports and the survey. The figures of the two sign-off runs stand in
+``runs/signoff.csv``.
+
+=====================  ============================  ============================
+Sign-off run           Revision A (``signoff-a``)     Revision B (``signoff-b``)
+=====================  ============================  ============================
+Verdict                SIGNOFF PASS                  SIGNOFF PASS
+Checks passed          29 (``lock``, ``frozen``)     29 (``lock``, ``frozen``)
+Not applicable         antenna, rebuilt, levels,     antenna, rebuilt, levels,
+                       faults, record                faults, record
+Duration               1,922 s                       1,937 s
+Setup, hold            +23.9 ps, +7.4 ps             +20.3 ps, +4.7 ps
+Power, IR drop (VDD)   128.17 mW, 1.22%              128.19 mW, 1.29%
+=====================  ============================  ============================
+
+Revision A's frozen check (10 of 10 items) compares it with release 1.0's
+routed DEF, and revision B's (11 of 11) with revision A of release 1.1.
+
+
 Reggiano-SIC 1.0
 ----------------
 

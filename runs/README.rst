@@ -162,3 +162,43 @@ sign-off run.
      - 15,845
      - ``doc/release_notes.rst``
 
+   * - term-switch-patch
+     - not committed
+     - ECO patch, sign-off equiv
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 router markers
+     - not read
+     - ``06_term_switch.rst`` (first patch failed equiv on the read data)
+   * - term-switch-a
+     - 133b498
+     - ECO and repair, sign-off without the function checks
+     - +23.9 (sign-off)
+     - 0
+     - +7.4 (sign-off)
+     - 0
+     - pass
+     - 15,856
+     - ``06_term_switch.rst``
+   * - record-1.1-a
+     - 20487ff
+     - fresh clone, base, ECO, full sign-off with ``--record``
+     - +23.9 ps (sign-off)
+     - 0
+     - +7.4 ps (sign-off)
+     - 0
+     - pass
+     - 15,856
+     - ``06_term_switch.rst``
+   * - record-1.1-b
+     - 20487ff
+     - fresh clone, ECO on revision A of 1.1, full sign-off with ``--record``
+     - +20.3 ps (sign-off)
+     - 0
+     - +4.7 ps (sign-off, 10 ps uncertainty)
+     - 0
+     - pass
+     - 15,862
+     - ``06_term_switch.rst``
