@@ -168,8 +168,10 @@ and revision B in both modes at SS and FF, one corner a session, with
 layouts cell by cell and prints:
 
 * setup and hold WNS and TNS before and after, per mode and corner,
-* the pins over a transition limit of the constraints, and the clock pins
-  of registers, clock gates and macros over 60 ps,
+* the pins over a transition limit of the constraints, the clock pins of
+  registers, clock gates and macros over 60 ps, and the worst clock pin,
+  which must stay within the revision's limit (``--clock-limit``, 60 ps by
+  default),
 * the instances added, removed, resized and moved, their share of all
   instances (fill and decap left out), and the largest move.
 
@@ -185,47 +187,65 @@ A small fixture in ``tests/cases/eco_report_fixture/`` must fail::
     --final-def tests/cases/eco_report_fixture/final.def \
     --before tests/cases/eco_report_fixture/before --after tests/cases/eco_report_fixture/after
 
+With ``--patch-log tests/cases/eco_report_fixture/patch.log`` it must also
+fail on the count of a patch that added one cell fewer than it expected.
+
+``make eco-report-a`` runs the same report for the term switch, with
+release 1.0 as the start, ``--max-share 1``, ``--clock-limit 80`` (revision
+A's clock transition limit) and ``--patch-log build/eco_a/1_patch.log``, so
+it also fails when the patch's count of added cells differs from the count
+it expected. It prints the patch's cells and the repair's cells apart.
+
 The clock-pin transition of revision B is also checked by the project's
 clock slew check, ``make check-clock-slew REVISION=B``.
 
-Result of release 1.0
----------------------
+Results of release 1.1
+----------------------
 
-These figures come from the release build (doc/release_notes.rst), whose
-revision A has a hold margin of 1 ps over its 5 ps of uncertainty (run
-record 05). Revision A meets hold at FF with 10 ps of uncertainty by only
-2.4 ps, so the ECO adds 13 hold buffers, and 34 buffers on the data nets
-that were over 90 ps at SS. It resizes four SRAM clock buffers and moves
-five cells, 54 of 122,952 instances (0.04%). Two of the resized buffers
-(``sram_clock_buffer_11`` and ``_12``) stand against the east row-end tap
-and grew westward by 0.756 um, the largest move.
+These figures come from the clean ``make signoff`` of commit ``20487ff``
+(run record 06).
+
+The term switch added 139 cells by the patch, the count it expected, and 22
+buffers by the repair: 161 of release 1.0's 122,952 instances (0.13%, at
+most 1%). No cell of release 1.0 moved, was resized or was removed, and the
+timing of release 1.0 stayed as it was:
+
+======  ======  ==============  ==============  ==============  ==============
+Mode    Corner  Setup WNS (ps)  Setup TNS (ps)  Hold WNS (ps)   Hold TNS (ps)
+                1.0, then A     1.0, then A     1.0, then A     1.0, then A
+======  ======  ==============  ==============  ==============  ==============
+func    SS      22.9, 22.9      0, 0            18.4, 18.4      0, 0
+func    FF      218.8, 217.5    0, 0            7.4, 7.4        0, 0
+shift   SS      4601.0, 4600.2  0, 0            18.4, 18.4      0, 0
+shift   FF      4800.3, 4800.0  0, 0            7.4, 7.4        0, 0
+======  ======  ==============  ==============  ==============  ==============
+
+Revision A of release 1.1 meets hold at FF with 10 ps of uncertainty by
+2.4 ps, so revision B's ECO adds 16 hold buffers, and 57 buffers on the
+data nets that were over 90 ps at SS (168 pins, more than on release 1.0,
+because the switch's gates and its long TERM_OFF nets count too). It
+resizes four SRAM clock buffers and moves five cells, 80 of 123,113
+instances (0.06%). Two of the resized buffers (``sram_clock_buffer_11`` and
+``_12``) stand against the east row-end tap and grew westward by 0.756 um,
+the largest move.
 
 ======  ======  ==============  ==============  ==============  ==============
 Mode    Corner  Setup WNS (ps)  Setup TNS (ps)  Hold WNS (ps)   Hold TNS (ps)
                 A, then B       A, then B       A, then B       A, then B
 ======  ======  ==============  ==============  ==============  ==============
 func    SS      22.9, 19.6      0, 0            13.4, 17.0      0, 0
-func    FF      218.8, 218.8    0, 0            2.4, 4.7        0, 0
-shift   SS      4601.0, 4601.0  0, 0            13.4, 17.0      0, 0
-shift   FF      4800.3, 4800.3  0, 0            2.4, 4.7        0, 0
+func    FF      217.5, 217.7    0, 0            2.4, 4.7        0, 0
+shift   SS      4600.2, 4600.1  0, 0            13.4, 17.0      0, 0
+shift   FF      4800.0, 4799.9  0, 0            2.4, 4.7        0, 0
 ======  ======  ==============  ==============  ==============  ==============
 
-Both revisions are timed here under the revision B constraints. At SS, 40
-data pins and two clock pins of revision A are over a transition limit of
-revision B, and none of revision B.
+Both are timed under the revision B constraints. Sign-off's frozen check
+passed all 10 items of revision A against release 1.0 (pins, pin order,
+outline, placement, clock tree with the six new flops under ``except``,
+and the layers V7, M8, V8 and M9), and all 11 of revision B against
+revision A (logic too), with the seven resized or moved cells under
+``except``. Those cells carry release 1.0's names, because revision A keeps
+every cell of release 1.0.
 
-=========================  =====================================
-Instances                  Count
-=========================  =====================================
-Added                      47 (13 hold buffers, 34 transition
-                           buffers)
-Resized                    4 (``sram_clock_buffer_0``, ``_1``,
-                           ``_11`` and ``_12``)
-Moved                      5, up to 0.756 um
-Removed                    0
-Touched in all             54 of 122,952 (0.04%, at most 3%)
-=========================  =====================================
-
-Sign-off's frozen check of revision B passed all 11 items: pins, pin
-order, outline, logic, clock tree, placement and the layers V7, M8, V8 and
-M9, with the seven resized or moved cells under ``except``.
+Release 1.0's own revision B touched 54 of 122,952 instances (0.04%), with
+13 hold and 34 transition buffers.
