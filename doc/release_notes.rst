@@ -73,6 +73,24 @@ Power, IR drop (VDD)   128.17 mW, 1.22%              128.19 mW, 1.29%
 Revision A's frozen check (10 of 10 items) compares it with release 1.0's
 routed DEF, and revision B's (11 of 11) with revision A of release 1.1.
 
+The release runs followed in a second fresh clone, of commit ``629ad59``,
+which adds ``runs/signoff.csv`` and documents to ``20487ff``: ``make signoff
+SIGNOFF_FLAGS=--release`` passed all 13 steps in 79 minutes, and both
+sign-off runs gave SIGNOFF PASS with the release bars, under which an open
+item fails, and 30 checks passed each, the record check (16 of 16 figures
+equal to ``runs/signoff.csv``) among them. The routed DEFs of both revisions
+were equal byte for byte to those of the record run. Their last lines::
+
+    PASS  frozen       10 of 10 items passed, 377 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS reggiano: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS  frozen       11 of 11 items passed, 302 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS reggiano_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``make ci`` passed in a clean clone with an empty HOME in 791 s (7 of 7
+steps, the release 1.0 base among them).
+
 
 Reggiano-SIC 1.0
 ----------------
