@@ -91,6 +91,19 @@ were equal byte for byte to those of the record run. Their last lines::
 ``make ci`` passed in a clean clone with an empty HOME in 791 s (7 of 7
 steps, the release 1.0 base among them).
 
+Both were repeated on another host of 15 cores, with ``signoff`` version
+1.6d, in fresh clones of commit ``a320592``, which adds only documents to
+``629ad59``. ``.ci/run`` with an empty HOME installed the Debian packages
+that the host lacked (docutils among them) and passed 7 of 7 steps in
+1,224 s. ``make signoff SIGNOFF_FLAGS=--release`` passed all 13 steps in
+149 minutes (sign-off runs of 3,401 s and 3,047 s, of which ``drc`` took
+2,973 s in revision A), and gave again SIGNOFF PASS for revision A (30
+passed; ``lock`` 2 of 2, ``frozen`` 10 of 10, ``record`` 16 of 16) and
+revision B (30 passed; ``frozen`` 11 of 11, ``record`` 16 of 16). The
+routed DEFs were again equal byte for byte to the record run's (revision
+A MD5 ``f28a94ae1fc56233ce3429b30f890176``, revision B
+``3a487d0df234ab233b18faa28900541e``).
+
 
 Reggiano-SIC 1.0
 ----------------

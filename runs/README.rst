@@ -222,3 +222,23 @@ sign-off run.
      - pass
      - 15,862
      - ``doc/release_notes.rst``
+   * - release-1.1-a-2
+     - a320592
+     - fresh clone on another host, full sign-off with release bars
+     - +23.9 (sign-off)
+     - 0
+     - +7.4 (sign-off)
+     - 0
+     - pass
+     - 15,856
+     - ``doc/release_notes.rst``
+   * - release-1.1-b-2
+     - a320592
+     - fresh clone on another host, ECO on revision A of 1.1, release bars
+     - +20.3 (sign-off)
+     - 0
+     - +4.7 (sign-off, 10 ps uncertainty)
+     - 0
+     - pass
+     - 15,862
+     - ``doc/release_notes.rst``
