@@ -1,7 +1,8 @@
 # Reggiano-SIC build
 
 FLOW_DIR ?= build/flow
-REV_A_DIR ?= build/eco_a
+REV_A_DIR ?= build/rev_a
+ECO_DIR ?= build/eco_b
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
 .PHONY: all synth floorplan pdn place cts global_route route hold final gds image check-floorplan timing-by-unit timing-gap FORCE
@@ -23,7 +24,7 @@ route: $(FLOW_DIR)/7_route.odb
 hold: $(FLOW_DIR)/7_hold.odb
 final: $(FLOW_DIR)/8_final.odb $(FLOW_DIR)/8_final.spef $(FINAL_TIMING)
 gds: $(FLOW_DIR)/final/reggiano.gds
-image: runs/layout.png runs/layout_routed.png
+image: runs/layout.png runs/layout_routed.png runs/layout_spares.png
 
 # Record the content of a stage's inputs and of the settings sections it reads;
 # the stage is redone only when this record changes. A section's title is a
@@ -112,69 +113,124 @@ $(BASE_DIR)/base.md5: $(BASE_SOURCE)/commit.txt FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 	@echo "base: routed DEF equal to release 1.0's (MD5 $(BASE_DEF_MD5))"
 
-# Revision A: the term switch on the base
+# Release 1.1's revision A: the term switch on the base
 # The patch adds the switch's cells and routes them; the repair then times the routed wires,
-# extracted as sign-off extracts them, and fill completes the layout. The database before fill
-# is the start of revision B.
-REV_A_TIMING := $(foreach mode,func shift,$(foreach corner,slow fast,$(REV_A_DIR)/timing/$(mode)_$(corner).txt))
+# extracted as sign-off extracts them, and fill completes the layout. Its routed DEF must equal
+# release 1.1's, and its database before fill is the start of release 1.2.
+SWITCH_DIR ?= build/eco_a
+SWITCH_DEF_MD5 := f28a94ae1fc56233ce3429b30f890176
 
-.PHONY: eco-a eco-report-a eco-survey
-eco-a: $(REV_A_DIR)/final/reggiano.gds $(REV_A_DIR)/8_final.spef $(REV_A_TIMING)
+.PHONY: eco-a term-switch eco-report-a eco-report-spares eco-survey spare-survey spare-report spare-report-fault
+term-switch: $(SWITCH_DIR)/release.md5
 
-$(REV_A_DIR)/1_patch.inputs: $(BASE_DIR)/base.md5 eco/term_switch.tcl $(LAYOUT_INPUTS) FORCE
+$(SWITCH_DIR)/1_patch.inputs: $(BASE_DIR)/base.md5 eco/term_switch.tcl $(LAYOUT_INPUTS) FORCE
 	$(call inputs_record,Platform Layers Scan Routing)
-$(REV_A_DIR)/2_repair.inputs: $(REV_A_DIR)/1_patch.spef eco/routed_repair.tcl $(LAYOUT_INPUTS) FORCE
+$(SWITCH_DIR)/2_repair.inputs: $(SWITCH_DIR)/1_patch.spef eco/routed_repair.tcl $(LAYOUT_INPUTS) FORCE
 	$(call inputs_record,Platform Layers Scan Timing_repair Routing)
-$(REV_A_DIR)/8_final.inputs: $(REV_A_DIR)/2_repair.odb flow/final.tcl $(LAYOUT_INPUTS) FORCE
+$(SWITCH_DIR)/8_final.inputs: $(SWITCH_DIR)/2_repair.odb flow/final.tcl $(LAYOUT_INPUTS) FORCE
 	$(call inputs_record,Platform Layers Fill)
 
-$(REV_A_DIR)/1_patch.odb: $(REV_A_DIR)/1_patch.inputs
+$(SWITCH_DIR)/1_patch.odb: $(SWITCH_DIR)/1_patch.inputs
 	@echo "eco: term switch on release 1.0"
-	@RESULTS_DIR=$(REV_A_DIR) ECO_START=$(BASE_FLOW)/7_hold.odb ECO_SPEF=$(BASE_FLOW)/8_final.spef \
-	  $(LAYOUT) -threads $(THREADS) -exit eco/term_switch.tcl > $(REV_A_DIR)/1_patch.log 2>&1 || { tail -20 $(REV_A_DIR)/1_patch.log; exit 1; }
-	$(call check_names,$(REV_A_DIR)/1_patch.log)
-	@grep '^eco:' $(REV_A_DIR)/1_patch.log
+	@RESULTS_DIR=$(SWITCH_DIR) ECO_START=$(BASE_FLOW)/7_hold.odb ECO_SPEF=$(BASE_FLOW)/8_final.spef \
+	  $(LAYOUT) -threads $(THREADS) -exit eco/term_switch.tcl > $(SWITCH_DIR)/1_patch.log 2>&1 || { tail -20 $(SWITCH_DIR)/1_patch.log; exit 1; }
+	$(call check_names,$(SWITCH_DIR)/1_patch.log)
+	@grep '^eco:' $(SWITCH_DIR)/1_patch.log
 
-$(REV_A_DIR)/2_repair.odb: $(REV_A_DIR)/2_repair.inputs
-	@RESULTS_DIR=$(REV_A_DIR) $(LAYOUT) -threads $(THREADS) -exit eco/routed_repair.tcl > $(REV_A_DIR)/2_repair.log 2>&1 || { tail -20 $(REV_A_DIR)/2_repair.log; exit 1; }
-	$(call check_names,$(REV_A_DIR)/2_repair.log)
-	@grep '^eco:' $(REV_A_DIR)/2_repair.log
+$(SWITCH_DIR)/2_repair.odb: $(SWITCH_DIR)/2_repair.inputs
+	@RESULTS_DIR=$(SWITCH_DIR) $(LAYOUT) -threads $(THREADS) -exit eco/routed_repair.tcl > $(SWITCH_DIR)/2_repair.log 2>&1 || { tail -20 $(SWITCH_DIR)/2_repair.log; exit 1; }
+	$(call check_names,$(SWITCH_DIR)/2_repair.log)
+	@grep '^eco:' $(SWITCH_DIR)/2_repair.log
 
-$(REV_A_DIR)/8_final.odb: $(REV_A_DIR)/8_final.inputs
-	@RESULTS_DIR=$(REV_A_DIR) FINAL_START=2_repair $(LAYOUT) -threads $(THREADS) -exit flow/final.tcl > $(REV_A_DIR)/8_final.log 2>&1 || { tail -20 $(REV_A_DIR)/8_final.log; exit 1; }
-	$(call check_names,$(REV_A_DIR)/8_final.log)
-	@grep -E '^flow:|Design area' $(REV_A_DIR)/8_final.log
+# Check the routed DEF against release 1.1's; the record changes only when the layout does
+$(SWITCH_DIR)/release.md5: $(SWITCH_DIR)/8_final.odb
+	@md5sum $(SWITCH_DIR)/final/reggiano.def | cut -d' ' -f1 > $@.new
+	@if [ "$$(cat $@.new)" != $(SWITCH_DEF_MD5) ]; then echo "eco: FAIL, the term switch's routed DEF has MD5 $$(cat $@.new), release 1.1 has $(SWITCH_DEF_MD5)"; rm -f $@.new; exit 1; fi
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@echo "eco: routed DEF equal to release 1.1's revision A (MD5 $(SWITCH_DEF_MD5))"
 
-$(REV_A_DIR)/%.spef: $(REV_A_DIR)/%.odb scripts/extract_spef.tcl
-	@echo "eco: extracting $*"
-	@EXTRACT_DEF=$(REV_A_DIR)/$*.def EXTRACT_SPEF=$@ openroad -no_init -threads $(THREADS) -exit scripts/extract_spef.tcl > $(REV_A_DIR)/$*_spef.log 2>&1 || { tail -20 $(REV_A_DIR)/$*_spef.log; exit 1; }
+# Revision A: spare cells on release 1.1's revision A before fill
+# The spare script writes the database before fill, which is also the start of revision B.
+REV_A_TIMING := $(foreach mode,func shift,$(foreach corner,slow fast,$(REV_A_DIR)/timing/$(mode)_$(corner).txt))
+eco-a: $(REV_A_DIR)/final/reggiano.gds $(REV_A_DIR)/8_final.spef $(REV_A_TIMING)
 
-$(REV_A_DIR)/timing/%.txt: $(REV_A_DIR)/8_final.spef scripts/layout_timing.tcl constraints/func.sdc constraints/shift.sdc
-	@mkdir -p $(@D)
-	@TIMING_CORNER=$(call timing_corner,$*) TIMING_NETLIST=$(REV_A_DIR)/final/reggiano.v TIMING_SPEF=$< \
-	  TIMING_SDC=constraints/$(call timing_mode,$*).sdc TIMING_FIGURES=$@ TIMING_SLACK=$(@D)/$*_slack.txt \
-	  $(LAYOUT) -threads 2 -exit scripts/layout_timing.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
-	@grep '^timing: [a-z]* worst' $(@D)/$*.log | sed 's/^/$(call timing_mode,$*) $(call timing_corner,$*) /'
+$(REV_A_DIR)/3_spares.inputs: $(SWITCH_DIR)/release.md5 eco/spare_cells.tcl $(LAYOUT_INPUTS) FORCE
+	$(call inputs_record,Platform Layers Floorplan Routing Spares)
+$(REV_A_DIR)/8_final.inputs: $(REV_A_DIR)/3_spares.odb flow/final.tcl $(LAYOUT_INPUTS) FORCE
+	$(call inputs_record,Platform Layers Fill)
 
-$(REV_A_DIR)/final/reggiano.gds: $(REV_A_DIR)/8_final.odb scripts/merge_gds.py
-	klayout -zz -r scripts/merge_gds.py -rd def_file=$(REV_A_DIR)/final/reggiano.def -rd gds_file=$@ > $(REV_A_DIR)/8_merge.log 2>&1 || { tail -20 $(REV_A_DIR)/8_merge.log; exit 1; }
-	@grep '^merge: wrote' $(REV_A_DIR)/8_merge.log
+$(REV_A_DIR)/3_spares.odb: $(REV_A_DIR)/3_spares.inputs
+	@RESULTS_DIR=$(REV_A_DIR) ECO_START=$(SWITCH_DIR)/2_repair.odb \
+	  $(LAYOUT) -threads $(THREADS) -exit eco/spare_cells.tcl > $(REV_A_DIR)/3_spares.log 2>&1 || { tail -20 $(REV_A_DIR)/3_spares.log; exit 1; }
+	$(call check_names,$(REV_A_DIR)/3_spares.log)
+	@grep '^eco:' $(REV_A_DIR)/3_spares.log
 
-# Time the endpoints that the term switch touches, and count the free sites around them, on the base and on revision A
-eco-survey: $(BASE_DIR)/base.md5 $(REV_A_DIR)/8_final.spef scripts/eco_survey.tcl
+# Fill, parasitics, timing and GDS of both layouts
+# Arguments: folder, stage before fill
+define finished_layout
+$(1)/8_final.odb: $(1)/8_final.inputs
+	@RESULTS_DIR=$(1) FINAL_START=$(2) $$(LAYOUT) -threads $$(THREADS) -exit flow/final.tcl > $(1)/8_final.log 2>&1 || { tail -20 $(1)/8_final.log; exit 1; }
+	$$(call check_names,$(1)/8_final.log)
+	@grep -E '^flow:|Design area' $(1)/8_final.log
+
+$(1)/%.spef: $(1)/%.odb scripts/extract_spef.tcl
+	@echo "eco: extracting $$(notdir $(1)) $$*"
+	@EXTRACT_DEF=$(1)/$$*.def EXTRACT_SPEF=$$@ openroad -no_init -threads $$(THREADS) -exit scripts/extract_spef.tcl > $(1)/$$*_spef.log 2>&1 || { tail -20 $(1)/$$*_spef.log; exit 1; }
+
+$(1)/timing/%.txt: $(1)/8_final.spef scripts/layout_timing.tcl constraints/func.sdc constraints/shift.sdc
+	@mkdir -p $$(@D)
+	@TIMING_CORNER=$$(call timing_corner,$$*) TIMING_NETLIST=$(1)/final/reggiano.v TIMING_SPEF=$$< \
+	  TIMING_SDC=constraints/$$(call timing_mode,$$*).sdc TIMING_FIGURES=$$@ TIMING_SLACK=$$(@D)/$$*_slack.txt \
+	  $$(LAYOUT) -threads 2 -exit scripts/layout_timing.tcl > $$(@D)/$$*.log 2>&1 || { tail -20 $$(@D)/$$*.log; exit 1; }
+	@grep '^timing: [a-z]* worst' $$(@D)/$$*.log | sed 's/^/$$(notdir $(1)) $$(call timing_mode,$$*) $$(call timing_corner,$$*) /'
+
+$(1)/final/reggiano.gds: $(1)/8_final.odb scripts/merge_gds.py
+	klayout -zz -r scripts/merge_gds.py -rd def_file=$(1)/final/reggiano.def -rd gds_file=$$@ > $(1)/8_merge.log 2>&1 || { tail -20 $(1)/8_merge.log; exit 1; }
+	@grep '^merge: wrote' $(1)/8_merge.log
+endef
+$(eval $(call finished_layout,$(SWITCH_DIR),2_repair))
+$(eval $(call finished_layout,$(REV_A_DIR),3_spares))
+
+SWITCH_TIMING := $(foreach mode,func shift,$(foreach corner,slow fast,$(SWITCH_DIR)/timing/$(mode)_$(corner).txt))
+
+# Time the endpoints that the term switch touches, and count the free sites around them, on the base and on release 1.1
+eco-survey: $(BASE_DIR)/base.md5 $(SWITCH_DIR)/8_final.spef scripts/eco_survey.tcl
 	@RESULTS_DIR=$(BASE_DIR) SURVEY_DB=$(BASE_FLOW)/7_hold.odb SURVEY_SPEF=$(BASE_FLOW)/8_final.spef SURVEY_REPORT=$(BASE_DIR)/survey.txt \
 	  $(LAYOUT) -threads 4 -exit scripts/eco_survey.tcl > $(BASE_DIR)/survey.log 2>&1 || { tail -20 $(BASE_DIR)/survey.log; exit 1; }
-	@RESULTS_DIR=$(REV_A_DIR) SURVEY_DB=$(REV_A_DIR)/2_repair.odb SURVEY_SPEF=$(REV_A_DIR)/8_final.spef SURVEY_REPORT=$(REV_A_DIR)/survey.txt \
-	  $(LAYOUT) -threads 4 -exit scripts/eco_survey.tcl > $(REV_A_DIR)/survey.log 2>&1 || { tail -20 $(REV_A_DIR)/survey.log; exit 1; }
-	@echo "Release 1.0:"; cat $(BASE_DIR)/survey.txt; echo "Revision A of release 1.1:"; cat $(REV_A_DIR)/survey.txt
+	@RESULTS_DIR=$(SWITCH_DIR) SURVEY_DB=$(SWITCH_DIR)/2_repair.odb SURVEY_SPEF=$(SWITCH_DIR)/8_final.spef SURVEY_REPORT=$(SWITCH_DIR)/survey.txt \
+	  $(LAYOUT) -threads 4 -exit scripts/eco_survey.tcl > $(SWITCH_DIR)/survey.log 2>&1 || { tail -20 $(SWITCH_DIR)/survey.log; exit 1; }
+	@echo "Release 1.0:"; cat $(BASE_DIR)/survey.txt; echo "Revision A of release 1.1:"; cat $(SWITCH_DIR)/survey.txt
 
-# Compare revision A with the base: instances added against the patch, at most 1% touched,
+# Compare release 1.1's revision A with the base: instances added against the patch, at most 1% touched,
 # and clock pins within revision A's limit of 80 ps
-eco-report-a: $(REV_A_TIMING) $(BASE_DIR)/base.md5
-	python3 scripts/eco_report.py --title "Revision A (term switch on release 1.0)" \
-	  --start-def $(BASE_FLOW)/final/reggiano.def --final-def $(REV_A_DIR)/final/reggiano.def \
-	  --before $(BASE_FLOW)/timing --after $(REV_A_DIR)/timing --max-share 1 --clock-limit 80 \
-	  --patch-log $(REV_A_DIR)/1_patch.log --cells-out $(REV_A_DIR)/touched_cells.txt
+eco-report-a: $(SWITCH_TIMING) $(BASE_DIR)/base.md5
+	python3 scripts/eco_report.py --title "Revision A of release 1.1 (term switch on release 1.0)" \
+	  --start-def $(BASE_FLOW)/final/reggiano.def --final-def $(SWITCH_DIR)/final/reggiano.def \
+	  --before $(BASE_FLOW)/timing --after $(SWITCH_DIR)/timing --max-share 1 --clock-limit 80 \
+	  --patch-log $(SWITCH_DIR)/1_patch.log --cells-out $(SWITCH_DIR)/touched_cells.txt
+
+# Compare revision A with release 1.1's: the spares are the only cells added, at most 2% of the instances
+eco-report-spares: $(REV_A_TIMING) $(SWITCH_TIMING)
+	python3 scripts/eco_report.py --title "Revision A of release 1.2 (spare cells on release 1.1)" \
+	  --start-def $(SWITCH_DIR)/final/reggiano.def --final-def $(REV_A_DIR)/final/reggiano.def \
+	  --before $(SWITCH_DIR)/timing --after $(REV_A_DIR)/timing --max-share 2 --clock-limit 80 \
+	  --cells-out $(REV_A_DIR)/touched_cells.txt
+
+# Survey the free gaps before the spares, report their coverage, and count them in both revisions
+spare-survey: $(SWITCH_DIR)/2_repair.odb scripts/spare_report.py
+	python3 scripts/spare_report.py survey --def $(SWITCH_DIR)/2_repair.def --out $(SWITCH_DIR)/spare_survey.txt
+
+spare-report: $(REV_A_DIR)/final/reggiano.def $(ECO_DIR)/reggiano_b.def scripts/spare_report.py
+	python3 scripts/spare_report.py count --def $(REV_A_DIR)/final/reggiano.def --def $(ECO_DIR)/reggiano_b.def
+	python3 scripts/spare_report.py coverage --def $(REV_A_DIR)/final/reggiano.def --out $(REV_A_DIR)/spare_coverage.txt
+
+# Show that the coverage report fails on a spare flop whose scan enable is moved to the tie-high net
+spare-report-fault: $(REV_A_DIR)/final/reggiano.def scripts/spare_report.py
+	sed -e 's/ ( spare_0_flop SE )//' -e 's/^\(    - spare_0_high .*\)$$/\1 ( spare_0_flop SE )/' $< > $(REV_A_DIR)/spare_fault.def
+	@if python3 scripts/spare_report.py coverage --def $(REV_A_DIR)/spare_fault.def > $(REV_A_DIR)/spare_fault.txt; then \
+	  echo "spares: FAIL, the report passed a spare flop with its scan enable on the tie-high net"; exit 1; fi
+	@grep 'spare_0_flop' $(REV_A_DIR)/spare_fault.txt
+	@echo "spares: the report fails on the faulty copy, as it must"
 
 # Floorplan and scan check
 check-floorplan: $(FLOW_DIR)/4_place.odb
@@ -274,7 +330,7 @@ power-sources: $(REV_A_DIR)/final/reggiano.def
 # Revision B ECO
 # Revision B is an ECO on revision A's routed database before fill, with its own limits and sign-off configuration.
 ECO_DIR ?= build/eco_b
-ECO_START ?= $(REV_A_DIR)/2_repair.odb
+ECO_START ?= $(REV_A_DIR)/3_spares.odb
 ECO_START_DEF ?= $(REV_A_DIR)/final/reggiano.def
 ECO_START_NETLIST ?= $(REV_A_DIR)/final/reggiano.v
 ECO_TIMING := $(foreach mode,func shift,$(foreach corner,slow fast,$(mode)_$(corner).txt))
@@ -387,7 +443,7 @@ $(VIEWS_B_DIR)/reggiano_b_%.lib: $(ECO_DIR)/reggiano_b.spef flow/views.tcl const
 # sign-off run takes about 36 GB. Every step runs unless the layout that it
 # reads has failed, every check runs despite an earlier one failing (-k), and
 # the summary lists them all.
-SIGNOFF_STEPS := synth base eco-a eco-b views views-b signoff-a signoff-b checks checks-b eco-report-a eco-survey eco-report
+SIGNOFF_STEPS := synth base eco-a eco-b views views-b signoff-a signoff-b checks checks-b eco-report-a eco-survey eco-report-spares eco-report spare-report spare-report-fault
 
 .PHONY: signoff signoff-a signoff-b checks-b
 
@@ -409,8 +465,8 @@ signoff:
 	for step in $(SIGNOFF_STEPS); do \
 	  case $$step in \
 	    eco-a) layout=base;; \
-	    eco-b|views|signoff-a|checks|eco-report-a|eco-survey) layout=eco-a;; \
-	    views-b|signoff-b|checks-b|eco-report) layout=eco-b;; \
+	    eco-b|views|signoff-a|checks|eco-report-a|eco-survey|eco-report-spares|spare-report-fault) layout=eco-a;; \
+	    views-b|signoff-b|checks-b|eco-report|spare-report) layout=eco-b;; \
 	    *) layout=none;; \
 	  esac; \
 	  if [ "$${broken#* $$layout }" != "$$broken" ]; then \

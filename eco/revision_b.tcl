@@ -36,6 +36,24 @@ foreach net [$block getNets] {
 }
 puts "eco: [dict size $start_cells] cells at the start"
 
+# Hold the spare cells and their tie nets
+# Revision B neither moves, resizes nor uses a spare, so that each revision keeps its own for later changes.
+set spare_cells [dict create]
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      $net setDoNotTouch 1
+    }
+  }
+  dict set spare_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] $pins]
+  $inst setDoNotTouch 1
+}
+puts "eco: [dict size $spare_cells] spare cells held"
+
 global_route -start_incremental
 
 # List the larger drive strengths of a clock buffer or clock gate
@@ -260,6 +278,29 @@ check_placement -verbose
 foreach net {VDD VSS} {
   check_power_grid -net $net -error_file $results/eco_$net.rpt
 }
+
+# Check that every spare stands as it was, with the same connections
+set spares_found 0
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  incr spares_found
+  set name [$inst getName]
+  if {![dict exists $spare_cells $name]} {
+    error "eco: spare $name was added"
+  }
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  if {[dict get $spare_cells $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] $pins]} {
+    error "eco: spare $name was moved, resized or connected"
+  }
+}
+if {$spares_found != [dict size $spare_cells]} {
+  error "eco: [expr {[dict size $spare_cells] - $spares_found}] spares were removed"
+}
+puts "eco: $spares_found spare cells unchanged"
 
 # Write the database, the DEF and the netlist
 write_db $results/reggiano_b.odb

@@ -75,15 +75,17 @@ proc write_endpoint_slack {file_name} {
 }
 
 # Report the SLVT share of the cells and the area of the hold buffers
+# Spare cells count in the totals, and the hold delay cells of the spare groups are not hold buffers.
 proc report_cell_mix {} {
   set cells 0
+  set spares 0
   set slvt 0
   set area 0.0
   set hold_area 0.0
   set dbu [[ord::get_db_block] getDefUnits]
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    if {[$master isBlock] || [$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} continue
     set cell_area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     incr cells
     set area [expr {$area + $cell_area}]
@@ -93,9 +95,12 @@ proc report_cell_mix {} {
     if {[string match hold* [$inst getName]]} {
       set hold_area [expr {$hold_area + $cell_area}]
     }
+    if {[string match spare_* [$inst getName]]} {
+      incr spares
+    }
   }
-  puts [format "flow: %d cells, SLVT %.1f%%, hold buffers %.1f%% of cell area" \
-    $cells [expr {100.0 * $slvt / $cells}] [expr {100.0 * $hold_area / $area}]]
+  puts [format "flow: %d cells, %d of them spares, SLVT %.1f%%, hold buffers %.1f%% of cell area" \
+    $cells $spares [expr {100.0 * $slvt / $cells}] [expr {100.0 * $hold_area / $area}]]
 }
 
 # Write a stage's database and DEF

@@ -77,3 +77,29 @@ set layer_adjustment 0.25
 
 # Fill
 set fill_cells [concat {*}[lmap vt {R L SL} { lmap cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { string cat $cell _ASAP7_75t_ $vt } }]]
+
+# Spares
+# Pitch in x and y (um) and the share of groups with a flop (1 in flop_every) for each region,
+# from the survey of free gaps in run record 07. The expected counts are the plan's.
+set spare_min_gap_sites 25
+set spare_search_um 15
+set spare_plan {
+  axi      {12.5 10.8 2}
+  channel0 {21.0 12.0 2}
+  channel1 {21.0 12.0 2}
+  channel2 {21.0 12.0 2}
+  tone     {16.0 18.0 1}
+  rest     {40.0 40.0 1}
+  front    {20.0 20.0 1}
+  fft      {16.0 16.0 1}
+}
+set spare_expected_groups {
+  axi      {20 10}
+  channel0 {7 4}
+  channel1 {7 4}
+  channel2 {7 4}
+  tone     {32 32}
+  rest     {2 2}
+  front    {32 32}
+  fft      {60 60}
+}

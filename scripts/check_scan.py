@@ -379,6 +379,11 @@ class Design:
             elif values == [True, False]:
                 kind = ("buffer", inputs[0], outputs[0], 1)
 
+        # Classify tie cells by their constant output
+        elif cell.ff is None and cell.latch is None and not inputs and len(outputs) == 1 \
+                and cell.functions.get(outputs[0]) in ("0", "1"):
+            kind = ("tie", outputs[0], int(cell.functions[outputs[0]]))
+
         # Classify scan flops by their next state with the scan enable high
         elif cell.ff is not None:
             if "SI" not in inputs or "SE" not in inputs:
@@ -414,6 +419,14 @@ class Design:
                 values[state[1]] = 1
             result.append((pin, int(evaluate(cell.functions[pin], values))))
         return result
+
+    def tied(self, net):
+        if net is None:
+            return False
+        if net.startswith("const"):
+            return True
+        drivers = self.drivers.get(net, [])
+        return len(drivers) == 1 and self.kind(self.instances[drivers[0][0]][0])[0] == "tie"
 
     def targets(self, starts):
         found = []
@@ -673,6 +686,13 @@ def main():
 
     # Count the flops
     scan_flops = [name for name, (master, _) in design.instances.items() if design.kind(master)[0] == "scan flop"]
+
+    # Leave out the spare flops whose clock, data, scan input and scan enable are all tied
+    spares = [name for name in scan_flops if name.startswith("spare_")
+              and all(design.tied(design.instances[name][1].get(pin)) for pin in ("CLK", "D", "SI", "SE"))]
+    left_out = set(spares)
+    scan_flops = [name for name in scan_flops if name not in left_out]
+    print(f"scan: {len(spares)} spare flops left out, with clock, data, scan input and scan enable tied")
     plain_flops = [name for name, (master, _) in design.instances.items() if design.kind(master)[0] == "plain flop"]
     edges = {design.kind(design.instances[name][0])[3] for name in scan_flops}
     print(f"scan: {len(scan_flops)} scan flops, {len(plain_flops)} flops without scan, clocked on {sorted(edges)}")

@@ -24,6 +24,11 @@ gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Layers/M8" visible false
 gui::set_display_controls "Layers/M9" visible false
 
+# Highlight the instances that a pattern names, such as the spare cells
+if {[info exists ::env(LAYOUT_HIGHLIGHT)]} {
+  select -type Inst -name $::env(LAYOUT_HIGHLIGHT) -highlight 0
+}
+
 # Draw the whole die, wide enough that cells are drawn; the default view fails to save for a die this large
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDefUnits]

@@ -2,8 +2,8 @@ include = ["signoff/reggiano.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [vars]
-base_def = "build/base/source/build/flow/final/reggiano.def"
-layout_dir = "build/eco_a/final"
+switch_def = "build/eco_a/final/reggiano.def"
+layout_dir = "build/rev_a/final"
 
 [files]
 synth = "build/flow/1_synth.v"
@@ -48,15 +48,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
-# Revision A is the term switch, a functional ECO on release 1.0's routed layout
-# The placement kind shows that every cell and macro of release 1.0 stays where it was, and the layers
-# kind that the grid's own layers (M8, M9 and the cuts V7 and V8) are unchanged. The logic kind does not
-# apply, because the ECO changes the function; equiv compares the layout with the synthesis of the new RTL.
-# Under except stand the new flops, which are new sinks of the clock tree, as build/eco_a/touched_cells.txt lists them.
+# Revision A adds spare cells to release 1.1's revision A, the term switch on release 1.0
+# The function is that of release 1.1, so every kind applies: no cell of release 1.1 moves or changes, its
+# clock tree and logic stay as they were, and the grid's own layers (M8, M9 and the cuts V7 and V8) are unchanged.
+# Under except stand the spare cells, whose names all start with spare_: the clock_tree kind lists every
+# spare flop as a new cell with a clock pin, though its clock pin is tied, and the logic kind counts it as a
+# new register.
 [frozen]
-start = "$base_def"
-keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+start = "$switch_def"
+keep = ["pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
 layers = ["V7", "M8", "V8", "M9"]
-except = ["u_axi_registers.term_off*", "g_slice*.u_spectrum.lane_enable*"]
-reason = "the term switch adds its registers, gates and buffers to release 1.0's routed layout, which keeps its floorplan, macros, power grid, pins and clock tree"
-
+except = ["spare_*"]
+reason = "revision A adds spare cells, inputs tied and outputs open, to release 1.1's routed layout, which keeps its floorplan, macros, power grid, pins, logic and clock tree"

@@ -4,7 +4,7 @@ design = "design.json"
 
 [vars]
 eco_dir = "build/eco_b"
-start_def = "build/eco_a/final/reggiano.def"
+start_def = "build/rev_a/final/reggiano.def"
 
 [files]
 synth = "build/flow/1_synth.v"
@@ -60,7 +60,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
-# Revision B is an ECO on revision A's routed layout, the term switch on release 1.0
+# Revision B is an ECO on revision A's routed layout, which holds the spare cells
 # The placement kind shows that the macros and every cell of revision A stay where they are, and the
 # layers kind that the grid's own layers (M8, M9 and the cuts V7 and V8, which carry no signal) are unchanged.
 # The power grid on M1 to M7 shares its layers with signal wires, which the ECO reroutes, so no kind covers it.

@@ -1,4 +1,4 @@
-// Two short scan chains for the shift check
+// Two short scan chains and a spare flop for the shift check
 
 module scan_fixture(clk, scan_en, scan_in, scan_out, data_in, data_out);
   input clk;
@@ -11,6 +11,7 @@ module scan_fixture(clk, scan_en, scan_in, scan_out, data_in, data_out);
   wire q0, q1, q2, q3, q4;
   wire link0, link1, link2;
   wire enable0, enable1;
+  wire spare_0_low, spare_0_high;
 
   BUFx2_ASAP7_75t_R enable_buffer0 (.A(scan_en), .Y(enable0));
   BUFx2_ASAP7_75t_R enable_buffer1 (.A(enable0), .Y(enable1));
@@ -27,5 +28,10 @@ module scan_fixture(clk, scan_en, scan_in, scan_out, data_in, data_out);
   HB1xp67_ASAP7_75t_R hold_buffer (.A(q3), .Y(link2));
   SDFHx1_ASAP7_75t_R flop4 (.CLK(clk), .D(q3), .SE(enable1), .SI(link2), .QN(q4));
   INVx1_ASAP7_75t_R data_inverter (.A(q4), .Y(data_out));
+
+  TIELOx1_ASAP7_75t_R spare_0_tie_low (.L(spare_0_low));
+  TIEHIx1_ASAP7_75t_R spare_0_tie_high (.H(spare_0_high));
+  SDFHx1_ASAP7_75t_R spare_0_flop (.CLK(spare_0_low), .D(spare_0_low), .SE(spare_0_low), .SI(spare_0_low), .QN());
+  NAND2x1_ASAP7_75t_R spare_0_nand_0 (.A(spare_0_high), .B(spare_0_high), .Y());
   assign scan_out[1] = q4;
 endmodule
