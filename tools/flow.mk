@@ -22,7 +22,7 @@ $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.inputs
 	$(call check_names,$(FLOW_DIR)/$*.log)
 	@grep -E '^flow:|^worst slack|^tns|Design area' $(FLOW_DIR)/$*.log
 
-runs/layout.png: $(REV_A_DIR)/2_repair.def scripts/layout_image.tcl
+runs/layout.png: $(REV_A_DIR)/3_spares.def scripts/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_IMAGE=$(abspath $@) \
 	  $(VIEWER) -gui -exit scripts/layout_image.tcl > $(REV_A_DIR)/layout_image.log 2>&1
 	@echo "flow: wrote $@"
@@ -30,4 +30,9 @@ runs/layout.png: $(REV_A_DIR)/2_repair.def scripts/layout_image.tcl
 runs/layout_routed.png: $(REV_A_DIR)/final/reggiano.def scripts/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_WIRES=1 LAYOUT_IMAGE=$(abspath $@) \
 	  $(VIEWER) -gui -exit scripts/layout_image.tcl > $(REV_A_DIR)/layout_routed_image.log 2>&1
+	@echo "flow: wrote $@"
+
+runs/layout_spares.png: $(REV_A_DIR)/3_spares.def scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_HIGHLIGHT='spare_*' LAYOUT_IMAGE=$(abspath $@) \
+	  $(VIEWER) -gui -exit scripts/layout_image.tcl > $(REV_A_DIR)/layout_spares_image.log 2>&1
 	@echo "flow: wrote $@"
