@@ -90,31 +90,7 @@ set slice_x1 [[[lindex $coupling_banks end] getBBox] xMax]
 lappend regions [list rest $slice_x1 $slice_y0 $core_x1 $slice_y1]
 lappend regions [list tone $core_x0 $slice_y1 $core_x1 $history_y0]
 
-# Split the north between the front end and the FFT, midway between the centres of their registers
-set north_sums [dict create front {0 0} fft {0 0}]
-foreach inst [$block getInsts] {
-  if {![string match *DFF* [[$inst getMaster] getName]] && ![string match SDF* [[$inst getMaster] getName]]} continue
-  set name [$inst getName]
-  if {[string match u_fft.* $name]} {
-    set unit fft
-  } elseif {[regexp {^(u_transmit_input|u_offset_oscillator|u_term_expander|g_history|u_symbol_scheduler)} $name]} {
-    set unit front
-  } else {
-    continue
-  }
-  set box [$inst getBBox]
-  if {[$box yMin] < $history_y0 || [$box xMin] < $history_x1} continue
-  lassign [dict get $north_sums $unit] sum count
-  dict set north_sums $unit [list [expr {$sum + ([$box xMin] + [$box xMax]) / 2.0}] [expr {$count + 1}]]
-}
-lassign [dict get $north_sums front] front_sum front_count
-lassign [dict get $north_sums fft] fft_sum fft_count
-if {$front_count == 0 || $fft_count == 0} {
-  error "eco: no front-end or FFT registers in the north"
-}
-set north_split [expr {round(($front_sum / $front_count + $fft_sum / $fft_count) / 2)}]
-lappend regions [list front $history_x1 $history_y0 $north_split $core_y1]
-lappend regions [list fft $north_split $history_y0 $core_x1 $core_y1]
+lappend regions [list north $history_x1 $history_y0 $core_x1 $core_y1]
 foreach region $regions {
   lassign $region name x0 y0 x1 y1
   puts [format "eco: region %-9s %8.2f %8.2f to %8.2f %8.2f um" $name \
@@ -285,6 +261,145 @@ proc nearest_place {x y width} {
   return $best
 }
 
+# Find the clock gate or clock port above a clock net, through buffers and inverters
+proc clock_source {net} {
+  global clock_sources
+  set name [$net getName]
+  if {[dict exists $clock_sources $name]} {
+    return [dict get $clock_sources $name]
+  }
+  set source ""
+  foreach bterm [$net getBTerms] {
+    set source [$bterm getName]
+  }
+  foreach iterm [$net getITerms] {
+    if {$source ne "" || ![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set source [$inst getName]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          set source [clock_source [$input getNet]]
+        }
+      }
+    }
+  }
+  dict set clock_sources $name $source
+  return $source
+}
+
+# List the clock sources whose leaf nets pass within reach of a point
+proc sources_within {x y} {
+  global leaf_pins clock_reach
+  set column [expr {$x / $clock_reach}]
+  set line [expr {$y / $clock_reach}]
+  set found [dict create]
+  for {set i [expr {$column - 1}]} {$i <= $column + 1} {incr i} {
+    for {set j [expr {$line - 1}]} {$j <= $line + 1} {incr j} {
+      if {![dict exists $leaf_pins $i,$j]} continue
+      foreach pin [dict get $leaf_pins $i,$j] {
+        lassign $pin pin_x pin_y source
+        if {abs($pin_x - $x) + abs($pin_y - $y) <= $clock_reach} {
+          dict set found $source 1
+        }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+# List the registers not yet served that a flop at a point would serve
+# A register is served by a flop within the bar that reaches a leaf net of its own clock gate
+# or of the plain clock of its domain.
+proc registers_served {x y} {
+  global waiting served hard spare_bar
+  set column [expr {$x / $spare_bar}]
+  set line [expr {$y / $spare_bar}]
+  set found [dict create]
+  foreach source [sources_within $x $y] {
+    for {set i [expr {$column - 1}]} {$i <= $column + 1} {incr i} {
+      for {set j [expr {$line - 1}]} {$j <= $line + 1} {incr j} {
+        if {![dict exists $waiting $source|$i,$j]} continue
+        foreach register [dict get $waiting $source|$i,$j] {
+          lassign $register index register_x register_y own
+          if {![dict exists $served $index] && abs($register_x - $x) + abs($register_y - $y) <= $spare_bar} {
+            dict set found $index [list $own [dict exists $hard $index]]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Compare two scores element by element
+proc better {score other} {
+  foreach value $score other_value $other {
+    if {$value != $other_value} {
+      return [expr {$value > $other_value}]
+    }
+  }
+  return 0
+}
+
+# Find the free place near a group's centre from which a flop serves the most registers not yet served
+# A used flop must join a leaf net of its own clock and gate, and most registers sit behind an inferred
+# clock gate, so the place nearest the centre is often out of reach of their leaves.
+proc flop_place {x y width} {
+  global rows row_height dbu spare_flop_search_um served
+  set search [expr {round($spare_flop_search_um * $dbu)}]
+  set best ""
+  set best_served {}
+  set best_score {0 0 0}
+  set best_distance 0
+  set row_index 0
+  foreach row $rows {
+    lassign $row row_y row_x site_width orient spans
+    set centre_y [expr {$row_y + $row_height / 2}]
+    set dy [expr {abs($centre_y - $y)}]
+    if {$dy > $search} {
+      incr row_index
+      continue
+    }
+    set span_index 0
+    foreach span $spans {
+      lassign $span low high
+      set first [expr {max($low, $x - $search)}]
+      set first [expr {$row_x + (($first - $row_x + $site_width - 1) / $site_width) * $site_width}]
+      for {set left $first} {$left + $width <= $high && $left <= $x + $search} {incr left $width} {
+        set distance [expr {abs($left + $width / 2 - $x) + $dy}]
+        if {$distance > $search} continue
+        set registers [registers_served [expr {$left + $width / 2}] $centre_y]
+        set hard_count 0
+        set sources [dict create]
+        foreach value [dict values $registers] {
+          lassign $value own is_hard
+          incr hard_count $is_hard
+          dict set sources $own 1
+        }
+        set score [list $hard_count [dict size $sources] [dict size $registers]]
+        if {$best eq "" || [better $score $best_score] || ($score eq $best_score && $distance < $best_distance)} {
+          set best [list $row_index $span_index $left $row_y $orient]
+          set best_served [dict keys $registers]
+          set best_score $score
+          set best_distance $distance
+        }
+      }
+      incr span_index
+    }
+    incr row_index
+  }
+  if {$best eq ""} {
+    return [nearest_place $x $y $width]
+  }
+  foreach index $best_served {
+    dict set served $index 1
+  }
+  return $best
+}
+
 # Take a placed cell out of its span
 proc take_place {place width} {
   global rows
@@ -304,7 +419,7 @@ proc take_place {place width} {
   lset rows $row_index 4 $spans
 }
 
-# Place one spare cell at the free place nearest its group's centre
+# Place one spare cell at the free place nearest its group's centre, or a flop where it serves the most registers
 proc add_spare {master_name name x y} {
   global block
   set master [[ord::get_db] findMaster $master_name]
@@ -312,7 +427,11 @@ proc add_spare {master_name name x y} {
     error "eco: no cell $master_name"
   }
   set width [$master getWidth]
-  set place [nearest_place $x $y $width]
+  if {[string match SDF* $master_name]} {
+    set place [flop_place $x $y $width]
+  } else {
+    set place [nearest_place $x $y $width]
+  }
   lassign $place row_index span_index left row_y orient
   set inst [odb::dbInst_create $block $master $name]
   $inst setOrient $orient
@@ -327,6 +446,76 @@ proc tie_pins {inst pins net} {
     [$inst findITerm $pin] connect $net
   }
 }
+
+# Index the pins of the clock leaf nets, the nets on the clock pins of registers, by their clock source
+set clock_sources [dict create]
+set clock_reach [expr {round($spare_clock_reach_um * $dbu)}]
+set leaf_pins [dict create]
+set leaf_nets [dict create]
+set spare_bar [expr {round($spare_bar_um * $dbu)}]
+set waiting [dict create]
+set served [dict create]
+set register_count 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match SDF* $master] && ![string match DFF* $master]} continue
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    error "eco: [$inst getName] has no clock"
+  }
+  if {![dict exists $leaf_nets [$net getName]]} {
+    set source [clock_source $net]
+    if {$source eq ""} {
+      error "eco: the clock of [$inst getName] reaches no clock gate or port"
+    }
+    dict set leaf_nets [$net getName] $source
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      dict lappend leaf_pins [expr {$pin_x / $clock_reach}],[expr {$pin_y / $clock_reach}] [list $pin_x $pin_y $source]
+    }
+  }
+
+  # Index the register under its own clock source and under the plain clock of its domain
+  # The plain clock of a register behind an inferred gate is the source above that gate: clk, or the AXI clock gate.
+  set source [dict get $leaf_nets [$net getName]]
+  set accepted [list $source]
+  set gate [$block findInst $source]
+  if {$gate ne "NULL" && ![string match *axi_clock_gate* $source]} {
+    lappend accepted [clock_source [[$gate findITerm CLK] getNet]]
+  }
+  set box [$inst getBBox]
+  set register_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set register_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set bucket [expr {$register_x / $spare_bar}],[expr {$register_y / $spare_bar}]
+  foreach source $accepted {
+    dict lappend waiting $source|$bucket [list $register_count $register_x $register_y [lindex $accepted 0]]
+  }
+  incr register_count
+}
+puts "eco: $register_count registers on [dict size $leaf_nets] clock leaf nets from [llength [lsort -unique [dict values $leaf_nets]]] clock gates and ports"
+
+# Place the flops alone in a trial, and count the registers that they leave unserved as hard
+# The places are chosen group by group, so a group early in the plan can take the place that
+# a register behind a rare clock gate needs. The real placement serves those registers first.
+set hard [dict create]
+set saved_rows $rows
+set flop_width [[[ord::get_db] findMaster SDFHx1_ASAP7_75t_R] getWidth]
+foreach group $groups {
+  lassign $group region x y flop
+  if {$flop} {
+    take_place [flop_place $x $y $flop_width] $flop_width
+  }
+}
+for {set index 0} {$index < $register_count} {incr index} {
+  if {![dict exists $served $index]} {
+    dict set hard $index 1
+  }
+}
+puts "eco: the trial placement of the flops leaves [dict size $hard] registers unserved"
+set rows $saved_rows
+set served [dict create]
 
 global_route -start_incremental
 
@@ -370,6 +559,8 @@ foreach group $groups {
   }
   incr group_number
 }
+
+puts "eco: the spare flops serve [dict size $served] of $register_count registers within [format %.0f $spare_bar_um] um"
 
 # Keep the repairs of later steps off the spares and their tie nets
 foreach cell $spare_cells {

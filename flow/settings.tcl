@@ -81,25 +81,28 @@ set fill_cells [concat {*}[lmap vt {R L SL} { lmap cell {FILLERxp5 FILLER DECAPx
 # Spares
 # Pitch in x and y (um) and the share of groups with a flop (1 in flop_every) for each region,
 # from the survey of free gaps in run record 07. The expected counts are the plan's.
+# A flop may stand up to 8 um from its group's centre, where it serves the most registers within
+# the coverage bar through a clock leaf net within reach, as make spare-report measures them.
 set spare_min_gap_sites 25
 set spare_search_um 15
+set spare_flop_search_um 8
+set spare_clock_reach_um 10
+set spare_bar_um 25
 set spare_plan {
   axi      {12.5 10.8 2}
   channel0 {21.0 12.0 2}
   channel1 {21.0 12.0 2}
   channel2 {21.0 12.0 2}
-  tone     {16.0 18.0 1}
-  rest     {40.0 40.0 1}
-  front    {20.0 20.0 1}
-  fft      {16.0 16.0 1}
+  tone     {12.5 16.0 1}
+  rest     {20.0 20.0 1}
+  north    {20.0 20.0 1}
 }
 set spare_expected_groups {
   axi      {20 10}
   channel0 {7 4}
   channel1 {7 4}
   channel2 {7 4}
-  tone     {32 32}
-  rest     {2 2}
-  front    {32 32}
-  fft      {60 60}
+  tone     {40 40}
+  rest     {4 4}
+  north    {72 72}
 }
