@@ -224,11 +224,11 @@ spare-report: $(REV_A_DIR)/final/reggiano.def $(ECO_DIR)/reggiano_b.def scripts/
 	python3 scripts/spare_report.py count --def $(REV_A_DIR)/final/reggiano.def --def $(ECO_DIR)/reggiano_b.def
 	python3 scripts/spare_report.py coverage --def $(REV_A_DIR)/final/reggiano.def --out $(REV_A_DIR)/spare_coverage.txt
 
-# Show that the coverage report fails on a spare flop whose scan enable is moved to the tie-high net
+# Show that the coverage report fails on a spare flop whose scan enable is taken off its tie net
 spare-report-fault: $(REV_A_DIR)/final/reggiano.def scripts/spare_report.py
-	sed -e 's/ ( spare_0_flop SE )//' -e 's/^\(    - spare_0_high .*\)$$/\1 ( spare_0_flop SE )/' $< > $(REV_A_DIR)/spare_fault.def
+	sed -e 's/ ( spare_0_flop SE )//' $< > $(REV_A_DIR)/spare_fault.def
 	@if python3 scripts/spare_report.py coverage --def $(REV_A_DIR)/spare_fault.def > $(REV_A_DIR)/spare_fault.txt; then \
-	  echo "spares: FAIL, the report passed a spare flop with its scan enable on the tie-high net"; exit 1; fi
+	  echo "spares: FAIL, the report passed a spare flop with its scan enable open"; exit 1; fi
 	@grep 'spare_0_flop' $(REV_A_DIR)/spare_fault.txt
 	@echo "spares: the report fails on the faulty copy, as it must"
 

@@ -36,6 +36,7 @@ set slvt_count 0
 set hold_area 0.0
 set hold_count 0
 set fill_count 0
+set spare_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
@@ -55,6 +56,9 @@ foreach inst [$block getInsts] {
   }
   incr cell_count
   set cell_area [expr {$cell_area + $area}]
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_count
+  }
   if {[string match *_SL [$master getName]]} {
     incr slvt_count
   }
@@ -76,8 +80,8 @@ if {$core_area <= 0} {
   exit 2
 }
 set utilization_pct [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]
-puts [format "figures: %d cells of %.1f um2, taps %.1f um2, macros %.1f um2, core %.1f um2, %d fill cells left out" \
-  $cell_count $cell_area $tap_area $macro_area $core_area $fill_count]
+puts [format "figures: %d cells of %.1f um2 (%d of them spares), taps %.1f um2, macros %.1f um2, core %.1f um2, %d fill cells left out" \
+  $cell_count $cell_area $spare_count $tap_area $macro_area $core_area $fill_count]
 
 # Compare the starting utilization with its target
 if {$stage eq "start"} {
