@@ -65,8 +65,9 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 # layers kind that the grid's own layers (M8, M9 and the cuts V7 and V8, which carry no signal) are unchanged.
 # The power grid on M1 to M7 shares its layers with signal wires, which the ECO reroutes, so no kind covers it.
 # Under except stand the cells that the ECO resized or moved, as build/eco_b/touched_cells.txt lists them for
-# release 1.1: the clock drivers that grew (a new size counts as a change of the clock tree) and the cells that
+# release 1.2: the clock drivers that grew (a new size counts as a change of the clock tree) and the cells that
 # made room for them. They carry release 1.0's names, because revision A keeps every cell of release 1.0.
+# The spares need no entry, because revision A holds them too and the ECO leaves them as they are.
 [frozen]
 start = "$start_def"
 keep = ["pins", "pin_order", "outline", "logic", "clock_tree", "placement"]
