@@ -48,6 +48,26 @@ eco-survey          setup slack and free sites of the endpoints  an endpoint gro
 docs                messages of the document build               any document gives a warning or an error
 ==================  ===========================================  ==========================================
 
+Release 1.2 adds four more:
+
+==================  ===========================================  ==========================================
+Target              Figure                                       Fails when
+==================  ===========================================  ==========================================
+term-switch         MD5 of release 1.1's revision A routed DEF   it differs from ``SWITCH_DEF_MD5``
+spare-survey        free gaps of 25 sites or more by region      an input cannot be read
+spare-report        spare count and area by type and region,     the spares of the two revisions differ, a
+                    largest distance from a register to a        group's content or ties are wrong, a spare
+                    group and to a flop that serves it           input is open, the budget of 1 to 2% of
+                                                                 instances or 2% of cell area is missed,
+                                                                 or a distance is over 25 um
+eco-report-spares   cells added, timing before and after         any cell of release 1.1 moved, changed
+                                                                 size or went, more than 2% of instances
+                                                                 are added, or timing is missed
+==================  ===========================================  ==========================================
+
+``make spare-report-fault`` takes the scan enable of one spare flop off its
+tie net in a copy of the final DEF and fails unless the report fails on it.
+
 ``make docs`` was seen to fail on the two tables that docutils rejected in
 release 1.0 (``doc/clocking.rst`` and ``doc/release_notes.rst``) before they
 were mended.
@@ -75,6 +95,10 @@ from ``scan_in[k]`` to ``scan_out[k]`` through buffers, inverters and any
 lockup latch. It fails on a break, a branch, a flop reached twice, a scan
 flop on no chain, a flop without scan, a scan enable that does not come from
 ``scan_en`` through buffers, and chain lengths that spread by more than 10%.
+It leaves out only the spare flops, whose names start with ``spare_`` and
+whose clock, data, scan input and scan enable are all on a tie cell or a
+constant, and prints how many. Any other flop off a chain, or with another
+scan enable, still fails.
 The chain's inversion is the parity of the inverting flops and cells along
 it, as their Liberty functions give them. The scan flops invert, because
 ASAP7's SDFH has only QN.
@@ -123,13 +147,17 @@ Bad inputs
 ----------
 
 Small inputs that must fail are kept beside the cases:
-``tests/cases/scan_fixture/`` holds two short chains, one with a scan enable
-tied low, and ``tests/cases/figures_fixture/`` a layout over the SLVT and
+``tests/cases/scan_fixture/`` holds two short chains with a spare flop
+beside them, and three faulty copies (a scan enable tied low, a spare flop
+with its scan input on a data net, a design flop off its chain), and ``tests/cases/figures_fixture/`` a layout over the SLVT and
 hold-buffer limits and far from the starting utilization. Run them with::
 
   python3 scripts/check_scan.py tests/cases/scan_fixture/good.v --chains 2 --balance 1
   python3 scripts/check_scan.py tests/cases/scan_fixture/bad_enable.v --chains 2 --balance 1
+  python3 scripts/check_scan.py tests/cases/scan_fixture/bad_spare.v --chains 2 --balance 1
+  python3 scripts/check_scan.py tests/cases/scan_fixture/bad_chain.v --chains 2 --balance 3
   FIGURES_DEF=tests/cases/figures_fixture/over_limits.def FIGURES_STAGE=final \
     openroad -exit -no_init scripts/check_figures.tcl
 
-The first passes and the other two fail.
+The first passes and the others fail. ``bad_chain.v`` runs with a loose
+balance, so that it fails on the flop off its chain alone.

@@ -251,6 +251,94 @@ both sign-off configurations. No flow was run for the review.
      - ``make eco-report-a``: the patch's cells against the expected count,
        instances touched against 1%.
 
+Release 1.2 review
+------------------
+
+The plan of release 1.2, spare cells added to the routed layout of both
+revisions of release 1.1, was reviewed by reading the plan, release 1.1's
+ECO scripts, sign-off configurations, Makefile, project checks and run
+record 06, the kit's cell sizes, and sign-off's notes on spares and on the
+frozen kinds. No flow was run for the review. Its findings are numbered S1
+to S5 within this section, and the results table below calls them 1.2-S1
+to 1.2-S5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - About 100 spare SDFHx1 flops with CLK, D, SI and SE tied and on no
+       chain. The scan check takes every SDFH as a scan flop and fails on
+       a scan enable from a tie and on scan flops off every chain, in
+       ``make checks`` and ``make checks-b``.
+     - serious
+     - The scan check leaves out only ``spare_`` flops whose clock, data,
+       scan input and scan enable are all tied, says how many, and still
+       fails on any other flop off a chain or with another scan enable.
+     - ``make check-scan`` on both revisions; ``tests/cases/scan_fixture``:
+       ``bad_spare.v`` (a spare flop with its scan input untied) and
+       ``bad_chain.v`` (a design flop off its chain) fail.
+   * - S2
+     - Sign-off's clock_tree kind lists every cell with a clock pin,
+       whatever drives it, and logic takes every register as an end point,
+       so each spare flop is reported as added in both items of revision
+       A's frozen table against release 1.1.
+     - serious
+     - The spares stand under ``except`` in revision A's frozen table, with
+       the reason, and the spare script counts what it adds by type
+       against the plan.
+     - Sign-off ``frozen`` of revision A against release 1.1's revision A;
+       the spare script's counts in ``build/rev_a/3_spares.log``.
+   * - S3
+     - Revision B starts from release 1.1's database before fill (the
+       Makefile's ECO start). B is then built without spares and its frozen
+       placement lists about 1,200 removed cells, or, with its start DEF
+       left at release 1.1, ships without spares unnoticed. Started from the
+       filled layout, B's buffers find no empty site within 1 um.
+     - serious
+     - The spare script writes a database before fill
+       (``build/rev_a/3_spares.odb``), fill stays a stage of its own, B's
+       ECO starts from that database, and B's frozen start is revision A of
+       release 1.2.
+     - Sign-off ``frozen`` and ``equiv`` of B in the clean ``make
+       signoff``; ``make spare-report`` counts the spares of both final
+       DEFs and fails unless they are the same cells in the same places.
+   * - S4
+     - A later change made in metal on revision A and carried to B by
+       running B's ECO again gets new transition and hold buffers against
+       90/60 ps and 10 ps (release 1.1's 139-cell switch cost B 57
+       transition and 16 hold buffers), so B's base layers change. A group
+       with one buffer and no delay cell cannot repair B's hold at FF, where
+       B keeps 4.7 ps.
+     - serious
+     - A later change is drawn on each revision's own released database,
+       repaired from spares alone and checked by ``base_layers`` against
+       that revision. Each group holds two buffers of drive 4 and a hold
+       delay cell.
+     - The group content in ``make spare-report``; the rule in the layout
+       document (Spare cells).
+   * - S5
+     - A group is about 1.2 um2 in about 44,200 um2 of standard-cell area.
+       A 20 um pitch with half that pitch over the AXI band, the tone band
+       and the slice channels gives about 226 groups and 2,700 cells (2.2%
+       of instances), not 100 and 1,200. Two thirds land in the fullest
+       rows, where release 1.1's TERM_OFF flop found no gap of 25 sites
+       within 12 rows and went 13 um away, and they take the gaps that
+       revision B needs.
+     - serious
+     - The free gaps of 25 sites or more are surveyed by region first. The
+       pitch follows from the survey and a budget of 1 to 2% of instances
+       and under 2% of cell area, spares use only gaps of 25 sites or more,
+       and the fullest regions get fewer flops. Survey, pitch and counts are
+       recorded before the script runs.
+     - ``make spare-survey`` and ``make spare-report`` in run record 07,
+       with the largest register-to-spare distance by region against 25 um.
+
 Every bench case named in these tables passed at the last commit that
 changed the RTL or the cases. The checks on the layout gave these results on
 the routed layout of release 1.1, in the clean ``make signoff`` of commit

@@ -28,26 +28,30 @@ Fill and hand-off views   ``final``           ``final/reggiano.odb``, ``.def``,
 GDS merge                 ``gds``             ``final/reggiano.gds``
 ========================  ==================  ==================================
 
-Release 1.1
------------
+Releases 1.1 and 1.2
+--------------------
 
-The layout of release 1.1 is not built by these stages from its own RTL.
-Revision A of release 1.1 is release 1.0's routed layout with the term
-switch added by a functional ECO, so that the floorplan, the clock tree,
-the grid and the closed timing of release 1.0 stay as they are. The base
-is built from committed files: ``make base`` takes the sources of release
-1.0 (commit ``a76a68f``) from the repository's history with ``git
+The layouts of releases 1.1 and 1.2 are not built by these stages from
+their own RTL. Revision A of release 1.1 is release 1.0's routed layout
+with the term switch added by a functional ECO, so that the floorplan, the
+clock tree, the grid and the closed timing of release 1.0 stay as they are.
+The base is built from committed files: ``make base`` takes the sources of
+release 1.0 (commit ``a76a68f``) from the repository's history with ``git
 archive`` into ``build/base/source``, runs release 1.0's own Makefile
 there, and stops unless the MD5 of the routed DEF
 (``build/base/source/build/flow/final/reggiano.def``) is release 1.0's,
-which the Makefile holds as ``BASE_DEF_MD5``. The ECO itself runs in
-``build/eco_a`` (``make eco-a``) and is described in ``eco/README.rst``.
+which the Makefile holds as ``BASE_DEF_MD5``. The term switch runs in
+``build/eco_a`` (``make term-switch``), and its routed DEF must have
+release 1.1's MD5 (``SWITCH_DEF_MD5``). Revision A of release 1.2 adds
+spare cells to that layout before fill, in ``build/rev_a`` (``make
+eco-a``). Both ECOs are described in ``eco/README.rst``.
 
-The stages above still run on release 1.1's RTL in ``build/flow``: ``make
-synth`` gives the netlist with which sign-off compares the ECO's layout
+The stages above still run on the RTL of release 1.1, which release 1.2
+keeps, in ``build/flow``: ``make synth`` gives the netlist with which
+sign-off compares the ECO's layout
 (files.synth), and ``make ci`` places the new RTL to check its
 constraints, floorplan and scan. A layout built from there to GDS would
-be a new layout of release 1.1, not the release.
+be a new layout, not the release.
 
 ``make check-floorplan`` holds the placed design to the floorplan and scan
 targets, ``make timing-by-unit`` lists the failing setup endpoints of the
@@ -124,3 +128,123 @@ placed cell locked. It routes again only the nets whose pins changed, and
 prints the pins still over a limit. The final layout is extracted the same
 way, and ``make final`` times it in both modes at both corners. On the same
 wires the flow's timer and sign-off's agree within 1 ps (run record 05).
+
+Spare cells
+-----------
+
+Release 1.2 adds spare cells to the routed layout of both revisions before
+the base layers (the cells and everything beneath the first metal) are
+released. A later logic change of a few tens of gates can then be made in
+metal and vias alone, with the masks of the base layers kept. Every spare's
+name starts with ``spare_``, followed by its group number and its role
+(``spare_17_flop``, ``spare_17_nand_0``).
+
+A group holds the cells that the term switch and revision B's ECO used, so
+that a later change can also be repaired from spares alone. All are RVT:
+
+========================  ======  ============================================
+Cell                      Count   Inputs tied to
+========================  ======  ============================================
+SDFHx1 (scan flop)        0 or 1  the tie-low net: CLK, D, SI and SE
+INVx1                     2       the tie-low net
+NAND2x1                   2       the tie-high net
+NOR2x1                    2       the tie-low net
+AND2x2                    1       the tie-high net
+AO22x1                    1       the tie-low net
+XOR2xp5                   1       the tie-low net
+BUFx4                     2       the tie-low net
+HB1xp67 (hold delay)      1       the tie-low net
+TIELOx1, TIEHIx1          1 each
+========================  ======  ============================================
+
+Every output is left open. The flop's clock is tied, so it draws no clock
+power, and it sits in no scan chain. A group without the flop is 1.14 um2
+and 78 sites wide in all, and the flop adds 0.36 um2 and 25 sites.
+
+Placement
+~~~~~~~~~
+
+``eco/spare_cells.tcl`` reads revision A of release 1.1 before fill, locks
+every cell, and finds the regions from the macros: the AXI band below the
+slices, each slice's channel between its spectrum and coupling banks, the
+strip east of the slices, the tone band between the slices and the history
+column, and the north east of the history column, which holds the front end
+and the FFT. Each region gets a grid of group centres on its own pitch,
+from ``flow/settings.tcl`` (Spares). A centre that falls on a macro or its
+halo is moved to the nearest edge of the halo, because registers crowd the
+macro edges.
+
+========  ================  ==========  ======  ===========
+Region    Pitch x, y (um)   Flop in     Groups  With a flop
+========  ================  ==========  ======  ===========
+AXI       12.5, 10.8        every 2nd   20      10
+channel   21, 12            every 2nd   7 each  4 each
+tone      12.5, 16          every one   40      40
+east      20, 20            every one   4       4
+north     20, 20            every one   72      72
+========  ================  ==========  ======  ===========
+
+Spares use only free spans of at least 25 sites (1.35 um, the flop's
+width). Shorter gaps are left to the buffers of later repairs, and a span
+that a spare shortens below 25 sites is not used again. The slice channels
+are the fullest rows (49 to 57% of their row area is taken, and 34 to 65 of
+their 311 rows have no gap of 25 sites), so they get every second flop and
+the closest pitch that their width allows. The AXI band and the tone band
+hold the registers of the AXI slave and of the tone path's stages, where
+register behaviour is decided, and get a closer pitch than the north.
+
+Each gate, buffer and tie cell goes to the free place nearest its group's
+centre. The flop goes first, anywhere within 8 um of the centre, to the
+place from which it serves the most registers not yet served. A flop serves
+a register within 25 um when a leaf net of the register's own clock gate,
+or of the plain clock of its domain (``clk``, or ``aclk`` behind the AXI
+clock gate), passes within 10 um of it, so that a later change can join it
+to that leaf. Nearly two thirds of the registers sit behind one of 1,693
+inferred clock gates, and the flop nearest a group's centre often reaches
+none of their leaves. The script first places the flops alone in a trial,
+marks the registers that this leaves unserved, and then places them again
+serving those registers first.
+
+The script compares the groups of each region with the counts of the plan
+(``spare_expected_groups``) and the cells of each type with the groups,
+and stops on any difference. It places each spare fixed and dont-touch,
+checks the placement, checks that no cell of the start moved, and routes
+the tie nets by an incremental global route and a detailed route. It
+writes ``build/rev_a/3_spares.odb`` before fill, which ``flow/final.tcl``
+then fills and which revision B's ECO starts from. Revision B's ECO holds
+every spare and its tie nets dont-touch, so that it neither moves, resizes
+nor uses one, and it stops when a spare has changed.
+
+The build adds 2,336 spare cells in 157 groups, 138 with a flop, 1.86% of
+the instances (fill and decap aside, budget 1 to 2%) and 228.8 um2, 1.41%
+of the standard-cell area (budget under 2%).
+
+Coverage
+~~~~~~~~
+
+``make spare-report`` reads the final DEF on its own and measures, for
+every register, the Manhattan distance between cell centres to the nearest
+group centre, and to the nearest spare flop that serves it as defined
+above, against 25 um. It gives the spare count and area by type and
+region, checks each group's content and ties, and counts the spares of
+both revisions, which must be the same cells in the same places. Run record
+07 gives the figures by region.
+
+Using a spare
+~~~~~~~~~~~~~
+
+A later change is drawn on each revision's own released database, not on
+revision A and then carried to B by running B's ECO again, which would add
+buffers and change B's base layers. On each revision:
+
+1. Cut the tie connections of the spares to be used, and connect them in
+   metal.
+2. Join a used flop's clock to a leaf net of its own clock and gate
+   (``clk``, ``aclk`` behind the AXI clock gate, or the leaf of the clock
+   gate that the change needs), and stitch it into a chain of that domain:
+   its scan input from the flop ahead of it, its QN to the scan input of
+   the next, and its scan enable from the chain's ``scan_en`` buffer.
+3. Time the change against that revision's own limits, and repair
+   transitions and hold from the group's buffers and delay cell alone.
+4. Check the result with sign-off's ``base_layers`` kind against that
+   revision's released layout, and run ``make check-scan`` on it.

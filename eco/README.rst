@@ -1,14 +1,16 @@
 ECOs
 ====
 
-Release 1.1 of the block is made by two ECOs, each a script on a routed
-database, so that the floorplan, the macros, the pins, the power grid and
+Releases 1.1 and 1.2 of the block are made by ECO scripts on routed
+databases, so that the floorplan, the macros, the pins, the power grid and
 the clock tree of release 1.0 stay as they are:
 
-* Revision A adds the per-term switch (TERM_OFF) to release 1.0's routed
-  layout. It is a functional ECO: the patch ``eco/term_switch.tcl`` adds
-  the switch's registers and gates by hand, and ``eco/routed_repair.tcl``
-  repairs what they need on the routed wires.
+* Revision A of release 1.1 adds the per-term switch (TERM_OFF) to release
+  1.0's routed layout. It is a functional ECO: the patch
+  ``eco/term_switch.tcl`` adds the switch's registers and gates by hand,
+  and ``eco/routed_repair.tcl`` repairs what they need on the routed wires.
+* Revision A of release 1.2 adds spare cells to that layout before fill
+  (``eco/spare_cells.tcl``), with no change of function.
 * Revision B is revision A with tighter fast-corner and aging limits, made
   by ``eco/revision_b.tcl`` on revision A's routed database before fill.
 
@@ -25,7 +27,7 @@ and scripts, and compares the MD5 of the routed DEF with release 1.0's
 (``BASE_DEF_MD5``). A base that differs stops the build. A clone without
 that commit in its history cannot build the base.
 
-``make eco-a`` then runs these stages in ``build/eco_a``:
+``make term-switch`` then runs these stages in ``build/eco_a``:
 
 ============  ============================  ==============================================
 Stage         Script                        What it does
@@ -79,8 +81,33 @@ only add buffers and resize the new cells. It repairs setup on the
 extracted wires with a margin of 1 ps, the gap between the flow's timer
 and sign-off's on the same wires (run record 05), then transitions and
 loads as the flow's routed stage does, and hold at both corners against
-the limit plus 1 ps. Its database before fill, ``build/eco_a/2_repair.odb``,
-is revision B's start.
+the limit plus 1 ps. ``make term-switch`` stops unless the routed DEF
+(``build/eco_a/final/reggiano.def``) has the MD5 of release 1.1's revision
+A, which the Makefile holds as ``SWITCH_DEF_MD5``. Its database before fill,
+``build/eco_a/2_repair.odb``, is the start of the spare cells.
+
+Spare cells
+-----------
+
+``make eco-a`` builds revision A of release 1.2 in ``build/rev_a``:
+
+============  ============================  ==============================================
+Stage         Script                        What it does
+============  ============================  ==============================================
+3_spares      ``eco/spare_cells.tcl``       adds the spare groups into free sites, every
+                                            other cell locked, and routes the tie nets
+8_final       ``flow/final.tcl``            fills the empty sites and writes the layout
+============  ============================  ==============================================
+
+The plan, the placement of the groups and the way a later change uses them
+are described in the layout document (Spare cells). The script finds the
+regions, the registers and the clock leaf nets by query, counts the groups
+of each region against the plan and the cells of each type against the
+groups, and stops on a difference or when a cell of the start has moved.
+Its database before fill, ``build/rev_a/3_spares.odb``, is revision B's
+start. ``make spare-survey`` counts the free gaps of release 1.1's revision
+A by region, and ``make spare-report`` gives the spare count, area and
+coverage of the final layout and compares the spares of both revisions.
 
 Revision B
 ----------
@@ -116,7 +143,7 @@ Build revision A with ``make eco-a`` (or ``make``), then run::
   make eco-report
 
 ``make eco-b`` extracts revision A's final DEF, runs ``eco/revision_b.tcl``
-on ``build/eco_a/2_repair.odb`` and writes ``build/eco_b/reggiano_b.odb``,
+on ``build/rev_a/3_spares.odb`` and writes ``build/eco_b/reggiano_b.odb``,
 ``.def``, ``.v``, ``.spef`` and ``.gds``. The GDS is merged with
 ``scripts/merge_gds.py``, as for revision A. To run the ECO on another
 revision A layout, set ``ECO_START``, ``ECO_START_DEF`` and
@@ -141,7 +168,9 @@ It then makes these edits, in this order:
    would overlap a tap or another clock cell is skipped. Up to four rounds
    are run, because a larger buffer loads its own driver.
 2. Every clock cell is marked dont-touch, and every other placed cell is
-   locked, so that the repairs add cells but move and resize none.
+   locked, so that the repairs add cells but move and resize none. Every
+   spare and its tie nets are dont-touch, and the script stops at the end
+   if a spare has moved, changed size or connection, or gone.
 3. Data transitions are repaired with an 8% margin.
 4. Hold is repaired at both corners against 14 ps of uncertainty. The
    ports count from the same clocks in both modes, so the functional
@@ -195,6 +224,11 @@ release 1.0 as the start, ``--max-share 1``, ``--clock-limit 80`` (revision
 A's clock transition limit) and ``--patch-log build/eco_a/1_patch.log``, so
 it also fails when the patch's count of added cells differs from the count
 it expected. It prints the patch's cells and the repair's cells apart.
+
+``make eco-report-spares`` compares revision A of release 1.2 with that of
+release 1.1 in the same way, with ``--max-share 2`` (the spares' budget of
+instances) and ``--clock-limit 80``. The spares are its only added cells,
+and nothing of release 1.1 may move, change size or go.
 
 The clock-pin transition of revision B is also checked by the project's
 clock slew check, ``make check-clock-slew REVISION=B``.
