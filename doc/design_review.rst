@@ -341,23 +341,34 @@ to 1.2-S5.
 
 Every bench case named in these tables passed at the last commit that
 changed the RTL or the cases. The checks on the layout gave these results on
-the routed layout of release 1.1, in the clean ``make signoff`` of commit
-``20487ff`` (doc/release_notes.rst, run record 06):
+the routed layouts of release 1.2, in the clean ``make signoff`` of commit
+``1f6edef`` (doc/release_notes.rst, run record 07):
 
 ========  ==========================================  ==================================================
 Finding   Check                                       Result
 ========  ==========================================  ==================================================
 R6        sign-off ``slack``, ``make check-scan``     pass, pass (8 chains shifted)
-R8, R10   ``make check-floorplan``                    pass on release 1.0's floorplan, which revision A
-                                                      keeps (sign-off ``frozen``)
+R8, R10   ``make check-floorplan``                    pass on release 1.0's floorplan, which both
+                                                      releases keep (sign-off ``frozen``)
 R9        sign-off ``ir`` with the bump feed          1.22% (VDD), 1.11% (VSS)
-S5        ``make check-clock-slew``                   60.7 ps at SS, 46.5 ps at FF (limit 80)
+S5        ``make check-clock-slew``                   0 clock pins over 80 ps at SS and FF
           sign-off ``clocks``                         pass
 E1        bench case ``term_off``                     pass, in sign-off ``bench`` and ``gatesim``
 E2        ``make eco-survey``                         lane data 130.8 ps on the base, 101.5 ps after;
                                                       the tightest groups unchanged (22.9 ps)
-E3        ``make base``                               DEF MD5 equal to release 1.0's
+E3        ``make base``, ``make term-switch``         DEF MD5 equal to release 1.0's and to release
+                                                      1.1's revision A
 E4        sign-off ``frozen`` and ``equiv`` of B      11 of 11 and 6 of 6 items passed
 E5        ``make eco-report-a``                       139 patch cells of 139 expected, 161 of 122,952
                                                       instances (0.13%)
+1.2-S1    ``make check-scan``, both revisions         138 spare flops left out, 8 chains shifted;
+                                                      ``bad_spare.v`` and ``bad_chain.v`` fail
+1.2-S2    sign-off ``frozen`` of A against 1.1 A      11 of 11 items, 138 spare flops under except;
+                                                      the spare script's counts equal the plan's
+1.2-S3    sign-off ``frozen``, ``equiv`` of B;        11 of 11 and 6 of 6 items; 2,336 spares in both
+          ``make spare-report`` (count)               final DEFs, same cells in the same places
+1.2-S4    ``make spare-report`` (group content)       157 groups, each with two BUFx4 and one HB1xp67
+1.2-S5    ``make spare-survey``, ``spare-report``     2,336 cells (1.86% of instances, 1.41% of cell
+                                                      area); largest distance 20.24 um to a group and
+                                                      24.46 um to a flop that serves the register
 ========  ==========================================  ==================================================

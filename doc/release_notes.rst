@@ -1,6 +1,79 @@
 Release notes
 =============
 
+Reggiano-SIC 1.2
+----------------
+
+Release 1.2 is the design at commit ``1f6edef``. Its function, RTL, pins,
+floorplan, grid and clock tree are those of release 1.1, and both
+revisions ship as before.
+
+The change
+~~~~~~~~~~
+
+Both revisions now carry 157 groups of spare cells, 2,336 cells in all:
+in each group two inverters, two NAND2, two NOR2, an AND2, an AO22, an
+XOR2, two BUFx4, a hold delay cell and a tie-low and a tie-high cell, and
+in 138 of the groups a scan flop. Their inputs are tied and their outputs
+open. Release 1.1 held no spare cell, so any later logic change, however
+small, needed new masks for every layer. With the spares, a change of a
+few tens of gates can be made in metal and vias alone, each revision on its
+own released database, and checked by sign-off's ``base_layers`` kind (the
+layout document, Spare cells).
+
+How it was made
+~~~~~~~~~~~~~~~
+
+``eco/spare_cells.tcl`` adds the spares to release 1.1's revision A before
+fill, with every cell of release 1.1 locked, on a pitch per region set from
+a survey of the free gaps (run record 07). Each flop is placed where it
+serves the most registers through a clock leaf net of their own clock gate,
+and every register lies within 25 um of a group and of such a flop. No cell
+of release 1.1 moved or changed. Revision B is the revision B ECO on that
+database, with every spare held. The build stops unless the routed DEFs of
+release 1.0 and of release 1.1's revision A have their released MD5.
+
+Rebuilding 1.2, 1.1 and 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Clone the repository with its history and check out ``1f6edef`` (or a
+later commit that changes documents only) for release 1.2, ``20487ff`` for
+release 1.1 or ``a76a68f`` for release 1.0, and run ``make ci`` and then
+``make signoff``. Release 1.2's build makes release 1.0 in ``build/base``
+and release 1.1's revision A in ``build/eco_a`` first.
+
+Sign-off
+~~~~~~~~
+
+Both revisions were built from a fresh clone of commit ``1f6edef`` with an
+empty build folder by ``make signoff SIGNOFF_FLAGS=--record``, which passed
+all 16 of its steps in 166 minutes on 15 cores. The figures of the two
+sign-off runs stand in ``runs/signoff.csv``.
+
+=====================  ============================  ============================
+Sign-off run           Revision A (``signoff-a``)     Revision B (``signoff-b``)
+=====================  ============================  ============================
+Verdict                SIGNOFF PASS                  SIGNOFF PASS
+Checks passed          28 (``frozen`` 11 of 11)      28 (``frozen`` 11 of 11)
+Not applicable         lock, antenna, rebuilt,       lock, antenna, rebuilt,
+                       levels, faults, record        levels, faults, record
+Duration               3,234 s                       3,613 s
+Setup, hold            +24.1 ps, +7.4 ps             +20.3 ps, +4.7 ps
+Power, IR drop (VDD)   128.17 mW, 1.22%              128.20 mW, 1.29%
+Cell area              16,085 um2                    16,091 um2
+=====================  ============================  ============================
+
+The clone had no lock folder beside it, so ``lock`` had nothing to compare
+there. Revision A's frozen check compares it with release 1.1's revision A,
+the 138 spare flops under ``except``; revision B's compares it with
+revision A of release 1.2. The project's checks of both revisions, the ECO
+reports, the spare report (every register within 25 um of a group and of a
+flop that serves it, the same spares in both revisions) and the spare
+report's fault target passed. The routed DEFs have MD5
+``a97a70f42149831196c23953c962d9ad`` (revision A) and
+``cb89d0e9bbcc2a61981dd0decd8ff88d`` (revision B). The runs with
+``--release`` have not been made for release 1.2.
+
 Reggiano-SIC 1.1
 ----------------
 

@@ -162,3 +162,98 @@ register, a place for a flop within 6 um that a leaf of its own clock gate
 passes within 10 um of, so the misses came from where each flop was put,
 not from a lack of room. The last plan is the one built. It serves every
 register while keeping the budget of the second plan.
+
+Sign-off, releases 1.1 and 1.2
+------------------------------
+
+The figures of release 1.2 come from one ``make signoff
+SIGNOFF_FLAGS=--record`` in a fresh clone of commit ``1f6edef`` with an
+empty build folder: 16 of 16 steps passed in 2 h 46 min on 15 cores, and
+both sign-off runs gave SIGNOFF PASS (28 checks passed each). The clone
+stood where no lock folder lies beside it, so the ``lock`` check had
+nothing to compare and stood not applicable; ``signoff lock`` in the
+working copy passed. The figures of release 1.1 are those of its own record
+run (run record 06).
+
+=======================================  ==================  ==================  ==================  ==================
+Figure                                   1.1 A               1.2 A               1.1 B               1.2 B
+=======================================  ==================  ==================  ==================  ==================
+Setup slack, sign-off                    +23.9 ps            +24.1 ps            +20.3 ps            +20.3 ps
+Hold slack, sign-off (worst at FF)       +7.4 ps             +7.4 ps             +4.7 ps             +4.7 ps
+Power, workload at TT                    128.17 mW           128.17 mW           128.19 mW           128.20 mW
+IR drop, VDD and VSS                     1.22%, 1.11%        1.22%, 1.11%        1.29%, 1.19%        1.29%, 1.19%
+Standard-cell area, sign-off             15,856 um2          16,085 um2          15,862 um2          16,091 um2
+Cells, taps, fill and decap aside        116,350             118,686             116,423             118,759
+SLVT share, spares counted               11.29%              11.07%              n/a                 11.07%
+Hold-buffer area (buffers)               3.68% (8,253)       3.62% (8,253)       n/a                 3.63% (8,269)
+Wire length                              590,148 um          592,481 um          590,229 um          592,563 um
+=======================================  ==================  ==================  ==================  ==================
+
+The SLVT share and hold-buffer area of release 1.1's revision B are not
+given here. The spares add 2,336 cells and 228.8 um2, all RVT, so the SLVT share and
+the hold-buffer share fall a little because the totals grow; no SLVT cell
+or hold buffer was added or removed. The tie nets add 2,333 um of wire. The
+spare flops' clocks are tied, and the other spares' inputs are constant, so
+power grows by 0.003 mW at TT, about the spares' leakage. The static drop
+is unchanged to the digits reported.
+
+The flow's timer, per mode and corner (``make eco-report-spares`` for
+revision A against release 1.1's, ``make eco-report`` for revision B
+against revision A under the revision B constraints):
+
+======  ======  =====================  =====================  ==================  =====================
+Mode    Corner  Setup WNS (ps)         Hold WNS (ps)          Setup WNS (ps)      Hold WNS (ps)
+                1.1 A, then 1.2 A      1.1 A, then 1.2 A      1.2 A, then 1.2 B   1.2 A, then 1.2 B
+======  ======  =====================  =====================  ==================  =====================
+func    SS      22.9, 23.1             18.4, 18.4             23.1, 19.6          13.4, 17.0
+func    FF      217.5, 217.7           7.4, 7.4               217.7, 219.1        2.4, 4.7
+shift   SS      4600.2, 4600.2         18.4, 18.4             4600.2, 4600.1      13.4, 17.0
+shift   FF      4800.0, 4800.0         7.4, 7.4               4800.0, 4799.9      2.4, 4.7
+======  ======  =====================  =====================  ==================  =====================
+
+TNS is 0 everywhere. Setup at SS moved by 0.2 ps because the router, while
+routing the tie nets, took up and laid again the wires of some
+neighbouring nets: sign-off's frozen check counts 407 nets rerouted, of
+which 314 are the tie nets. Revision B's ECO made on 1.2 A the same edits
+as on 1.1 A: 73 cells added (16 hold and 57 transition buffers), 4 clock
+buffers resized and 5 cells moved, 80 of 125,449 instances (0.06%),
+largest move 0.756 um, with the same seven cells under ``except`` in its
+frozen table. None of B's buffers failed to find a site within 1 um, and
+B's final DEF holds the same 2,336 spares at the same places as A's.
+
+Frozen checks of the record run::
+
+    PASS  frozen       11 of 11 items passed, 890 s
+            note: clock_tree: frozen.except allows 138 changes
+            note: logic: frozen.except allows 138 changes
+    SIGNOFF PASS reggiano: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    PASS  frozen       11 of 11 items passed, 851 s
+    SIGNOFF PASS reggiano_b: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Revision A's frozen table (pins, pin order, outline, placement, clock tree,
+logic, and the layers V7, M8, V8 and M9) passed against release 1.1's
+revision A with the 138 spare flops under ``except``, and equiv proved the
+layout equal to release 1.1's synthesis (6 of 6 items). The scan check
+left out the 138 spare flops and shifted all 8 chains of both revisions.
+
+Routed DEFs of the chain:
+
+==================  ====================================
+Layout              MD5 of the routed DEF
+==================  ====================================
+Release 1.0 A       ``cdc24692fea1d824e917c1b20fc84172``
+Release 1.1 A       ``f28a94ae1fc56233ce3429b30f890176``
+Release 1.2 A       ``a97a70f42149831196c23953c962d9ad``
+Release 1.2 B       ``cb89d0e9bbcc2a61981dd0decd8ff88d``
+==================  ====================================
+
+The layout pictures in ``runs/`` were made by ``make image`` from a build
+of the same commit whose DEFs have these hashes.
+
+What was not run
+----------------
+
+No later change was drawn on the spares, so the ``base_layers`` kind has
+not yet been run against either revision. The worst data transition of
+revision A at SS sits at its limit (120 ps at ``u_axi_registers.term_off[2]``,
+0 pins over), as it did in release 1.1.

@@ -242,3 +242,44 @@ sign-off run.
      - pass
      - 15,862
      - ``doc/release_notes.rst``
+   * - spares-nearest
+     - not committed
+     - spare cells, each flop nearest its group's centre, coverage report
+     - +23.0 (flow)
+     - 0
+     - +7.4 (flow)
+     - 0
+     - 0 router markers
+     - not read
+     - ``07_spare_cells.rst`` (flop bar missed in the FFT, 37 to 92 registers)
+   * - spares-served
+     - 1f6edef
+     - spare cells, flops placed to serve registers, partial sign-off of A
+       (frozen, equiv, rtl, lvs, routing) and of B (frozen, equiv)
+     - +23.1 (flow)
+     - 0
+     - +7.4 (flow)
+     - 0
+     - 0 router markers
+     - not read
+     - ``07_spare_cells.rst``
+   * - record-1.2-a
+     - 1f6edef
+     - fresh clone, base, term switch, spares, full sign-off with ``--record``
+     - +24.1 (sign-off)
+     - 0
+     - +7.4 (sign-off)
+     - 0
+     - pass
+     - 16,085
+     - ``07_spare_cells.rst``
+   * - record-1.2-b
+     - 1f6edef
+     - fresh clone, ECO on revision A of 1.2, full sign-off with ``--record``
+     - +20.3 (sign-off)
+     - 0
+     - +4.7 (sign-off, 10 ps uncertainty)
+     - 0
+     - pass
+     - 16,091
+     - ``07_spare_cells.rst``

@@ -1,29 +1,29 @@
 name,figure,value
 reggiano,bench_tone_cycles,4
-reggiano,cell_area_um2,15856.1
+reggiano,cell_area_um2,16085
 reggiano,core_area_um2,73911.7
 reggiano,die_area_um2,76493.6
 reggiano,die_aspect,1.19974
 reggiano,excepted_endpoints,0
 reggiano,exceptions,2
-reggiano,hold_slack_ns,0.007392
+reggiano,hold_slack_ns,0.007393
 reggiano,period_ns,0.892857
-reggiano,power_mw,128.171
-reggiano,setup_slack_ns,0.023896
+reggiano,power_mw,128.174
+reggiano,setup_slack_ns,0.024075
 reggiano,synth_cells,88133
 reggiano,timed_endpoints,72055
-reggiano,wire_length_um,590148
+reggiano,wire_length_um,592481
 reggiano_b,bench_tone_cycles,4
-reggiano_b,cell_area_um2,15862
+reggiano_b,cell_area_um2,16090.9
 reggiano_b,core_area_um2,73911.7
 reggiano_b,die_area_um2,76493.6
 reggiano_b,die_aspect,1.19974
 reggiano_b,excepted_endpoints,0
 reggiano_b,exceptions,2
-reggiano_b,hold_slack_ns,0.004706
+reggiano_b,hold_slack_ns,0.004705
 reggiano_b,period_ns,0.892857
-reggiano_b,power_mw,128.192
+reggiano_b,power_mw,128.195
 reggiano_b,setup_slack_ns,0.020281
 reggiano_b,synth_cells,88133
 reggiano_b,timed_endpoints,72055
-reggiano_b,wire_length_um,590229
+reggiano_b,wire_length_um,592563
