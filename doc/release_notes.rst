@@ -71,8 +71,18 @@ reports, the spare report (every register within 25 um of a group and of a
 flop that serves it, the same spares in both revisions) and the spare
 report's fault target passed. The routed DEFs have MD5
 ``a97a70f42149831196c23953c962d9ad`` (revision A) and
-``cb89d0e9bbcc2a61981dd0decd8ff88d`` (revision B). The runs with
-``--release`` have not been made for release 1.2.
+``cb89d0e9bbcc2a61981dd0decd8ff88d`` (revision B).
+
+The release runs followed on the same build, after commit ``ccce2dd`` had
+added ``runs/signoff.csv`` and documents, with the lock beside the clone.
+``make signoff-a SIGNOFF_FLAGS=--release`` took 3,373 s::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  frozen       11 of 11 items passed, 754 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS reggiano: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Revision B's release run had not finished when these notes were written.
 
 Reggiano-SIC 1.1
 ----------------

@@ -283,3 +283,13 @@ sign-off run.
      - pass
      - 16,091
      - ``07_spare_cells.rst``
+   * - release-1.2-a
+     - ccce2dd
+     - sign-off with release bars on the build of record-1.2-a
+     - +24.1 (sign-off)
+     - 0
+     - +7.4 (sign-off)
+     - 0
+     - pass
+     - 16,085
+     - ``doc/release_notes.rst``
