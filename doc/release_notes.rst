@@ -84,6 +84,9 @@ added ``runs/signoff.csv`` and documents, with the lock beside the clone.
 
 Revision B's release run had not finished when these notes were written.
 
+``.ci/run`` in a clean clone of ``ccce2dd`` with an empty HOME passed 7 of 7
+steps in 4,287 s, sharing the host with revision A's release run.
+
 Reggiano-SIC 1.1
 ----------------
 
