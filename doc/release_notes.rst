@@ -82,7 +82,12 @@ added ``runs/signoff.csv`` and documents, with the lock beside the clone.
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS reggiano: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-Revision B's release run had not finished when these notes were written.
+``make signoff-b SIGNOFF_FLAGS=--release`` took 3,409 s::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  frozen       11 of 11 items passed, 820 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS reggiano_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 ``.ci/run`` in a clean clone of ``ccce2dd`` with an empty HOME passed 7 of 7
 steps in 4,287 s, sharing the host with revision A's release run.

@@ -293,3 +293,13 @@ sign-off run.
      - pass
      - 16,085
      - ``doc/release_notes.rst``
+   * - release-1.2-b
+     - ccce2dd
+     - sign-off with release bars on the build of record-1.2-b
+     - +20.3 (sign-off)
+     - 0
+     - +4.7 (sign-off, 10 ps uncertainty)
+     - 0
+     - pass
+     - 16,091
+     - ``doc/release_notes.rst``
