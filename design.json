@@ -86,7 +86,7 @@
       "+case=drop_busy",
       "+case=long_wrap",
       "+case=offset_phase",
-      "+case=term_off"
+      "+case=term_off,lms_hold"
     ],
     "timescale": "1ns/1ps"
   },

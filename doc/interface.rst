@@ -141,6 +141,8 @@ Offset   Name                 Kind  Default     Fields
 0x02C    TERM_OFF             RW    0           [t] term t off, for t below TERMS
 0x030    COUPLING_INDEX       RW    0           [9:0] tone index, [17:16] term
 0x034    COUPLING_DATA        RW    none        [31:16] I, [15:0] Q of the selected lane
+0x038    LMS_HOLD             RW    0           [t] hold the coupling of term t, for t below
+                                                TERMS
 =======  ===================  ====  ==========  ==========================================
 
 =====  ========  =============================================================
@@ -227,6 +229,51 @@ stand, for tones from cycle b - 1 of that write on. A core reset sweeps every
 bank to zero as before and leaves TERM_OFF as it is. An AXI reset returns
 TERM_OFF to 0 with the other registers, so every term is on again for the
 tones that follow, by the same rule.
+
+LMS hold
+--------
+
+Set bit t of LMS_HOLD to hold the coupling of term t, for example once it has
+converged. Term t then keeps cancelling with its coupling lanes as they stand:
+every tone of a cancelled burst still uses term t in its estimate, but queues
+no LMS step for it. The other terms adapt on the error of the tone as it left,
+exactly as without the hold. An AXI write through COUPLING_DATA to a held
+term's lane keeps its value for as long as the bit stays set, and the bank
+stays readable and writable whatever the bit. With TERM_OFF[t] also set, term
+t is out of the estimate and queues no step. Bits for a term of TERMS or more
+read 0 and ignore writes. Software written for a block without LMS_HOLD never
+writes 0x038, so it sees no change except that 0x038 answers OKAY instead of
+DECERR.
+
+The hold is taken later in the tone path than TERM_OFF. A tone that is on
+``rx_*`` in cycle c queues its step for term t when LMS_HOLD[t] is 0 in cycle
+c + 15 (and the conditions of the previous sections hold in cycle c + 1). A
+write to LMS_HOLD takes effect at the clock edge at which BVALID rises. If
+BVALID is first high in cycle b, tones that are on ``rx_*`` in cycle b - 15 or
+later use the new value, and tones up to cycle b - 16 the old one.
+
+After a hold is set, the last step of term t enters its bank's queue at the
+end of cycle b, because a step enters at the end of cycle c + 16. A
+COUPLING_DATA write to term t whose later handshake is in cycle b + 1 or later
+therefore keeps its value for as long as the bit stays set, and a
+COUPLING_DATA read sent after BVALID returns that value. When you clear the
+bit again, term t adapts from its lanes as they stand, for tones from cycle
+b - 15 of that write on.
+
+An AXI reset returns LMS_HOLD to 0 with the other registers, in the same
+cycle as ``CONTROL.lms_enable``. Because a tone takes ``lms_enable`` in cycle
+c + 1 but the hold in cycle c + 15, the tones that took ``lms_enable`` = 1
+before the reset and reach cycle c + 15 after it still queue steps for every
+term, held terms included. Let a be the cycle that begins with the first AXI
+clock edge at which ``aresetn`` is sampled low. The AXI reset register takes
+the reset at that edge, and the registers take their defaults at the next AXI
+edge, so they read them from cycle r = a + 2. The tones that still queue steps
+for a held term are those of a cancelled burst that are on ``rx_*`` from
+cycle r - 15 to cycle r - 2, at most four of them.
+
+A core reset leaves LMS_HOLD as it is. The sweep zeroes every bank, so a held
+term stays at zero coupling, and is out of the estimate in effect, until you
+clear its bit or write its lanes through COUPLING_DATA.
 
 Where requests meet
 -------------------

@@ -279,7 +279,8 @@ tag, first and last pass through unchanged.
 Whether a burst is cancelled is decided at its first tone, from the burst
 lookup and ``CONTROL.cancel_enable`` in the cycle after that tone is on
 ``rx_*``, and holds until ``rx_last``. ``CONTROL.lms_enable`` and TERM_OFF are
-taken for every tone in the cycle after it is on ``rx_*``.
+taken for every tone in the cycle after it is on ``rx_*``. LMS_HOLD is taken
+later, in cycle c + 15, when the term's step is registered (see LMS hold).
 
 Term switch
 -----------
@@ -308,6 +309,22 @@ On a cancelled burst whose half has the listen flag and LMS permission, while
 * The step leaves the tone path at edge 16 and is queued as a lane write at
   the next edge. It adds to the newest value of the lane when it issues:
   C = sat16(C + step) per part.
+
+LMS hold
+--------
+
+Bit t of LMS_HOLD stops the adaptation of term t alone. A term whose coupling
+has converged keeps cancelling with its lanes as they stand, while the other
+terms go on adapting on the error of the tone as it left. TERM_OFF does not
+serve here, because it takes the term out of the estimate as well, and
+``CONTROL.lms_enable`` stops every term at once.
+
+The hold is applied where term t's step is registered at edge 16:
+the step's valid bit loads 0 while the bit is set, so no lane write of term t
+enters the queue, and the bank's AXI arbitration, which yields to a valid
+step, sees the same decision. The step is computed as before and discarded.
+The bit is therefore sampled in cycle c + 15 for a tone that is on ``rx_*`` in
+cycle c, and not in cycle c + 1 as TERM_OFF and ``CONTROL.lms_enable`` are.
 
 Coupling banks
 --------------

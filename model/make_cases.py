@@ -106,13 +106,13 @@ class Case:
         self.burst_on([cycle + n * spacing for n in range(len(indices))], tag, indices, symbol, leakage)
         return cycle + len(indices) * spacing
 
-    def burst_on(self, cycles, tag, indices, symbol, leakage=True):
-        """A burst with one tone in each of the given cycles."""
+    def burst_on(self, cycles, tag, indices, symbol, leakage=True, amplitude=3000):
+        """A burst with one tone in each of the given cycles, random up to amplitude where there is no leakage."""
         tones = []
         for n, (cycle, index) in enumerate(zip(cycles, indices)):
             tones.append(self.add(cycle, model.KIND_TONE, i=0, q=0, index=int(index), tag=tag,
                                   first=int(n == 0), last=int(n == len(indices) - 1)))
-        self.bursts.append((tones, symbol, leakage))
+        self.bursts.append((tones, symbol, leakage, amplitude))
         return tones
 
     def write(self, cycle, address, data, strobes=15, spacing=AXI_SPACING, timed=False, anchored=False):
@@ -180,14 +180,14 @@ class Case:
         records = {id(self.events[r.event]): r for r in first.symbols}
         if self.coupling_truth is None:
             self.coupling_truth = self.smooth_coupling()
-        for tones, symbol, leakage in self.bursts:
+        for tones, symbol, leakage, amplitude in self.bursts:
             record = records.get(id(symbol)) if symbol is not None else None
             for tone in tones:
                 if leakage and record is not None:
                     tone.fields["i"], tone.fields["q"] = self.leakage(record, tone.fields["index"])
                 else:
-                    tone.fields["i"] = int(self.rng.integers(-3000, 3000))
-                    tone.fields["q"] = int(self.rng.integers(-3000, 3000))
+                    tone.fields["i"] = int(self.rng.integers(-amplitude, amplitude))
+                    tone.fields["q"] = int(self.rng.integers(-amplitude, amplitude))
         # An access that an AXI reset abandons may stand close to it, and so may one after an anchored write
         axi = [e for e in self.events if e.kind in (model.KIND_AXI_WRITE, model.KIND_AXI_READ, model.KIND_AXI_RESET)]
         close = [b.cycle for a, b in zip(axi, axi[1:])
@@ -320,7 +320,7 @@ are queued. Counters, status and coupling lanes are read at the end.
     cycle = case.write(cycle, model.ADDRESS_ID, 0x12345678)
     cycle = case.read(cycle, model.ADDRESS_ID)
     cycle = case.read(cycle, 0x02C)
-    cycle = case.write(cycle, 0x038, 0xFFFFFFFF)
+    cycle = case.write(cycle, 0x03C, 0xFFFFFFFF)
     run = case.transmit(SETTLED, 40000, 18000)
     listen = [1, 1, 0, 1, 1, 0, 1]
     start = 21500
@@ -379,7 +379,7 @@ cancels again.
     for n, index in enumerate(interrupted):
         tones.append(case.add(third + BURST_DELAY + n * TONE_SPACING, model.KIND_TONE, i=0, q=0, index=index,
                               tag=3, first=int(n == 0), last=0))
-    case.bursts.append((tones, symbol, True))
+    case.bursts.append((tones, symbol, True, None))
     case.symbol_on(run, third + BURST_DELAY + 1000, 4, False)
 
     # Reset the core with a coupling read outstanding
@@ -818,10 +818,10 @@ class LaneProbe:
                 cycle += QUIET_SPACING
         return cycle
 
-    def lanes(self, label):
+    def lanes(self, label, result=None):
         number = {id(e): n for n, e in enumerate(self.case.events)}
-        result = self.case.result.axi
-        return {key: result[number[id(event)]].data for key, event in self.reads[label].items()}
+        answers = (result or self.case.result).axi
+        return {key: answers[number[id(event)]].data for key, event in self.reads[label].items()}
 
 
 def answer(case, event):
@@ -861,7 +861,7 @@ after the reset.
         cycle = case.write(cycle, address, data, strobes)
         checked.append(case.add(cycle, model.KIND_AXI_READ, address=off))
         cycle += AXI_SPACING
-    for address in (0x02E, 0x038, 0x028):
+    for address in (0x02E, 0x03C, 0x028):
         cycle = case.read(cycle, address)
 
     # Measure the write latency that the anchored writes rely on
@@ -1039,6 +1039,316 @@ after the reset.
     return case
 
 
+def observed(events):
+    """Read answers and output tones of a run, which a design must reproduce."""
+    result = model.ReggianoModel(TERMS, check_hazards=False).run(events)
+    reads = [(n, result.axi[n].data) for n, e in enumerate(events) if e.kind == model.KIND_AXI_READ]
+    tones = [(t.cycle, t.out_i, t.out_q, t.cancelled) for t in result.tones]
+    return reads, tones
+
+
+def case_lms_hold():
+    case = Case("lms_hold", 1313, """
+Per-term LMS hold (LMS_HOLD). The register reads 0 after reset, keeps only the
+bits of built terms, takes byte strobes and answers OKAY at 0x038 for reads
+and writes, and writing it leaves TERM_OFF alone. A timed write to LMS_HOLD
+gives the bench its write latency. Listen bursts run with each term held
+alone and with every term held, and the coupling read back shows the held
+lanes unchanged while the other terms adapt. A burst with term 1 both held
+and off leaves it out of the estimate and its lanes as they were. In one
+listen burst, anchored writes set and clear bits so that the tone in cycle
+b - 16 is the last with the old value (set and clear) or the one in cycle
+b - 15 the first with the new value (set and clear). A COUPLING_DATA write to
+a held term just after the set, and one in mid-burst, read back as written
+after that burst and after a further listen burst. A core reset with terms 1
+and 2 held keeps LMS_HOLD, read in the reset and in the first cycle after it,
+and the held terms stay at zero after the sweep, except for a written lane,
+until the bit of term 1 is cleared. Last, two AXI resets, each in a listen
+burst with term 0 held, let the tones from cycle r - 15 to r - 2 step term 0,
+with r taken exactly from the AXI edge at which aresetn is first sampled low.
+The first burst has tones in cycles r - 16 and r - 1 and the second in r - 15
+and r - 2, so that moving r by one cycle either way changes a lane read back.
+Their tones are large and unrelated to the leakage, because steps at the
+default LMS_SHIFT are otherwise often zero. LMS_HOLD is read in the first AXI
+cycle after each reset.
+""")
+    cycle = case.setup(100, OFFSET_FREQ, TERM_SHIFT, LMS_SHIFT)
+    hold = model.ADDRESS_LMS_HOLD
+    off = model.ADDRESS_TERM_OFF
+
+    # Probe the register and its neighbours
+    checked = [case.add(cycle, model.KIND_AXI_READ, address=hold)]
+    cycle += AXI_SPACING
+    for address, data, strobes in ((hold, 0xFFFFFFFF, 15), (hold, 0, 0b1110), (hold, 0xFFFFFFA2, 0b0001),
+                                   (0x039, 0x7, 15), (0x03C, 0x5, 15), (hold, 0xFFFFFF05, 0b1110),
+                                   (hold, 0x1, 0b0001), (hold, 0x4, 0b0001), (hold, 0x8, 0b0001),
+                                   (off, 0x5, 15)):
+        cycle = case.write(cycle, address, data, strobes)
+        checked.append(case.add(cycle, model.KIND_AXI_READ, address=hold))
+        cycle += AXI_SPACING
+    for address in (0x039, 0x03A, 0x03C):
+        cycle = case.read(cycle, address)
+    other = case.add(cycle, model.KIND_AXI_READ, address=off)
+    cycle += AXI_SPACING
+    cycle = case.write(cycle, off, 0)
+
+    # Measure the write latency that the anchored writes rely on
+    cycle = case.write(cycle, hold, 0, timed=True)
+    checked.append(case.add(cycle, model.KIND_AXI_READ, address=hold))
+    cycle += AXI_SPACING
+
+    def register_values(case):
+        values = [answer(case, event) for event in checked]
+        assert values == [0, 7, 7, 2, 2, 2, 2, 1, 4, 0, 0, 0], values
+        assert answer(case, other) == 5
+        print(f"  LMS_HOLD reads {values}, TERM_OFF {answer(case, other)}")
+    case.checks.append(register_values)
+
+    # Keep transmit away from the edges of the core reset
+    first = 21500
+    anchored_start = first + 7000 * 5
+    resumed_start = anchored_start + 10000
+    reset_start = resumed_start + 11000
+    reset_length = 96
+    sweep_end = reset_start + reset_length + model.SWEEP_CYCLES + 2
+    after_sweep = sweep_end + 19800
+    last_start = after_sweep + 14000
+    exclude = [(reset_start - 12, reset_start + 12), (reset_start + reset_length - 12, reset_start + reset_length + 12),
+               (sweep_end - 12, sweep_end + 12)]
+    run = case.transmit(SETTLED, 6000, (last_start + 1000 - SETTLED) // model.CYCLES_PER_SAMPLE, exclude)
+    probe = LaneProbe(case)
+
+    # Hold each term alone, then every term, then one term both held and off
+    base = list(range(1, 1024, 4))
+    watched = base[::64]
+    settings = [(1, 0), (2, 0), (4, 0), (7, 0), (2, 2)]
+    bursts = []
+    for n, (value, switched) in enumerate(settings):
+        start = first + 7000 * n
+        case.write(start + 1000, hold, value)
+        if switched:
+            case.write(start + 1000 + AXI_SPACING, off, switched)
+        symbol = case.symbol_on(run, start, n + 1, True)
+        bursts.append(case.burst_on([start + 5000 + 4 * m for m in range(len(base))], n + 1,
+                                    shuffled(case, base), symbol))
+        probe.read(start + 6200, n, watched)
+
+    def each_term_held(case):
+        for n, (value, switched) in enumerate(settings):
+            after = probe.lanes(n)
+            before = probe.lanes(n - 1) if n else {key: 0 for key in after}
+            for key in after:
+                held = bool(value >> key[0] & 1)
+                assert (before[key] == after[key]) == held, f"burst {n}: lane {key} {before[key]:#x} {after[key]:#x}"
+            print(f"  LMS_HOLD {value} TERM_OFF {switched}: {len(after) // TERMS} lanes per term, held terms unchanged, "
+                  f"the others adapted")
+        used = {c: value for c, _, value in case.result.tone_log}
+        assert all(used[tone.cycle] == 2 for tone in bursts[4])
+        outputs = {t.cycle: t for t in case.result.tones}
+        moved = sum((outputs[t.cycle + model.TONE_LATENCY].out_i, outputs[t.cycle + model.TONE_LATENCY].out_q)
+                    != (t.fields["i"], t.fields["q"]) for t in bursts[3])
+        assert moved > 0.9 * len(bursts[3]), moved
+        print(f"  every term held: {moved} of {len(bursts[3])} tones still cancelled by the held lanes")
+    case.checks.append(each_term_held)
+
+    # Set and clear bits on exact tones in one listen burst
+    case.write(anchored_start + 1000, off, 0)
+    case.write(anchored_start + 1000 + AXI_SPACING, hold, 0)
+    symbol = case.symbol_on(run, anchored_start, 6, True)
+    burst_start = anchored_start + 5000
+    order = shuffled(case, base)
+    cycles = [burst_start + 4 * m + (m >= 130) for m in range(len(order))]
+    key_tones = (40, 41, 80, 81, 149, 150, 180, 199, 200)
+    keys = [order[m] for m in key_tones]
+    probe.read(anchored_start + 1300, "before", keys)
+    case.burst_on(cycles, 6, order, symbol)
+    set_early = cycles[40] + 16
+    clear_early = cycles[80] + 16
+    set_late = cycles[150] + 15
+    clear_late = cycles[200] + 15
+    written = [model.pack_lane(*map(int, case.rng.integers(-9000, 9000, 2))) for _ in range(2)]
+    case.write(burst_start + 42, model.ADDRESS_COUPLING_INDEX, 1 << 16 | order[40])
+    anchors = [case.add(set_early, model.KIND_AXI_WRITE, address=hold, data=6, strobes=15, timed=0, anchored=1)]
+    case.write(set_early + 2, model.ADDRESS_COUPLING_DATA, written[0], timed=True)
+    anchors.append(case.add(clear_early, model.KIND_AXI_WRITE, address=hold, data=2, strobes=15, timed=0, anchored=1))
+    case.write(clear_early + 2, model.ADDRESS_COUPLING_INDEX, 1 << 16 | order[180])
+    case.write(clear_early + 2 + AXI_SPACING, model.ADDRESS_COUPLING_DATA, written[1])
+    anchors.append(case.add(set_late, model.KIND_AXI_WRITE, address=hold, data=3, strobes=15, timed=0, anchored=1))
+    anchors.append(case.add(clear_late, model.KIND_AXI_WRITE, address=hold, data=2, strobes=15, timed=0, anchored=1))
+    probe.read(burst_start + 1300, "after", keys)
+    case.notes.append(f"anchored writes at {set_early}, {clear_early}, {set_late} and {clear_late}, "
+                      f"tones at {[cycles[m] for m in key_tones]}")
+
+    def exact_tones(case):
+        used = {c: value for c, _, value in case.result.step_log}
+        assert [used[cycles[m]] for m in key_tones] == [0, 6, 6, 2, 2, 3, 3, 3, 2], [used[cycles[m]] for m in key_tones]
+        before, after = probe.lanes("before"), probe.lanes("after")
+        pattern = {40: (1, None, 1), 41: (1, 0, 0), 80: (1, 0, 0), 81: (1, 0, 1), 149: (1, 0, 1), 150: (0, 0, 1),
+                   180: (0, None, 1), 199: (0, 0, 1), 200: (1, 0, 1)}
+        for m, flags in pattern.items():
+            for term, flag in enumerate(flags):
+                if flag is not None:
+                    assert (before[term, order[m]] != after[term, order[m]]) == bool(flag), f"tone {m} term {term}"
+        assert [after[1, order[40]], after[1, order[180]]] == written
+        print(f"  hold switches land on tones {key_tones}, written lanes read back as written")
+
+        # Check that moving an anchored write one cycle changes what the bench sees
+        reference = observed(case.events)
+        for anchor, shift, name in ((anchors[0], -1, "set, b - 16"), (anchors[1], -1, "clear, b - 16"),
+                                    (anchors[2], 1, "set, b - 15"), (anchors[3], 1, "clear, b - 15")):
+            events = [Event(e.cycle + shift if e is anchor else e.cycle, e.kind, dict(e.fields)) for e in case.events]
+            assert observed(events) != reference, f"anchored {name} is not decisive"
+            print(f"  anchored {name}: moving it by {shift:+d} cycle changes the lanes read back")
+    case.checks.append(exact_tones)
+
+    # Keep the written lanes through a further listen burst
+    symbol = case.symbol_on(run, resumed_start, 7, True)
+    case.burst_on([resumed_start + 5000 + 4 * m for m in range(len(order))], 7, shuffled(case, order), symbol)
+    probe.read(resumed_start + 6200, "resumed", keys)
+
+    def kept(case):
+        after, resumed = probe.lanes("after"), probe.lanes("resumed")
+        assert [resumed[1, order[40]], resumed[1, order[180]]] == written
+        assert all(after[1, k] == resumed[1, k] for k in keys)
+        assert all(after[t, k] != resumed[t, k] for t in (0, 2) for k in keys)
+        print("  term 1 lanes, written ones included, unchanged by a further listen burst")
+    case.checks.append(kept)
+
+    # Sweep the lanes by a core reset with terms 1 and 2 held
+    case.write(reset_start - 500, hold, 6)
+    case.add(reset_start, model.KIND_CORE_RESET, length=reset_length)
+    during = case.add(reset_start + 16, model.KIND_AXI_READ, address=hold)
+    rising = case.add(reset_start + reset_length, model.KIND_AXI_READ, address=hold)
+    cycle = case.read(reset_start + reset_length + AXI_SPACING, model.ADDRESS_CONTROL)
+    cycle = case.read(cycle, model.ADDRESS_LMS_SHIFT)
+    swept = case.add(sweep_end, model.KIND_AXI_READ, address=hold)
+    cycle = probe.read(sweep_end + 100, "swept", keys[:3])
+    cycle = case.write_lane(cycle, 1, keys[1], -7000, 5000, spacing=QUIET_SPACING)
+    assert run.time_at(after_sweep) - WINDOW_LEAD - 100 > run.time_at(sweep_end + 20) and cycle < after_sweep
+    symbol = case.symbol_on(run, after_sweep, 8, True)
+    case.burst(after_sweep + 5000, 8, shuffled(case, base), symbol)
+    probe.read(after_sweep + 6200, "zero", keys[:3])
+
+    # Clear the hold of term 1 alone
+    start = after_sweep + 7000
+    case.write(start + 1000, hold, 4)
+    symbol = case.symbol_on(run, start, 9, True)
+    case.burst(start + 5000, 9, shuffled(case, base), symbol)
+    probe.read(start + 6200, "cleared", keys[:3])
+
+    def held_at_zero(case):
+        assert [answer(case, event) for event in (during, rising, swept)] == [6, 6, 6]
+        swept_lanes, zero, cleared = probe.lanes("swept"), probe.lanes("zero"), probe.lanes("cleared")
+        assert not any(swept_lanes.values())
+        for k in keys[:3]:
+            assert zero[0, k] != 0 and zero[2, k] == 0 and cleared[2, k] == 0
+            assert zero[1, k] == (model.pack_lane(-7000, 5000) if k == keys[1] else 0)
+            assert cleared[1, k] != zero[1, k]
+        print("  core reset keeps LMS_HOLD, held terms stay at zero but for the written lane, term 1 adapts once cleared")
+    case.checks.append(held_at_zero)
+
+    # Reset the AXI side in two listen bursts with term 0 held
+    case.write(last_start + 1000, model.ADDRESS_LMS_SHIFT, pack_fields([20] * TERMS))
+    case.write(last_start + 1000 + AXI_SPACING, hold, 1)
+    symbol = case.symbol_on(run, last_start, 10, True)
+    tone_start = last_start + 5000
+    first_reset = tone_start + 480
+    r = reset_defaults_cycle(first_reset)
+
+    # Place the last tone that keeps the hold in cycle r - 16 and the first that steps no term in r - 1
+    held_steps = list(range(r - 16, tone_start - 1, -4))[::-1]
+    all_steps = [r - 11, r - 5]
+    no_steps = [r - 1 + 4 * m for m in range(30)]
+    resets = [reset_in_burst(case, probe, "first reset", first_reset, tone_start, 10, symbol, last_start + 1300,
+                             held_steps, all_steps, no_steps)]
+    cycle = resets[0]["cycle"]
+
+    # Enable the tone path again for a second burst, whose window lies in the history already written
+    second_start = last_start + 6000
+    lead = WINDOW_LEAD + (second_start - run.last_cycle) // model.CYCLES_PER_SAMPLE
+    symbol = case.symbol_on(run, second_start, 11, True, lead=lead)
+    cycle = case.write(cycle, model.ADDRESS_CONTROL, 3)
+    cycle = case.write(cycle, hold, 1)
+    tone_start = last_start + 12000
+    second_reset = tone_start + 480
+    r = reset_defaults_cycle(second_reset)
+
+    # Place the first tone that steps the held term in cycle r - 15 and the last that steps every term in r - 2
+    held_steps = list(range(r - 19, tone_start - 1, -4))[::-1]
+    all_steps = [r - 15, r - 11, r - 6, r - 2]
+    no_steps = [r + 2 + 4 * m for m in range(30)]
+    resets.append(reset_in_burst(case, probe, "second reset", second_reset, tone_start, 11, symbol, cycle,
+                                 held_steps, all_steps, no_steps))
+    cycle = resets[1]["cycle"]
+
+    def axi_reset_steps(case):
+        for reset in resets:
+            label = reset["label"]
+            before, after = probe.lanes(label + " before"), probe.lanes(label + " after")
+            for k in reset["edges"]:
+                assert before[0, k] == after[0, k] and before[1, k] != after[1, k], (label, k)
+            for k in reset["middle"]:
+                assert before[0, k] != after[0, k], (label, k)
+            for k in reset["later"]:
+                assert all(before[t, k] == after[t, k] for t in range(TERMS)), (label, k)
+            assert answer(case, reset["first access"]) == 0
+            print(f"  {label} at {reset['event'].cycle}, r = {reset['r']}: tones at {reset['all steps']} step held "
+                  f"term 0, those up to {reset['held steps'][-1]} do not, those from {reset['no steps'][0]} step "
+                  f"no term")
+
+        # Check that moving r by one cycle either way changes the lane of the tone at the boundary
+        for reset, shift, offset in ((resets[0], -1, -16), (resets[0], 1, -1), (resets[1], -1, -2),
+                                     (resets[1], 1, -15)):
+            label = reset["label"]
+            index = reset["index at"][reset["r"] + offset]
+            number = next(n for n, e in enumerate(case.events) if e is reset["event"])
+            moved = model.ReggianoModel(TERMS, check_hazards=False)
+            moved.axi_reset_shifts = {number: shift}
+            moved.run(case.events)
+            lanes, shifted = probe.lanes(label + " after"), probe.lanes(label + " after", moved)
+            changed = [t for t in range(TERMS) if lanes[t, index] != shifted[t, index]]
+            held_only = offset in (-16, -15)
+            assert 0 in changed and (not held_only or changed == [0]), f"{label}: r {shift:+d} changes {changed}"
+            print(f"  {label}: r {shift:+d} would change terms {changed} of the tone in cycle r {offset:+d}")
+    case.checks.append(axi_reset_steps)
+    case.end(max(cycle, run.last_cycle) + 200)
+    return case
+
+
+def reset_defaults_cycle(cycle):
+    """Cycle r of an AXI reset event, from which the registers read their defaults."""
+    return cycle + (cycle & 1) + model.AXI_RESET_SAMPLED + model.AXI_RESET_DEFAULTS
+
+
+def reset_in_burst(case, probe, label, reset_cycle, tone_start, tag, symbol, probe_cycle, held_steps, all_steps,
+                   no_steps):
+    """A listen burst with term 0 held, an AXI reset in it, and its lanes read before and after."""
+    spaced = held_steps + all_steps + no_steps
+    assert spaced[0] >= tone_start and all(b - a >= TONE_SPACING for a, b in zip(spaced, spaced[1:]))
+
+    # Send large tones unrelated to the leakage, because steps at the default LMS_SHIFT are otherwise often zero
+    tones = case.burst_on(spaced, tag, shuffled(case, range(1, 1024, 4))[:len(spaced)], symbol, leakage=False,
+                          amplitude=30000)
+    index_at = {tone.cycle: tone.fields["index"] for tone in tones}
+    edges = [index_at[c] for c in held_steps[-2:]]
+    middle = [index_at[c] for c in all_steps]
+    later = [index_at[c] for c in no_steps[:2]]
+    cycle = probe.read(probe_cycle, label + " before", edges + middle + later)
+    assert cycle < tone_start
+    event = case.add(reset_cycle, model.KIND_AXI_RESET, length=32)
+
+    # Read LMS_HOLD in the first AXI cycle after the reset, then the other registers
+    cycle = reset_cycle + 2 * 32 + 2
+    first_access = case.add(cycle, model.KIND_AXI_READ, address=model.ADDRESS_LMS_HOLD)
+    cycle += AXI_SPACING
+    for address in (model.ADDRESS_CONTROL, model.ADDRESS_LMS_SHIFT, model.ADDRESS_TERM_OFF):
+        cycle = case.read(cycle, address)
+    cycle = probe.read(max(cycle, no_steps[-1] + 200), label + " after", edges + middle + later)
+    return {"label": label, "event": event, "r": reset_defaults_cycle(reset_cycle), "index at": index_at,
+            "edges": edges, "middle": middle, "later": later, "first access": first_access, "cycle": cycle,
+            "held steps": held_steps, "all steps": all_steps, "no steps": no_steps}
+
+
 BUILDERS = {
     "workload": case_workload,
     "core_reset": case_core_reset,
@@ -1052,6 +1362,7 @@ BUILDERS = {
     "long_wrap": case_long_wrap,
     "offset_phase": case_offset_phase,
     "term_off": case_term_off,
+    "lms_hold": case_lms_hold,
 }
 
 

@@ -33,6 +33,12 @@ COUPLING_SEES_CYCLES = 64
 AXI_RESET_EARLY = 8
 AXI_RESET_LATE = 24
 
+# The bench lowers aresetn after the first AXI edge at or after the event, so
+# the first edge that samples it low (cycle a) is the next one. The registers
+# read their defaults from cycle r = a + 2.
+AXI_RESET_SAMPLED = 2
+AXI_RESET_DEFAULTS = 2
+
 OKAY = 0
 SLVERR = 2
 DECERR = 3
@@ -442,6 +448,7 @@ ADDRESS_DROPPED = 0x028
 ADDRESS_TERM_OFF = 0x02C
 ADDRESS_COUPLING_INDEX = 0x030
 ADDRESS_COUPLING_DATA = 0x034
+ADDRESS_LMS_HOLD = 0x038
 
 IDENTIFIER = 0x52534943
 
@@ -460,6 +467,7 @@ class RegisterFile:
         self.lms_shift = sum(20 << (5 * t) for t in range(self.terms))
         self.term_off = 0
         self.coupling_index = 0
+        self.lms_hold = 0
 
     @property
     def cancel_enable(self):
@@ -502,6 +510,8 @@ class RegisterFile:
             self.term_off = self.merge(self.term_off, data, strobes, (1 << self.terms) - 1)
         elif address == ADDRESS_COUPLING_INDEX:
             self.coupling_index = self.merge(self.coupling_index, data, strobes, 0x303FF)
+        elif address == ADDRESS_LMS_HOLD:
+            self.lms_hold = self.merge(self.lms_hold, data, strobes, (1 << self.terms) - 1)
         elif address in (ADDRESS_ID, ADDRESS_STATUS, ADDRESS_UNCANCELLED, ADDRESS_LOST, ADDRESS_DROPPED):
             pass
         else:
@@ -661,6 +671,9 @@ class ReggianoModel:
         self.check_hazards = check_hazards
         self.hazards = []
 
+        # Cycles by which to move r of an AXI reset, by event number, to show that a case depends on it
+        self.axi_reset_shifts = {}
+
     # Core reset windows
     def in_core_reset(self, cycle):
         """Registered reset low or sweep running."""
@@ -713,6 +726,10 @@ class ReggianoModel:
         # TERM_OFF as the tone path takes it, one cycle after the tone
         self.tone_term_off = 0
 
+        # LMS_HOLD from the cycle of each change, as the steps take it
+        self.hold_changes = [(None, 0)]
+        self.step_log = []
+
         # Burst state
         self.burst = None
 
@@ -750,7 +767,11 @@ class ReggianoModel:
                 finish = start + 2 * event.fields["length"] + 2
                 if previous is not None and self.axi[previous].effect + AXI_DONE_CYCLES - AXI_EFFECT_CYCLES > start:
                     self.axi[previous].abandoned = True
-                push(start, 1, self.axi_reset, event, finish)
+
+                # Clear the registers in the cycle before r, because a tone takes them one cycle after it is on rx_*
+                sampled = start + (start & 1) + AXI_RESET_SAMPLED
+                defaults = sampled + AXI_RESET_DEFAULTS + self.axi_reset_shifts.get(number, 0)
+                push(defaults - 1, 1, self.axi_reset, event, start, finish, defaults)
                 free_at = finish
                 previous = None
                 continue
@@ -984,9 +1005,10 @@ class ReggianoModel:
             self.tone_log.append((cycle, fields["index"], off))
             if burst.listen:
                 self.register_log.append(("lms", cycle))
+                self.register_log.append(("hold", cycle + LMS_QUEUE_EDGE - 1))
             if burst.listen and self.registers.lms_enable:
                 steps = lms_steps(out_i, out_q, spectrum, cosine, sine, self.registers.lms_shifts())
-                self.push(cycle + LMS_QUEUE_EDGE, 2, self.lms_write, fields["index"], steps)
+                self.push(cycle + LMS_QUEUE_EDGE, 2, self.lms_write, fields["index"], steps, cycle)
             burst.tones.append((fields["index"], fields["i"], fields["q"], out_i, out_q))
         self.tones.append(ToneOut(cycle + TONE_LATENCY, out_i, out_q, fields["index"], fields["tag"],
                                   bool(fields["first"]), bool(fields["last"]), cancelled))
@@ -996,10 +1018,23 @@ class ReggianoModel:
             self.register_log.append(("last", cycle))
             self.burst = None
 
-    def lms_write(self, index, steps):
+    def hold_at(self, cycle):
+        value = 0
+        for change, hold in self.hold_changes:
+            if change is None or change <= cycle:
+                value = hold
+        return value
+
+    def lms_write(self, index, steps, tone_cycle):
         if self.in_core_reset(self.now):
             return
+
+        # Drop the steps of held terms, as registered one cycle before they are queued
+        hold = self.hold_at(tone_cycle + LMS_QUEUE_EDGE - 1)
+        self.step_log.append((tone_cycle, index, hold))
         for t, (step_i, step_q) in enumerate(steps):
+            if hold >> t & 1:
+                continue
             self.coupling.add(t, index, step_i, step_q)
 
             # A zero step leaves its lane as it is, in whatever order it lands
@@ -1051,17 +1086,18 @@ class ReggianoModel:
                 result.mask = 0
                 result.forced = True
 
-    def axi_reset(self, event, finish):
+    def axi_reset(self, event, start, finish, defaults):
         before = RegisterFile(self.terms)
         before.__dict__.update(self.registers.__dict__)
         self.registers.reset()
         self.tone_term_off = 0
-        self.axi_reset_log.append((self.now, finish, before))
-        self.register_log.append(("axi_reset", self.now))
+        self.hold_changes.append((defaults, 0))
+        self.axi_reset_log.append((start, finish, before))
+        self.register_log.append(("axi_reset", start))
         length = event.fields["length"]
         for number, result in self.axi.items():
             if result.abandoned and length < 16:
-                self.hazard(f"AXI reset at {self.now} too short to be sure no coupling access is pending")
+                self.hazard(f"AXI reset at {start} too short to be sure no coupling access is pending")
 
     # AXI accesses
     def axi_access(self, number, event):
@@ -1086,6 +1122,8 @@ class ReggianoModel:
                     self.lane_log.setdefault((term, index), []).append(("axi", self.now, result.start))
             else:
                 result.response = registers.write(address, event.fields["data"], event.fields.get("strobes", 15))
+                if address == ADDRESS_LMS_HOLD:
+                    self.hold_changes.append((self.now, registers.lms_hold))
             return
 
         # Reads
@@ -1106,6 +1144,7 @@ class ReggianoModel:
             ADDRESS_DROPPED: (counters.dropped, 0xFFFF),
             ADDRESS_TERM_OFF: (registers.term_off, 0xFFFFFFFF),
             ADDRESS_COUPLING_INDEX: (registers.coupling_index, 0x303FF),
+            ADDRESS_LMS_HOLD: (registers.lms_hold, 0xFFFFFFFF),
         }
         if address in simple:
             result.data, result.mask = simple[address]
@@ -1174,6 +1213,7 @@ class ReggianoModel:
             ADDRESS_TERM_SHIFT: ("sample",),
             ADDRESS_LMS_SHIFT: ("lms",),
             ADDRESS_TERM_OFF: ("cancel",),
+            ADDRESS_LMS_HOLD: ("hold",),
         }
         changes = list(self.count_log) + times.get("first", []) + times.get("last", [])
         for record in self.symbols:
@@ -1199,8 +1239,6 @@ class ReggianoModel:
             low, high = start - 8, finish + 8
             if before.control & 1 and meets("first", low, high):
                 self.hazard(f"AXI reset at {start} meets a burst start")
-            if before.control & 2 and meets("lms", low, high):
-                self.hazard(f"AXI reset at {start} meets an LMS tone")
             if (before.offset_freq, before.term_shift) != (defaults.offset_freq, defaults.term_shift):
                 if meets("sample", low, high):
                     self.hazard(f"AXI reset at {start} meets a transmit sample")

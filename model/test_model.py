@@ -299,6 +299,43 @@ def term_switch_check(off):
     return same, held, adapted, received
 
 
+def hold_check(hold, off=0):
+    """A run with LMS_HOLD set, against one with TERM_OFF alone."""
+    rng = np.random.default_rng(16)
+    tx, _, _ = transmit_events(rng, SETTLED, 30000, 6000)
+    coupling = true_coupling()
+    initial = [[(int(round(c.real)), int(round(c.imag))) for c in coupling[t]] for t in range(TERMS)]
+    start = 30000
+    newest = 30000 + (start - SETTLED) // 7
+    window_start = (newest - 2700) >> 1
+    events = register_events(100, 0x0A3D70A4) + tx
+    events.append(Event(start, model.KIND_SYMBOL, {"tag": 1, "time": window_start << 7 | 33, "listen": 1}))
+    events += burst_events(rng, start + 5200, 1, np.ones((TERMS, 1024)), coupling, rng.permutation(1024)[:300])
+    if off:
+        events.append(Event(start + 1128, model.KIND_AXI_WRITE, {"address": model.ADDRESS_TERM_OFF, "data": off,
+                                                                 "strobes": 15}))
+    plain = sorted(events, key=lambda e: e.cycle)
+    events.append(Event(start + 1000, model.KIND_AXI_WRITE, {"address": model.ADDRESS_LMS_HOLD, "data": hold,
+                                                             "strobes": 15}))
+    events.sort(key=lambda e: e.cycle)
+    held_run = model.ReggianoModel(TERMS).run(events, initial_coupling=initial)
+    reference = model.ReggianoModel(TERMS).run(plain, initial_coupling=initial)
+    assert not held_run.hazards and not reference.hazards
+
+    # Compare the lanes of held and free terms with their start, then the whole run with TERM_OFF alone
+    start_lanes = model.CouplingBanks(TERMS)
+    for t in range(TERMS):
+        for k in range(1024):
+            start_lanes.write(t, k, *initial[t][k])
+    held = all(np.array_equal(held_run.coupling.lanes[t], start_lanes.lanes[t]) for t in range(TERMS) if hold >> t & 1)
+    adapted = all(not np.array_equal(held_run.coupling.lanes[t], start_lanes.lanes[t])
+                  for t in range(TERMS) if not hold >> t & 1)
+    cancelled = all(t.cancelled for t in held_run.tones) and len(held_run.tones) == 300
+    same = [(t.out_i, t.out_q) for t in held_run.tones] == [(t.out_i, t.out_q) for t in reference.tones] \
+        and np.array_equal(held_run.coupling.lanes, reference.coupling.lanes)
+    return held, adapted, cancelled, same
+
+
 # Deliberate faults
 def unsigned_phase(index, frac):
     theta = (index * frac) % (1 << 17)
@@ -392,6 +429,20 @@ def main():
         model.ReggianoModel.term_off_to_tones = switch
     verdict("term switch fails when the tone path ignores it", not same and not held,
             f"tones as with zero coupling {same}, lanes held {held}")
+
+    print("hold: one term held, held and off, and a model that ignores LMS_HOLD")
+    held, adapted, cancelled, _ = hold_check(2)
+    verdict("term 1 held", held and adapted and cancelled,
+            f"lanes held {held}, other terms adapt {adapted}, every tone cancelled {cancelled}")
+    held, adapted, _, same = hold_check(2, off=2)
+    verdict("term 1 held and off", held and adapted and same, f"as with TERM_OFF alone {same}")
+    hold_at = model.ReggianoModel.hold_at
+    model.ReggianoModel.hold_at = lambda self, cycle: 0
+    try:
+        held, _, _, _ = hold_check(2)
+    finally:
+        model.ReggianoModel.hold_at = hold_at
+    verdict("hold fails when the steps ignore it", not held, f"lanes held {held}")
 
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0

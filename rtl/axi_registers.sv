@@ -31,6 +31,7 @@ module axi_registers #(
   output logic [5*TERMS-1:0] term_shift,
   output logic [5*TERMS-1:0] lms_shift,
   output logic [TERMS-1:0]   term_off,
+  output logic [TERMS-1:0]   lms_hold,
 
   input  logic               core_ready,
   input  logic               coupling_pending,
@@ -69,6 +70,7 @@ module axi_registers #(
   localparam logic [11:0] ADDRESS_TERM_OFF = 12'h02C;
   localparam logic [11:0] ADDRESS_COUPLING_INDEX = 12'h030;
   localparam logic [11:0] ADDRESS_COUPLING_DATA = 12'h034;
+  localparam logic [11:0] ADDRESS_LMS_HOLD = 12'h038;
 
   // Register defaults
   localparam logic [31:0] ID_VALUE = 32'h52534943;
@@ -96,7 +98,8 @@ module axi_registers #(
       ADDRESS_DROPPED_COUNT,
       ADDRESS_TERM_OFF,
       ADDRESS_COUPLING_INDEX,
-      ADDRESS_COUPLING_DATA: return 1'b1;
+      ADDRESS_COUPLING_DATA,
+      ADDRESS_LMS_HOLD: return 1'b1;
       default: return 1'b0;
     endcase
   endfunction
@@ -217,6 +220,7 @@ module axi_registers #(
       ADDRESS_DROPPED_COUNT: read_value = 32'(dropped_count);
       ADDRESS_TERM_OFF: read_value = 32'(term_off);
       ADDRESS_COUPLING_INDEX: read_value = {14'b0, coupling_term, 6'b0, coupling_index};
+      ADDRESS_LMS_HOLD: read_value = 32'(lms_hold);
       default: read_value = '0;
     endcase
   end
@@ -332,6 +336,7 @@ module axi_registers #(
   logic [9:0]  coupling_index_merged;
   logic [1:0]  coupling_term_merged;
   logic [TERMS-1:0] term_off_merged;
+  logic [TERMS-1:0] lms_hold_merged;
 
   assign strobe_mask = {{8{write_strobes[3]}}, {8{write_strobes[2]}}, {8{write_strobes[1]}}, {8{write_strobes[0]}}};
   assign control_merged = (control & ~strobe_mask[1:0]) | (write_data[1:0] & strobe_mask[1:0]);
@@ -342,6 +347,7 @@ module axi_registers #(
   assign coupling_index_merged = (coupling_index & ~strobe_mask[9:0]) | (write_data[9:0] & strobe_mask[9:0]);
   assign coupling_term_merged = (coupling_term & ~strobe_mask[17:16]) | (write_data[17:16] & strobe_mask[17:16]);
   assign term_off_merged = (term_off & ~strobe_mask[TERMS-1:0]) | (write_data[TERMS-1:0] & strobe_mask[TERMS-1:0]);
+  assign lms_hold_merged = (lms_hold & ~strobe_mask[TERMS-1:0]) | (write_data[TERMS-1:0] & strobe_mask[TERMS-1:0]);
 
   // Read-write registers
   always_ff @(posedge aclk) begin
@@ -352,6 +358,7 @@ module axi_registers #(
       term_shift_field <= TERM_SHIFT_DEFAULT;
       lms_shift_field <= LMS_SHIFT_DEFAULT;
       term_off <= '0;
+      lms_hold <= '0;
       coupling_index <= '0;
       coupling_term <= '0;
     end else if (write_register) begin
@@ -362,6 +369,7 @@ module axi_registers #(
         ADDRESS_TERM_SHIFT: term_shift_field <= term_shift_merged;
         ADDRESS_LMS_SHIFT: lms_shift_field <= lms_shift_merged;
         ADDRESS_TERM_OFF: term_off <= term_off_merged;
+        ADDRESS_LMS_HOLD: lms_hold <= lms_hold_merged;
         ADDRESS_COUPLING_INDEX: begin
           coupling_index <= coupling_index_merged;
           coupling_term <= coupling_term_merged;

@@ -89,6 +89,7 @@ module reggiano #(
   logic [5*TERMS-1:0]   term_shift;
   logic [5*TERMS-1:0]   lms_shift;
   logic [TERMS-1:0]     term_off;
+  logic [TERMS-1:0]     lms_hold;
 
   // Scheduler state
   logic                 sweep_active;
@@ -340,6 +341,7 @@ module reggiano #(
     .rx_q          (rx_q),
     .cancel_enable (cancel_enable),
     .lms_enable    (lms_enable),
+    .lms_hold      (lms_hold),
     .lms_shift     (lms_shift),
     .burst_start   (burst_start),
     .burst_tag     (burst_tag),
@@ -501,6 +503,7 @@ module reggiano #(
     .term_shift        (term_shift),
     .lms_shift         (lms_shift),
     .term_off          (term_off),
+    .lms_hold          (lms_hold),
     .core_ready        (~sweep_active),
     .coupling_pending  (cpl_pending),
     .fft_busy          (fft_busy),

@@ -14,6 +14,7 @@ module tone_equalizer #(
   input  logic [15:0]           rx_q,
   input  logic                  cancel_enable,
   input  logic                  lms_enable,
+  input  logic [TERMS-1:0]      lms_hold,
   input  logic [5*TERMS-1:0]    lms_shift,
   output logic                  burst_start,
   output logic [3:0]            burst_tag,
@@ -437,7 +438,7 @@ module tone_equalizer #(
         gradient_i[t] <= gradient_product_i[t];
         term_step_i[t] <= saturate16(36'(gradient_i[t]) >>> lms_shift[5*t +: 5]);
         term_step_q[t] <= saturate16(36'(gradient_product_q[t]) >>> lms_shift[5*t +: 5]);
-        term_step_valid[t] <= lms_pipe[15];
+        term_step_valid[t] <= lms_pipe[15] && !lms_hold[t];
         term_step_index[t] <= index_pipe[15];
       end
     end

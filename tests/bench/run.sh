@@ -7,7 +7,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 build=$(realpath -m "${BUILD:-$root/build/bench}")
 cases=("$@")
 if [ ${#cases[@]} -eq 0 ]; then
-  cases=(workload core_reset axi_reset r1_lanes r3_silence r4_skip r5_sifs tag_reuse drop_busy long_wrap offset_phase term_off)
+  cases=(workload core_reset axi_reset r1_lanes r3_silence r4_skip r5_sifs tag_reuse drop_busy long_wrap offset_phase term_off lms_hold)
 fi
 
 # Collect the design files
@@ -20,7 +20,7 @@ fi
 mkdir -p "$build"
 echo "building in $build"
 start=$(date +%s)
-(cd "$root" && verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+(cd "$root" && verilator --binary --timing -j "${JOBS:-4}" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   --top-module reggiano_tb -Irtl --Mdir "$build/obj_dir" -o reggiano_tb \
   $RTL tests/bench/reggiano_tb.sv) > "$build/build.log" 2>&1
 if [ $? -ne 0 ]; then
@@ -30,7 +30,7 @@ if [ $? -ne 0 ]; then
 fi
 echo "built in $(( $(date +%s) - start )) s"
 
-# Run every case
+# Run every case, or every list of cases in one run
 failures=0
 for name in "${cases[@]}"; do
   log="$build/$name.log"
@@ -46,7 +46,12 @@ for name in "${cases[@]}"; do
   else
     printf '%-14s %-10s %7.1f s\n' "$name" "$verdict" "$seconds"
   fi
+
+  # Show the verdict of each case of a list
+  if [[ $name == *,* ]]; then
+    grep -E '^case [^ ]+: (PASS|FAIL)$' "$log" | sed 's/^/  /'
+  fi
 done
 
-echo "$failures of ${#cases[@]} cases failed"
+echo "$failures of ${#cases[@]} runs failed"
 [ $failures -eq 0 ]

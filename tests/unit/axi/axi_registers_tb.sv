@@ -30,6 +30,7 @@ module axi_registers_tb #(
   localparam logic [11:0] ADDRESS_TERM_OFF = 12'h02C;
   localparam logic [11:0] ADDRESS_COUPLING_INDEX = 12'h030;
   localparam logic [11:0] ADDRESS_COUPLING_DATA = 12'h034;
+  localparam logic [11:0] ADDRESS_LMS_HOLD = 12'h038;
 
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
@@ -142,6 +143,7 @@ module axi_registers_tb #(
   logic [5*TERMS-1:0] term_shift;
   logic [5*TERMS-1:0] lms_shift;
   logic [TERMS-1:0]   term_off;
+  logic [TERMS-1:0]   lms_hold;
 
   // Coupling access wiring
   logic                cpl_req;
@@ -197,6 +199,7 @@ module axi_registers_tb #(
     .term_shift        (term_shift),
     .lms_shift         (lms_shift),
     .term_off          (term_off),
+    .lms_hold          (lms_hold),
     .core_ready        (~sweep_active),
     .coupling_pending  (cpl_pending),
     .fft_busy          (fft_busy),
@@ -455,6 +458,7 @@ module axi_registers_tb #(
   logic [14:0] model_term_shift;
   logic [14:0] model_lms_shift;
   logic [2:0]  model_term_off;
+  logic [2:0]  model_lms_hold;
   logic [9:0]  model_coupling_index;
   logic [1:0]  model_coupling_term;
   logic [31:0] model_lanes [4][1024];
@@ -468,6 +472,7 @@ module axi_registers_tb #(
     model_term_shift = 15'h35AD;
     model_lms_shift = 15'h5294;
     model_term_off = '0;
+    model_lms_hold = '0;
     model_coupling_index = '0;
     model_coupling_term = '0;
   endtask
@@ -489,7 +494,7 @@ module axi_registers_tb #(
     return address inside {ADDRESS_ID, ADDRESS_CONTROL, ADDRESS_STATUS, ADDRESS_IRQ_STATUS, ADDRESS_IRQ_ENABLE,
                            ADDRESS_OFFSET_FREQ, ADDRESS_TERM_SHIFT, ADDRESS_LMS_SHIFT, ADDRESS_UNCANCELLED_COUNT,
                            ADDRESS_LOST_COUNT, ADDRESS_DROPPED_COUNT, ADDRESS_TERM_OFF, ADDRESS_COUPLING_INDEX,
-                           ADDRESS_COUPLING_DATA};
+                           ADDRESS_COUPLING_DATA, ADDRESS_LMS_HOLD};
   endfunction
 
   function automatic logic coupling_usable();
@@ -512,6 +517,7 @@ module axi_registers_tb #(
       ADDRESS_TERM_OFF: return 32'(model_term_off);
       ADDRESS_COUPLING_INDEX: return {14'b0, model_coupling_term, 6'b0, model_coupling_index};
       ADDRESS_COUPLING_DATA: return coupling_usable() ? model_lanes[model_coupling_term][model_coupling_index] : '0;
+      ADDRESS_LMS_HOLD: return 32'(model_lms_hold);
       default: return '0;
     endcase
   endfunction
@@ -559,6 +565,10 @@ module axi_registers_tb #(
         merged = merge(32'(model_term_off), data, strobes);
         model_term_off = merged[2:0] & 3'((1 << TERMS) - 1);
       end
+      ADDRESS_LMS_HOLD: begin
+        merged = merge(32'(model_lms_hold), data, strobes);
+        model_lms_hold = merged[2:0] & 3'((1 << TERMS) - 1);
+      end
       ADDRESS_COUPLING_INDEX: begin
         merged = merge({14'b0, model_coupling_term, 6'b0, model_coupling_index}, data, strobes);
         model_coupling_index = merged[9:0];
@@ -584,6 +594,7 @@ module axi_registers_tb #(
     check(term_shift == model_term_shift[5*TERMS-1:0], "term_shift output");
     check(lms_shift == model_lms_shift[5*TERMS-1:0], "lms_shift output");
     check(term_off == model_term_off[TERMS-1:0], "term_off output");
+    check(lms_hold == model_lms_hold[TERMS-1:0], "lms_hold output");
   endtask
 
   // Transfers checked against the model
@@ -631,6 +642,7 @@ module axi_registers_tb #(
     read_checked(ADDRESS_DROPPED_COUNT, '1);
     read_checked(ADDRESS_TERM_OFF, '1);
     read_checked(ADDRESS_COUPLING_INDEX, '1);
+    read_checked(ADDRESS_LMS_HOLD, '1);
   endtask
 
   task automatic select_lane(input int term, input int index);
@@ -702,8 +714,8 @@ module axi_registers_tb #(
   endtask
 
   task automatic test_read_write();
-    logic [11:0] registers [7] = '{ADDRESS_CONTROL, ADDRESS_IRQ_ENABLE, ADDRESS_OFFSET_FREQ, ADDRESS_TERM_SHIFT,
-                                   ADDRESS_LMS_SHIFT, ADDRESS_TERM_OFF, ADDRESS_COUPLING_INDEX};
+    logic [11:0] registers [8] = '{ADDRESS_CONTROL, ADDRESS_IRQ_ENABLE, ADDRESS_OFFSET_FREQ, ADDRESS_TERM_SHIFT,
+                                   ADDRESS_LMS_SHIFT, ADDRESS_TERM_OFF, ADDRESS_COUPLING_INDEX, ADDRESS_LMS_HOLD};
     test_name = "read write";
     $display("test %s", test_name);
     foreach (registers[i]) begin
@@ -717,8 +729,8 @@ module axi_registers_tb #(
   endtask
 
   task automatic test_strobes();
-    logic [11:0] registers [7] = '{ADDRESS_CONTROL, ADDRESS_IRQ_ENABLE, ADDRESS_OFFSET_FREQ, ADDRESS_TERM_SHIFT,
-                                   ADDRESS_LMS_SHIFT, ADDRESS_TERM_OFF, ADDRESS_COUPLING_INDEX};
+    logic [11:0] registers [8] = '{ADDRESS_CONTROL, ADDRESS_IRQ_ENABLE, ADDRESS_OFFSET_FREQ, ADDRESS_TERM_SHIFT,
+                                   ADDRESS_LMS_SHIFT, ADDRESS_TERM_OFF, ADDRESS_COUPLING_INDEX, ADDRESS_LMS_HOLD};
     test_name = "strobes";
     $display("test %s", test_name);
     foreach (registers[i]) begin
@@ -742,8 +754,8 @@ module axi_registers_tb #(
   endtask
 
   task automatic test_decode_errors();
-    logic [11:0] addresses [11] = '{12'h02D, 12'h02E, 12'h038, 12'h03C, 12'h040, 12'h100, 12'h800, 12'hFFC,
-                                    12'h005, 12'h036, 12'h033};
+    logic [11:0] addresses [12] = '{12'h02D, 12'h02E, 12'h039, 12'h03A, 12'h03C, 12'h040, 12'h100, 12'h800,
+                                    12'hFFC, 12'h005, 12'h036, 12'h033};
     test_name = "decode errors";
     $display("test %s", test_name);
     foreach (addresses[i]) begin
@@ -777,6 +789,35 @@ module axi_registers_tb #(
     write_checked(ADDRESS_TERM_OFF, 32'hFFFF_FF02, 4'h1);
     read_checked(ADDRESS_TERM_OFF, '1);
     write_checked(ADDRESS_TERM_OFF, '0, 4'hF);
+    read_all_registers();
+  endtask
+
+  task automatic test_lms_hold();
+    test_name = "LMS hold";
+    $display("test %s", test_name);
+    read_checked(ADDRESS_LMS_HOLD, '1);
+
+    // Set each bit alone, built terms or not
+    for (int term = 0; term < 8; term++) begin
+      write_checked(ADDRESS_LMS_HOLD, 32'(1) << term, 4'h1);
+      read_checked(ADDRESS_LMS_HOLD, '1);
+    end
+
+    // Keep the bits under strobes that leave byte 0 out
+    write_checked(ADDRESS_LMS_HOLD, '1, 4'hF);
+    read_checked(ADDRESS_LMS_HOLD, '1);
+    write_checked(ADDRESS_LMS_HOLD, '0, 4'hE);
+    read_checked(ADDRESS_LMS_HOLD, '1);
+    write_checked(ADDRESS_LMS_HOLD, 32'hFFFF_FF05, 4'h1);
+    read_checked(ADDRESS_LMS_HOLD, '1);
+
+    // Keep it apart from TERM_OFF both ways
+    write_checked(ADDRESS_TERM_OFF, 32'h2, 4'hF);
+    read_checked(ADDRESS_LMS_HOLD, '1);
+    write_checked(ADDRESS_LMS_HOLD, 32'h3, 4'hF);
+    read_checked(ADDRESS_TERM_OFF, '1);
+    write_checked(ADDRESS_TERM_OFF, '0, 4'hF);
+    write_checked(ADDRESS_LMS_HOLD, '0, 4'hF);
     read_all_registers();
   endtask
 
@@ -906,18 +947,19 @@ module axi_registers_tb #(
 
   // One random transfer against the model
   task automatic random_transfer(input logic allow_index_change);
-    logic [11:0] writable [9] = '{ADDRESS_CONTROL, ADDRESS_IRQ_ENABLE, ADDRESS_OFFSET_FREQ, ADDRESS_TERM_SHIFT,
-                                  ADDRESS_LMS_SHIFT, ADDRESS_TERM_OFF, ADDRESS_COUPLING_DATA, ADDRESS_ID, 12'h03C};
-    logic [11:0] readable [10] = '{ADDRESS_ID, ADDRESS_CONTROL, ADDRESS_IRQ_ENABLE, ADDRESS_OFFSET_FREQ,
+    logic [11:0] writable [10] = '{ADDRESS_CONTROL, ADDRESS_IRQ_ENABLE, ADDRESS_OFFSET_FREQ, ADDRESS_TERM_SHIFT,
+                                   ADDRESS_LMS_SHIFT, ADDRESS_TERM_OFF, ADDRESS_COUPLING_DATA, ADDRESS_ID, 12'h03C,
+                                   ADDRESS_LMS_HOLD};
+    logic [11:0] readable [11] = '{ADDRESS_ID, ADDRESS_CONTROL, ADDRESS_IRQ_ENABLE, ADDRESS_OFFSET_FREQ,
                                    ADDRESS_TERM_SHIFT, ADDRESS_LMS_SHIFT, ADDRESS_COUPLING_INDEX,
-                                   ADDRESS_COUPLING_DATA, ADDRESS_LOST_COUNT, ADDRESS_TERM_OFF};
+                                   ADDRESS_COUPLING_DATA, ADDRESS_LOST_COUNT, ADDRESS_TERM_OFF, ADDRESS_LMS_HOLD};
     automatic int choice = $urandom_range(0, 9);
     if (choice < 4) begin
-      write_checked(writable[$urandom_range(0, 8)], $urandom(), 4'($urandom()));
+      write_checked(writable[$urandom_range(0, 9)], $urandom(), 4'($urandom()));
     end else if (choice < 5 && allow_index_change) begin
       select_lane($urandom_range(0, TERMS - 1), $urandom_range(0, 1023));
     end else begin
-      read_checked(readable[$urandom_range(0, 9)], '1);
+      read_checked(readable[$urandom_range(0, 10)], '1);
     end
   endtask
 
@@ -975,6 +1017,7 @@ module axi_registers_tb #(
     $display("test %s", test_name);
     write_checked(ADDRESS_CONTROL, 32'h3, 4'hF);
     write_checked(ADDRESS_TERM_OFF, 32'h5, 4'hF);
+    write_checked(ADDRESS_LMS_HOLD, 32'h6, 4'hF);
     select_lane(1, 77);
     write_checked(ADDRESS_COUPLING_DATA, 32'hCAFE_0077, 4'hF);
     wait_coupling_idle();
@@ -1004,6 +1047,7 @@ module axi_registers_tb #(
     write_checked(ADDRESS_COUPLING_DATA, $urandom(), 4'hF);
     read_checked(ADDRESS_CONTROL, '1);
     read_checked(ADDRESS_STATUS, '1);
+    read_checked(ADDRESS_LMS_HOLD, '1);
     valid_delay_max = 3;
 
     // Reset the core briefly while a write waits to be accepted, at both AXI phases
@@ -1047,6 +1091,7 @@ module axi_registers_tb #(
     write_checked(ADDRESS_OFFSET_FREQ, 32'h0101_0101, 4'hF);
     write_checked(ADDRESS_CONTROL, 32'h3, 4'hF);
     write_checked(ADDRESS_TERM_OFF, 32'h7, 4'hF);
+    write_checked(ADDRESS_LMS_HOLD, 32'h7, 4'hF);
     wait_coupling_idle();
 
     // Reset the AXI side while a read waits in the bank
@@ -1080,13 +1125,15 @@ module axi_registers_tb #(
     axi_edges(1);
     issue_delay = 0;
     axi_reset_end();
-    check(offset_freq == 0 && !cancel_enable && !lms_enable && term_off == 0, "AXI reset restores the core outputs");
+    check(offset_freq == 0 && !cancel_enable && !lms_enable && term_off == 0 && lms_hold == 0,
+          "AXI reset restores the core outputs");
     check(cancels[TERMS - 1] > cancels_before, "AXI reset cancels the bank entry");
     check(reads_issued[TERMS - 1] == reads_before, "cancelled read never issues");
 
     // Access in the first cycle after the reset ends
     model_refused = 1'b1;
     valid_delay_max = 0;
+    read_checked(ADDRESS_LMS_HOLD, '1);
     write_checked(ADDRESS_CONTROL, 32'h1, 4'hF);
     read_checked(ADDRESS_COUPLING_DATA, '1);
     select_lane(TERMS - 1, 300);
@@ -1192,6 +1239,7 @@ module axi_registers_tb #(
     test_read_only();
     test_decode_errors();
     test_term_off();
+    test_lms_hold();
     test_status();
     test_interrupts();
     test_coupling();

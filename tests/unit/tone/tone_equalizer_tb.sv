@@ -22,6 +22,7 @@ module tone_equalizer_tb;
   logic        lms_enable = 1'b1;
   logic [5*TERMS-1:0] lms_shift;
   logic [TERMS-1:0]   term_off = '0;
+  logic [TERMS-1:0]   lms_hold = '0;
 
   // Scheduler model
   logic        burst_start;
@@ -102,6 +103,7 @@ module tone_equalizer_tb;
     .rx_q          (rx_q),
     .cancel_enable (cancel_enable),
     .lms_enable    (lms_enable),
+    .lms_hold      (lms_hold),
     .lms_shift     (lms_shift),
     .burst_start   (burst_start),
     .burst_tag     (burst_tag),
@@ -230,6 +232,11 @@ module tone_equalizer_tb;
   bit               tone_sent = 1'b0;
   logic [TERMS-1:0] tone_off = '0;
   int               tones_switched = 0;
+
+  // LMS hold as driven in each recent cycle, which a step takes one cycle before it comes out
+  bit               holding = 1'b0;
+  logic [TERMS-1:0] hold_seen [0:63] = '{default: '0};
+  int               steps_held = 0;
 
   // Burst state of the model
   logic held_cancel = 1'b0;
@@ -433,29 +440,34 @@ module tone_equalizer_tb;
       fail($sformatf("step for tone %0d did not come", expected_steps[0].index));
       void'(expected_steps.pop_front());
     end
-    if (step_valid != '0) begin
+    if (expected_steps.size() != 0 && expected_steps[0].cycle == cycle) begin
       step_t step;
+      logic [TERMS-1:0] valid;
       checked++;
       steps_out++;
-      if (expected_steps.size() == 0) begin
-        fail("unexpected LMS step");
-      end else begin
-        step = expected_steps.pop_front();
-        if (step.cycle != cycle || step_valid != '1) begin
-          fail($sformatf("step for tone %0d in the wrong cycle", step.index));
-        end
-        for (int t = 0; t < TERMS; t++) begin
-          logic [31:0] old;
-          if (step_index[10*t +: 10] !== step.index || step_i[16*t +: 16] !== step.i[t] ||
-              step_q[16*t +: 16] !== step.q[t]) begin
-            fail($sformatf("term %0d step for tone %0d: got %h %h, expected %h %h", t, step.index,
-                           step_i[16*t +: 16], step_q[16*t +: 16], step.i[t], step.q[t]));
-          end
-          old = coupling[t][step.index];
-          coupling[t][step.index] = {16'(clamp(part(old[31:16]) + part(step.i[t]), 16)),
-                                     16'(clamp(part(old[15:0]) + part(step.q[t]), 16))};
-        end
+      step = expected_steps.pop_front();
+      valid = ~hold_seen[(cycle - 1) % 64];
+      if (step_valid !== valid) begin
+        fail($sformatf("step for tone %0d: valid %b, expected %b", step.index, step_valid, valid));
       end
+      for (int t = 0; t < TERMS; t++) begin
+        logic [31:0] old;
+        if (!valid[t]) begin
+          steps_held++;
+          continue;
+        end
+        if (step_index[10*t +: 10] !== step.index || step_i[16*t +: 16] !== step.i[t] ||
+            step_q[16*t +: 16] !== step.q[t]) begin
+          fail($sformatf("term %0d step for tone %0d: got %h %h, expected %h %h", t, step.index,
+                         step_i[16*t +: 16], step_q[16*t +: 16], step.i[t], step.q[t]));
+        end
+        old = coupling[t][step.index];
+        coupling[t][step.index] = {16'(clamp(part(old[31:16]) + part(step.i[t]), 16)),
+                                   16'(clamp(part(old[15:0]) + part(step.q[t]), 16))};
+      end
+    end else if (step_valid != '0) begin
+      checked++;
+      fail("unexpected LMS step");
     end
   endtask
 
@@ -508,6 +520,10 @@ module tone_equalizer_tb;
       term_off = switching ? TERMS'($urandom) : '0;
     end
     tone_sent = 1'b0;
+
+    // Move the hold at random in every cycle while holding
+    lms_hold = holding ? TERMS'($urandom) : '0;
+    hold_seen[cycle % 64] = lms_hold;
     rx_valid = 1'b0;
     rx_first = 1'b0;
     rx_last = 1'b0;
@@ -697,6 +713,19 @@ module tone_equalizer_tb;
     switching = 1'b0;
     compare_coupling();
 
+    // Hold terms at random, cycle by cycle, once with the switch as well
+    $display("tone_equalizer: listen bursts with terms held at random");
+    holding = 1'b1;
+    for (int b = 0; b < 3; b++) begin
+      switching = b == 2;
+      distinct_indices(indices, 128, 1'b0);
+      send_burst(4'd3, indices, b % 2 == 0, 2000);
+      idle(100);
+    end
+    holding = 1'b0;
+    switching = 1'b0;
+    compare_coupling();
+
     // AXI writes to neighbouring lanes during LMS
     $display("tone_equalizer: AXI writes to neighbouring lanes during LMS");
     for (int w = 0; w < 40; w++) begin
@@ -781,11 +810,11 @@ module tone_equalizer_tb;
     idle(100);
     compare_coupling();
 
-    $display("tone_equalizer: %0d tones out, %0d cancelled, %0d with a term off, %0d LMS steps, %0d saturated values",
-             tones_out, tones_cancelled, tones_switched, steps_out, clamped);
+    $display("tone_equalizer: %0d tones out, %0d cancelled, %0d with a term off, %0d LMS steps, %0d term steps held, %0d saturated values",
+             tones_out, tones_cancelled, tones_switched, steps_out, steps_held, clamped);
     $display("tone_equalizer: %0d passed, %0d failed", checked - failed, failed);
     if (failed != 0 || expected_tones.size() != 0 || expected_steps.size() != 0 || steps_out < 500 ||
-        tones_switched < 200) begin
+        tones_switched < 200 || steps_held < 300) begin
       $fatal(1, "tone_equalizer: FAIL");
     end
     $display("tone_equalizer: PASS");
