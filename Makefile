@@ -165,22 +165,26 @@ $(REV_A_DIR)/3_spares.odb: $(REV_A_DIR)/3_spares.inputs
 	$(call check_names,$(REV_A_DIR)/3_spares.log)
 	@grep '^eco:' $(REV_A_DIR)/3_spares.log
 
-# Fill, parasitics, timing and GDS of both layouts
+# Fill of a layout
 # Arguments: folder, stage before fill
 define finished_layout
 $(1)/8_final.odb: $(1)/8_final.inputs
 	@RESULTS_DIR=$(1) FINAL_START=$(2) $$(LAYOUT) -threads $$(THREADS) -exit flow/final.tcl > $(1)/8_final.log 2>&1 || { tail -20 $(1)/8_final.log; exit 1; }
 	$$(call check_names,$(1)/8_final.log)
 	@grep -E '^flow:|Design area' $(1)/8_final.log
+endef
 
+# Parasitics, timing in each mode and GDS of a finished layout
+# Arguments: folder, suffix of the revision's constraints (empty for revision A, _b for B)
+define layout_results
 $(1)/%.spef: $(1)/%.odb scripts/extract_spef.tcl
 	@echo "eco: extracting $$(notdir $(1)) $$*"
 	@EXTRACT_DEF=$(1)/$$*.def EXTRACT_SPEF=$$@ openroad -no_init -threads $$(THREADS) -exit scripts/extract_spef.tcl > $(1)/$$*_spef.log 2>&1 || { tail -20 $(1)/$$*_spef.log; exit 1; }
 
-$(1)/timing/%.txt: $(1)/8_final.spef scripts/layout_timing.tcl constraints/func.sdc constraints/shift.sdc
+$(1)/timing/%.txt: $(1)/8_final.spef scripts/layout_timing.tcl constraints/func$(2).sdc constraints/shift$(2).sdc constraints/func.sdc constraints/shift.sdc
 	@mkdir -p $$(@D)
 	@TIMING_CORNER=$$(call timing_corner,$$*) TIMING_NETLIST=$(1)/final/reggiano.v TIMING_SPEF=$$< \
-	  TIMING_SDC=constraints/$$(call timing_mode,$$*).sdc TIMING_FIGURES=$$@ TIMING_SLACK=$$(@D)/$$*_slack.txt \
+	  TIMING_SDC=constraints/$$(call timing_mode,$$*)$(2).sdc TIMING_FIGURES=$$@ TIMING_SLACK=$$(@D)/$$*_slack.txt \
 	  $$(LAYOUT) -threads 2 -exit scripts/layout_timing.tcl > $$(@D)/$$*.log 2>&1 || { tail -20 $$(@D)/$$*.log; exit 1; }
 	@grep '^timing: [a-z]* worst' $$(@D)/$$*.log | sed 's/^/$$(notdir $(1)) $$(call timing_mode,$$*) $$(call timing_corner,$$*) /'
 
@@ -190,6 +194,8 @@ $(1)/final/reggiano.gds: $(1)/8_final.odb scripts/merge_gds.py
 endef
 $(eval $(call finished_layout,$(SWITCH_DIR),2_repair))
 $(eval $(call finished_layout,$(REV_A_DIR),3_spares))
+$(eval $(call layout_results,$(SWITCH_DIR)))
+$(eval $(call layout_results,$(REV_A_DIR)))
 
 SWITCH_TIMING := $(foreach mode,func shift,$(foreach corner,slow fast,$(SWITCH_DIR)/timing/$(mode)_$(corner).txt))
 
@@ -220,17 +226,28 @@ eco-report-spares: $(REV_A_TIMING) $(SWITCH_TIMING)
 spare-survey: $(SWITCH_DIR)/2_repair.odb scripts/spare_report.py
 	python3 scripts/spare_report.py survey --def $(SWITCH_DIR)/2_repair.def --out $(SWITCH_DIR)/spare_survey.txt
 
-spare-report: $(REV_A_DIR)/final/reggiano.def $(ECO_DIR)/reggiano_b.def scripts/spare_report.py
-	python3 scripts/spare_report.py count --def $(REV_A_DIR)/final/reggiano.def --def $(ECO_DIR)/reggiano_b.def
-	python3 scripts/spare_report.py coverage --def $(REV_A_DIR)/final/reggiano.def --out $(REV_A_DIR)/spare_coverage.txt
+# After release 1.3 the report takes the list of spares that each revision used
+spare-report: $(HOLD_A_DIR)/8_final.odb $(HOLD_B_DIR)/8_final.odb scripts/spare_report.py
+	python3 scripts/spare_report.py count --def $(HOLD_A_DIR)/final/reggiano.def --def $(HOLD_B_DIR)/final/reggiano.def
+	python3 scripts/spare_report.py coverage --def $(HOLD_A_DIR)/final/reggiano.def --used $(HOLD_A_DIR)/lms_hold_spares.txt \
+	  --out $(HOLD_A_DIR)/spare_coverage.txt
+	python3 scripts/spare_report.py coverage --def $(HOLD_B_DIR)/final/reggiano.def --used $(HOLD_B_DIR)/lms_hold_spares.txt \
+	  --out $(HOLD_B_DIR)/spare_coverage.txt
 
-# Show that the coverage report fails on a spare flop whose scan enable is taken off its tie net
-spare-report-fault: $(REV_A_DIR)/final/reggiano.def scripts/spare_report.py
-	sed -e 's/ ( spare_0_flop SE )//' $< > $(REV_A_DIR)/spare_fault.def
-	@if python3 scripts/spare_report.py coverage --def $(REV_A_DIR)/spare_fault.def > $(REV_A_DIR)/spare_fault.txt; then \
-	  echo "spares: FAIL, the report passed a spare flop with its scan enable open"; exit 1; fi
-	@grep 'spare_0_flop' $(REV_A_DIR)/spare_fault.txt
-	@echo "spares: the report fails on the faulty copy, as it must"
+# Show that the coverage report fails on an unused spare flop whose scan enable is taken off its tie net,
+# and on a used spare flop whose scan enable is left on its group's tie net
+spare-report-fault: $(HOLD_A_DIR)/8_final.odb scripts/spare_report.py
+	sed -e 's/ ( spare_0_flop SE )//' $(HOLD_A_DIR)/final/reggiano.def > $(HOLD_A_DIR)/spare_fault.def
+	@if python3 scripts/spare_report.py coverage --def $(HOLD_A_DIR)/spare_fault.def --used $(HOLD_A_DIR)/lms_hold_spares.txt \
+	  > $(HOLD_A_DIR)/spare_fault.txt; then echo "spares: FAIL, the report passed a spare flop with its scan enable open"; exit 1; fi
+	@grep 'spare_0_flop' $(HOLD_A_DIR)/spare_fault.txt
+	@flop=$$(awk '$$2 ~ /^SDFH/ {print $$1; exit}' $(HOLD_A_DIR)/lms_hold_spares.txt); group=$${flop%_flop}; \
+	  test -n "$$flop" || { echo "spares: FAIL, no used spare flop listed"; exit 1; }; \
+	  sed -e "s/ ( $$flop SE )//" -e "s/^\( *- $${group}_low\) /\1 ( $$flop SE ) /" $(HOLD_A_DIR)/final/reggiano.def > $(HOLD_A_DIR)/spare_fault_used.def; \
+	  if python3 scripts/spare_report.py coverage --def $(HOLD_A_DIR)/spare_fault_used.def --used $(HOLD_A_DIR)/lms_hold_spares.txt \
+	    > $(HOLD_A_DIR)/spare_fault_used.txt; then echo "spares: FAIL, the report passed $$flop with its scan enable on its tie"; exit 1; fi; \
+	  grep "$$flop" $(HOLD_A_DIR)/spare_fault_used.txt
+	@echo "spares: the report fails on both faulty copies, as it must"
 
 # Floorplan and scan check
 check-floorplan: $(FLOW_DIR)/4_place.odb
@@ -283,18 +300,20 @@ ci:
 # ASAP7 has one RC set, so both corners read the same parasitics.
 REVISION ?= A
 START_DEF ?= $(BASE_FLOW)/2_floorplan.def
+HOLD_A_DIR ?= build/hold_a
+HOLD_B_DIR ?= build/hold_b
 ifeq ($(REVISION),B)
-ECO_DIR ?= build/eco_b
 CHECKS_DIR ?= build/checks_b
-FINAL_DEF ?= $(ECO_DIR)/reggiano_b.def
-FINAL_NETLIST ?= $(ECO_DIR)/reggiano_b.v
-FINAL_SPEF ?= $(ECO_DIR)/reggiano_b.spef
+FINAL_DIR ?= $(HOLD_B_DIR)
+FINAL_SDC ?= constraints/func_b.sdc
 else
 CHECKS_DIR ?= build/checks
-FINAL_DEF ?= $(REV_A_DIR)/final/reggiano.def
-FINAL_NETLIST ?= $(REV_A_DIR)/final/reggiano.v
-FINAL_SPEF ?= $(REV_A_DIR)/8_final.spef
+FINAL_DIR ?= $(HOLD_A_DIR)
+FINAL_SDC ?= constraints/func.sdc
 endif
+FINAL_DEF ?= $(FINAL_DIR)/final/reggiano.def
+FINAL_NETLIST ?= $(FINAL_DIR)/final/reggiano.v
+FINAL_SPEF ?= $(FINAL_DIR)/8_final.spef
 SCAN_DEF ?= $(FINAL_DEF)
 FINAL_SPEF_SLOW ?= $(FINAL_SPEF)
 FINAL_SPEF_FAST ?= $(FINAL_SPEF)
@@ -378,11 +397,86 @@ eco-report: $(addprefix $(ECO_DIR)/timing/before/,$(ECO_TIMING)) $(addprefix $(E
 	python3 scripts/eco_report.py --start-def $(ECO_START_DEF) --final-def $(ECO_DIR)/reggiano_b.def \
 	  --before $(ECO_DIR)/timing/before --after $(ECO_DIR)/timing/after --cells-out $(ECO_DIR)/touched_cells.txt
 
+# Release 1.3: LMS hold in metal and vias on each revision's own 1.2 layout
+# Each start is the released final layout of release 1.2, after fill, and a routed DEF that differs
+# from the released one stops the build. eco/lms_hold.tcl changes no cell or fill cell.
+REV_A_DEF_MD5 := a97a70f42149831196c23953c962d9ad
+REV_B_DEF_MD5 := cb89d0e9bbcc2a61981dd0decd8ff88d
+HOLD_A_TIMING := $(foreach mode,func shift,$(foreach corner,slow fast,$(HOLD_A_DIR)/timing/$(mode)_$(corner).txt))
+HOLD_B_TIMING := $(foreach mode,func shift,$(foreach corner,slow fast,$(HOLD_B_DIR)/timing/$(mode)_$(corner).txt))
+
+.PHONY: hold-a hold-b hold-report-a hold-report-b
+hold-a: $(HOLD_A_DIR)/final/reggiano.gds $(HOLD_A_TIMING)
+hold-b: $(HOLD_B_DIR)/final/reggiano.gds $(HOLD_B_TIMING)
+
+# Check a released DEF against its hash: DEF, hash, record
+define release_check
+	@md5sum $(1) | cut -d' ' -f1 > $(3).new
+	@if [ "$$(cat $(3).new)" != $(2) ]; then echo "eco: FAIL, $(1) has MD5 $$(cat $(3).new), the release has $(2)"; rm -f $(3).new; exit 1; fi
+	@if cmp -s $(3).new $(3); then rm $(3).new; else mv $(3).new $(3); fi
+	@echo "eco: $(1) equal to the release (MD5 $(2))"
+endef
+
+$(REV_A_DIR)/release.md5: $(REV_A_DIR)/8_final.odb
+	$(call release_check,$(REV_A_DIR)/final/reggiano.def,$(REV_A_DEF_MD5),$@)
+$(ECO_DIR)/release.md5: $(ECO_DIR)/reggiano_b.odb
+	$(call release_check,$(ECO_DIR)/reggiano_b.def,$(REV_B_DEF_MD5),$@)
+
+# Run the change on a revision: folder, start database, its parasitics, constraints, data transition limit (ps)
+define lms_hold_stage
+$(1)/8_final.odb: $(1)/8_final.inputs
+	@echo "eco: LMS hold on $(2)"
+	@RESULTS_DIR=$(1) ECO_START=$(2) ECO_SPEF=$(3) ECO_SDC=$(4) ECO_SLEW_LIMIT=$(5) \
+	  $$(LAYOUT) -threads $$(THREADS) -exit eco/lms_hold.tcl > $(1)/lms_hold.log 2>&1 || { tail -20 $(1)/lms_hold.log; exit 1; }
+	$$(call check_names,$(1)/lms_hold.log)
+	@grep -E '^eco:|^flow:' $(1)/lms_hold.log
+endef
+
+# The data transition limits are those of constraints/func.sdc (120 ps) and constraints/func_b.sdc (90 ps).
+$(HOLD_A_DIR)/8_final.inputs: $(REV_A_DIR)/release.md5 $(REV_A_DIR)/8_final.spef eco/lms_hold.tcl constraints/func.sdc $(LAYOUT_INPUTS) FORCE
+	$(call inputs_record,Platform Layers Routing Fill LMS_hold)
+$(HOLD_B_DIR)/8_final.inputs: $(ECO_DIR)/release.md5 $(ECO_DIR)/reggiano_b.spef eco/lms_hold.tcl constraints/func_b.sdc $(LAYOUT_INPUTS) FORCE
+	$(call inputs_record,Platform Layers Routing Fill LMS_hold)
+$(eval $(call lms_hold_stage,$(HOLD_A_DIR),$(REV_A_DIR)/final/reggiano.odb,$(REV_A_DIR)/8_final.spef,constraints/func.sdc,120))
+$(eval $(call lms_hold_stage,$(HOLD_B_DIR),$(ECO_DIR)/reggiano_b.odb,$(ECO_DIR)/reggiano_b.spef,constraints/func_b.sdc,90))
+$(eval $(call layout_results,$(HOLD_A_DIR)))
+$(eval $(call layout_results,$(HOLD_B_DIR),_b))
+
+# Compare each revision with its own 1.2 layout: no cell added, timing per corner and mode before and after
+hold-report-a: $(HOLD_A_TIMING) $(REV_A_TIMING)
+	python3 scripts/eco_report.py --title "Revision A of release 1.3 (LMS hold on release 1.2)" \
+	  --start-def $(REV_A_DIR)/final/reggiano.def --final-def $(HOLD_A_DIR)/final/reggiano.def \
+	  --before $(REV_A_DIR)/timing --after $(HOLD_A_DIR)/timing --max-share 0 --clock-limit 80 \
+	  --cells-out $(HOLD_A_DIR)/touched_cells.txt
+
+hold-report-b: $(HOLD_B_TIMING) $(addprefix $(ECO_DIR)/timing/after/,$(ECO_TIMING))
+	python3 scripts/eco_report.py --title "Revision B of release 1.3 (LMS hold on release 1.2)" \
+	  --start-def $(ECO_DIR)/reggiano_b.def --final-def $(HOLD_B_DIR)/final/reggiano.def \
+	  --before $(ECO_DIR)/timing/after --after $(HOLD_B_DIR)/timing --max-share 0 --clock-limit 60 \
+	  --cells-out $(HOLD_B_DIR)/touched_cells.txt
+
+# List the nets that the change connected or routed again, and the pins within 5% of a transition limit on
+# them and their fan-out, before and after, at the slow corner of each revision
+near-limit: $(HOLD_A_DIR)/8_final.spef $(HOLD_B_DIR)/8_final.spef $(REV_A_DIR)/8_final.spef $(ECO_DIR)/reggiano_b.spef scripts/changed_nets.py scripts/near_limit.tcl
+	python3 scripts/changed_nets.py $(REV_A_DIR)/final/reggiano.def $(HOLD_A_DIR)/final/reggiano.def --out $(HOLD_A_DIR)/changed_nets.txt
+	python3 scripts/changed_nets.py $(ECO_DIR)/reggiano_b.def $(HOLD_B_DIR)/final/reggiano.def --out $(HOLD_B_DIR)/changed_nets.txt
+	$(call near_limit,A,$(REV_A_DIR)/final/reggiano.v,$(REV_A_DIR)/8_final.spef,constraints/func.sdc,$(HOLD_A_DIR)/changed_nets.txt,$(HOLD_A_DIR)/near_limit_before.txt)
+	$(call near_limit,A,$(HOLD_A_DIR)/final/reggiano.v,$(HOLD_A_DIR)/8_final.spef,constraints/func.sdc,$(HOLD_A_DIR)/changed_nets.txt,$(HOLD_A_DIR)/near_limit_after.txt)
+	$(call near_limit,B,$(ECO_DIR)/reggiano_b.v,$(ECO_DIR)/reggiano_b.spef,constraints/func_b.sdc,$(HOLD_B_DIR)/changed_nets.txt,$(HOLD_B_DIR)/near_limit_before.txt)
+	$(call near_limit,B,$(HOLD_B_DIR)/final/reggiano.v,$(HOLD_B_DIR)/8_final.spef,constraints/func_b.sdc,$(HOLD_B_DIR)/changed_nets.txt,$(HOLD_B_DIR)/near_limit_after.txt)
+
+# Arguments: revision, netlist, parasitics, constraints, net list, report
+define near_limit
+	@REVISION=$(1) TIMING_CORNER=slow TIMING_NETLIST=$(2) TIMING_SPEF=$(3) TIMING_SDC=$(4) NEAR_NETS=$(5) NEAR_OUT=$(6) \
+	  sta -exit -no_init scripts/near_limit.tcl > $(6:.txt=.log) 2>&1 || { tail -5 $(6:.txt=.log); exit 1; }
+	@grep '^near limit:' $(6:.txt=.log)
+endef
+
 # Hand-off views
 # Each timing view is written in a session of its own corner, because with
 # both corners loaded the fast view would carry the slow delays.
-VIEWS_DIR ?= $(REV_A_DIR)/views
-VIEWS_B_DIR ?= $(ECO_DIR)/views
+VIEWS_DIR ?= $(HOLD_A_DIR)/views
+VIEWS_B_DIR ?= $(HOLD_B_DIR)/views
 VIEWS_A := $(addprefix $(VIEWS_DIR)/reggiano,.gds .v .spef .lef _func.sdc _shift.sdc _slow.lib _fast.lib)
 VIEWS_B := $(addprefix $(VIEWS_B_DIR)/reggiano_b,.gds .v .spef .lef _func.sdc _shift.sdc _slow.lib _fast.lib)
 
@@ -405,45 +499,45 @@ define link_view
 endef
 
 views: $(VIEWS_A)
-	$(call view_step,check,reggiano,$(REV_A_DIR)/final/reggiano.odb,,,$(VIEWS_DIR))
+	$(call view_step,check,reggiano,$(HOLD_A_DIR)/final/reggiano.odb,,,$(VIEWS_DIR))
 
 views-b: $(VIEWS_B)
-	$(call view_step,check,reggiano_b,$(ECO_DIR)/reggiano_b.odb,,,$(VIEWS_B_DIR))
+	$(call view_step,check,reggiano_b,$(HOLD_B_DIR)/final/reggiano.odb,,,$(VIEWS_B_DIR))
 
 # Revision A
-$(VIEWS_DIR)/reggiano.gds: $(REV_A_DIR)/final/reggiano.gds
+$(VIEWS_DIR)/reggiano.gds: $(HOLD_A_DIR)/final/reggiano.gds
 	$(call link_view,$<)
-$(VIEWS_DIR)/reggiano.v: $(REV_A_DIR)/8_final.odb
-	$(call link_view,$(REV_A_DIR)/final/reggiano.v)
-$(VIEWS_DIR)/reggiano.spef: $(REV_A_DIR)/8_final.odb
-	$(call link_view,$(REV_A_DIR)/8_final.spef)
-$(VIEWS_DIR)/reggiano.lef: $(REV_A_DIR)/8_final.spef flow/views.tcl constraints/func.sdc
-	$(call view_step,abstract,reggiano,$(REV_A_DIR)/final/reggiano.odb,$(REV_A_DIR)/8_final.spef,constraints/func.sdc,$(@D))
-$(VIEWS_DIR)/reggiano_%.sdc: $(REV_A_DIR)/8_final.spef flow/views.tcl constraints/%.sdc
-	$(call view_step,$*,reggiano,$(REV_A_DIR)/final/reggiano.odb,$(REV_A_DIR)/8_final.spef,constraints/$*.sdc,$(@D))
-$(VIEWS_DIR)/reggiano_%.lib: $(REV_A_DIR)/8_final.spef flow/views.tcl constraints/func.sdc
-	$(call view_step,$*,reggiano,$(REV_A_DIR)/final/reggiano.odb,$(REV_A_DIR)/8_final.spef,constraints/func.sdc,$(@D))
+$(VIEWS_DIR)/reggiano.v: $(HOLD_A_DIR)/8_final.odb
+	$(call link_view,$(HOLD_A_DIR)/final/reggiano.v)
+$(VIEWS_DIR)/reggiano.spef: $(HOLD_A_DIR)/8_final.spef
+	$(call link_view,$<)
+$(VIEWS_DIR)/reggiano.lef: $(HOLD_A_DIR)/8_final.spef flow/views.tcl constraints/func.sdc
+	$(call view_step,abstract,reggiano,$(HOLD_A_DIR)/final/reggiano.odb,$(HOLD_A_DIR)/8_final.spef,constraints/func.sdc,$(@D))
+$(VIEWS_DIR)/reggiano_%.sdc: $(HOLD_A_DIR)/8_final.spef flow/views.tcl constraints/%.sdc
+	$(call view_step,$*,reggiano,$(HOLD_A_DIR)/final/reggiano.odb,$(HOLD_A_DIR)/8_final.spef,constraints/$*.sdc,$(@D))
+$(VIEWS_DIR)/reggiano_%.lib: $(HOLD_A_DIR)/8_final.spef flow/views.tcl constraints/func.sdc
+	$(call view_step,$*,reggiano,$(HOLD_A_DIR)/final/reggiano.odb,$(HOLD_A_DIR)/8_final.spef,constraints/func.sdc,$(@D))
 
 # Revision B
-$(VIEWS_B_DIR)/reggiano_b.gds: $(ECO_DIR)/reggiano_b.gds
+$(VIEWS_B_DIR)/reggiano_b.gds: $(HOLD_B_DIR)/final/reggiano.gds
 	$(call link_view,$<)
-$(VIEWS_B_DIR)/reggiano_b.v: $(ECO_DIR)/reggiano_b.odb
-	$(call link_view,$(ECO_DIR)/reggiano_b.v)
-$(VIEWS_B_DIR)/reggiano_b.spef: $(ECO_DIR)/reggiano_b.spef
+$(VIEWS_B_DIR)/reggiano_b.v: $(HOLD_B_DIR)/8_final.odb
+	$(call link_view,$(HOLD_B_DIR)/final/reggiano.v)
+$(VIEWS_B_DIR)/reggiano_b.spef: $(HOLD_B_DIR)/8_final.spef
 	$(call link_view,$<)
-$(VIEWS_B_DIR)/reggiano_b.lef: $(ECO_DIR)/reggiano_b.spef flow/views.tcl constraints/func_b.sdc
-	$(call view_step,abstract,reggiano_b,$(ECO_DIR)/reggiano_b.odb,$(ECO_DIR)/reggiano_b.spef,constraints/func_b.sdc,$(@D))
-$(VIEWS_B_DIR)/reggiano_b_func.sdc $(VIEWS_B_DIR)/reggiano_b_shift.sdc: $(VIEWS_B_DIR)/reggiano_b_%.sdc: $(ECO_DIR)/reggiano_b.spef flow/views.tcl constraints/%_b.sdc constraints/%.sdc
-	$(call view_step,$*,reggiano_b,$(ECO_DIR)/reggiano_b.odb,$(ECO_DIR)/reggiano_b.spef,constraints/$*_b.sdc,$(@D))
-$(VIEWS_B_DIR)/reggiano_b_%.lib: $(ECO_DIR)/reggiano_b.spef flow/views.tcl constraints/func_b.sdc
-	$(call view_step,$*,reggiano_b,$(ECO_DIR)/reggiano_b.odb,$(ECO_DIR)/reggiano_b.spef,constraints/func_b.sdc,$(@D))
+$(VIEWS_B_DIR)/reggiano_b.lef: $(HOLD_B_DIR)/8_final.spef flow/views.tcl constraints/func_b.sdc
+	$(call view_step,abstract,reggiano_b,$(HOLD_B_DIR)/final/reggiano.odb,$(HOLD_B_DIR)/8_final.spef,constraints/func_b.sdc,$(@D))
+$(VIEWS_B_DIR)/reggiano_b_func.sdc $(VIEWS_B_DIR)/reggiano_b_shift.sdc: $(VIEWS_B_DIR)/reggiano_b_%.sdc: $(HOLD_B_DIR)/8_final.spef flow/views.tcl constraints/%_b.sdc constraints/%.sdc
+	$(call view_step,$*,reggiano_b,$(HOLD_B_DIR)/final/reggiano.odb,$(HOLD_B_DIR)/8_final.spef,constraints/$*_b.sdc,$(@D))
+$(VIEWS_B_DIR)/reggiano_b_%.lib: $(HOLD_B_DIR)/8_final.spef flow/views.tcl constraints/func_b.sdc
+	$(call view_step,$*,reggiano_b,$(HOLD_B_DIR)/final/reggiano.odb,$(HOLD_B_DIR)/8_final.spef,constraints/func_b.sdc,$(@D))
 
 # Full sign-off
 # Rebuild both revisions and sign them off one after the other, because each
 # sign-off run takes about 36 GB. Every step runs unless the layout that it
 # reads has failed, every check runs despite an earlier one failing (-k), and
 # the summary lists them all.
-SIGNOFF_STEPS := synth base eco-a eco-b views views-b signoff-a signoff-b checks checks-b eco-report-a eco-survey eco-report-spares eco-report spare-report spare-report-fault
+SIGNOFF_STEPS := synth base eco-a eco-b hold-a hold-b views views-b signoff-a signoff-b checks checks-b eco-report-a eco-survey eco-report-spares eco-report hold-report-a hold-report-b near-limit spare-report spare-report-fault
 
 .PHONY: signoff signoff-a signoff-b checks-b
 
@@ -465,8 +559,10 @@ signoff:
 	for step in $(SIGNOFF_STEPS); do \
 	  case $$step in \
 	    eco-a) layout=base;; \
-	    eco-b|views|signoff-a|checks|eco-report-a|eco-survey|eco-report-spares|spare-report-fault) layout=eco-a;; \
-	    views-b|signoff-b|checks-b|eco-report|spare-report) layout=eco-b;; \
+	    eco-b|hold-a|eco-report-a|eco-survey|eco-report-spares) layout=eco-a;; \
+	    hold-b|eco-report) layout=eco-b;; \
+	    views|signoff-a|checks|hold-report-a|spare-report-fault) layout=hold-a;; \
+	    views-b|signoff-b|checks-b|hold-report-b|near-limit|spare-report) layout=hold-b;; \
 	    *) layout=none;; \
 	  esac; \
 	  if [ "$${broken#* $$layout }" != "$$broken" ]; then \

@@ -339,6 +339,96 @@ to 1.2-S5.
      - ``make spare-survey`` and ``make spare-report`` in run record 07,
        with the largest register-to-spare distance by region against 25 um.
 
+Release 1.3 review
+------------------
+
+The plan of release 1.3, a register LMS_HOLD that stops each term's LMS
+steps, made from the spares of release 1.2 in metal and vias alone on each
+revision's own released layout, was reviewed by reading the plan, the
+interface, the tone equalizer, AXI register and coupling bank RTL, the
+synthesis clock-gating setting, the term switch and spare scripts, the spare
+report, run record 07, both sign-off configurations and sign-off's notes on
+the frozen kinds and equiv. No flow was run for the review. Its findings are
+numbered M1 to M5, and the results table below calls them 1.3-M1 to 1.3-M5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A used flop on any AXI clock leaf: LMS_HOLD has three bits, below
+       the synthesis clock-gating minimum of four, so it gets no gate of its
+       own, and every inferred gate of the AXI band opens on another
+       register's load or on a handshake (write data loads on WREADY, which
+       is 0 in every cycle in which a write to 0x038 can load). A write of
+       0x4 answers OKAY, the flop keeps 0 and term 2 keeps adapting.
+     - serious
+     - The three flops join the ungated leaf that clocks CONTROL and
+       TERM_OFF, with their own next-state logic. ``eco/lms_hold.tcl``
+       takes the flops by their distance to that leaf's sinks and stops
+       when fewer than three lie within reach.
+     - Sign-off ``equiv`` of both revisions against the synthesis of the
+       1.3 RTL; bench case ``lms_hold`` on both final netlists; the
+       script's reach lines in its log.
+   * - M2
+     - The spare report, a step of ``make signoff``, fails when a spare
+       flop's CLK, D, SI or SE is off its group's ties, so it stops on the
+       used flops, and it would count them as free spares.
+     - serious
+     - The script writes the list of spares it used. The report reads it,
+       checks that each used spare drives a load and is off its ties and
+       that every other spare is tied with its output open, and gives the
+       coverage from the unused spares.
+     - ``make spare-report`` on both layouts; ``make spare-report-fault``
+       shows the report failing on a used flop whose scan enable is left
+       on its tie.
+   * - M3
+     - A frozen table has one except list for every kind. Naming the used
+       flops there so that clock_tree passes their new clock pins takes
+       them out of base_layers too, so a move by one site or a swap to
+       SDFHx2 would pass as a metal-only change.
+     - serious
+     - ``keep`` is base_layers, pins, pin_order, outline and the layers V7,
+       M8, V8 and M9, with an empty except list. clock_tree is left out.
+       The script checks that every clock net keeps its sinks and that the
+       AXI leaf gains exactly the three flops, and equiv's clocks item
+       covers the flops' clock.
+     - Sign-off ``frozen`` of both revisions against their own 1.2
+       layouts; the script's sink check.
+   * - M4
+     - The hold is taken when the step's valid register loads (cycle
+       c + 15), while TERM_OFF and CONTROL.lms_enable are taken in cycle
+       c + 1. After an AXI reset, tones from r - 15 to r - 2 still queue
+       steps, and after a core reset the sweep zeroes a held term, which
+       the bit then keeps at zero. A bench written as for TERM_OFF fails
+       on both.
+     - moderate
+     - The interface gives the c + 15 rule against BVALID, defines r from
+       the AXI edge at which ``aresetn`` is sampled low, and gives both
+       reset outcomes.
+     - Bench case ``lms_hold``: anchored writes one cycle either side of
+       the boundary for setting and clearing, an AXI reset in mid-burst
+       with a term held, a core reset with terms held, and register reads
+       in the first cycle after each reset.
+   * - M5
+     - Revision A's term_off[2]/D sits at its 120 ps limit at SS, driven
+       by the term switch's next-state AO22 alone. The change loads that
+       gate's inputs and the router lays neighbouring nets again, so the
+       pin goes over.
+     - moderate
+     - The script first puts a spare BUFx4 beside the driver of every
+       TERM_OFF input within 5% of the limit. ``make near-limit`` lists
+       every pin within 5% of a limit on the nets that the change
+       connected or routed again and on their fan-out, before and after,
+       in both revisions.
+     - Sign-off ``electrical`` of both revisions; the near-limit lists in
+       run record 08.
+
 Every bench case named in these tables passed at the last commit that
 changed the RTL or the cases. The checks on the layout gave these results on
 the routed layouts of release 1.2, in the clean ``make signoff`` of commit

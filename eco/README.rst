@@ -1,7 +1,7 @@
 ECOs
 ====
 
-Releases 1.1 and 1.2 of the block are made by ECO scripts on routed
+Releases 1.1, 1.2 and 1.3 of the block are made by ECO scripts on routed
 databases, so that the floorplan, the macros, the pins, the power grid and
 the clock tree of release 1.0 stay as they are:
 
@@ -13,6 +13,9 @@ the clock tree of release 1.0 stay as they are:
   (``eco/spare_cells.tcl``), with no change of function.
 * Revision B is revision A with tighter fast-corner and aging limits, made
   by ``eco/revision_b.tcl`` on revision A's routed database before fill.
+* Release 1.3 adds LMS_HOLD to the released layout of each revision of
+  release 1.2, in metal and vias alone (``eco/lms_hold.tcl``), from the
+  spare cells. Revision B's ECO is not run again.
 
 Both revisions ship.
 
@@ -108,6 +111,64 @@ Its database before fill, ``build/rev_a/3_spares.odb``, is revision B's
 start. ``make spare-survey`` counts the free gaps of release 1.1's revision
 A by region, and ``make spare-report`` gives the spare count, area and
 coverage of the final layout and compares the spares of both revisions.
+
+LMS hold
+--------
+
+``make hold-a`` and ``make hold-b`` build release 1.3 of each revision in
+``build/hold_a`` and ``build/hold_b``. Each starts from that revision's
+released final layout of release 1.2, after fill, and stops unless its
+routed DEF has the released MD5 (``REV_A_DEF_MD5`` and ``REV_B_DEF_MD5`` in
+the Makefile), after the checks of releases 1.0 and 1.1 that its build
+makes on the way.
+
+============  ============================  ==============================================
+Stage         Script                        What it does
+============  ============================  ==============================================
+8_final       ``eco/lms_hold.tcl``          connects spare cells into LMS_HOLD in metal
+                                            and vias, routes the changed nets and checks
+                                            that no cell or fill cell changed
+8_final.spef  ``scripts/extract_spef.tcl``  extracts the layout as sign-off does
+============  ============================  ==============================================
+
+The script is run on each revision with that revision's constraints and
+its own extracted parasitics. It finds by query the AXI address, write
+data, strobe, response and read data registers, the term switch's decode
+gates that it reuses, the AXI reset and its buffered copies, and the three
+step-valid registers of the tone equalizer, and then:
+
+1. gives every TERM_OFF register input within 5% of the data transition
+   limit a spare BUFx4 beside its driver (revision A's term_off[2]/D at
+   120.0 ps),
+2. plans the spares of the gates that read the registers' outputs by a
+   greedy match over all of them, so that each stands near the nets it
+   reads,
+3. decodes 0x038 on both address slots, answers OKAY to it through the
+   term switch's response gates, returns LMS_HOLD on the read data through
+   an AO22 beside each read data register, and builds the three LMS_HOLD
+   registers with their load, keep and data gates,
+4. takes the three spare flops within reach of the ungated AXI clock leaf
+   of CONTROL and TERM_OFF, and stops if fewer than three are in reach,
+   joins them to that leaf and stitches each into the scan chain just ahead
+   of the nearest register on the leaf,
+5. gates the D input of each step-valid register with the term's hold bit,
+6. drives every new branch longer than 10 um through spare BUFx4 chains,
+   taken beside the branch's start and then along the channels, and
+7. routes the changed nets. A net that only gained pins keeps its wires.
+
+Spares are used only by re-wiring. The script counts the logic spares by
+type against ``lms_hold_expected`` in ``flow/settings.tcl`` and the buffers
+against their budget, writes the list of the spares it used
+(``lms_hold_spares.txt``) and the changed nets (``lms_hold_nets.txt``), and
+stops if a cell or fill cell differs from the start in master, place or
+status, if detailed routing leaves a violation, or if a clock net's sinks
+differ from the start's other than by the three flops on the AXI leaf.
+
+``make hold-report-a`` and ``make hold-report-b`` compare each layout with
+its start (instances touched, WNS and TNS per corner and mode), and ``make
+near-limit`` lists the pins within 5% of a transition limit on the nets
+that the change connected or routed again and on their fan-out, before and
+after. Run record 08 gives the results.
 
 Revision B
 ----------

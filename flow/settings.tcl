@@ -106,3 +106,24 @@ set spare_expected_groups {
   rest     {4 4}
   north    {72 72}
 }
+
+# LMS hold
+# A new branch longer than direct_um is driven through spare buffers: the first within buffer_reach_um
+# (or a quarter of the branch) of its start, the next ones at most segment_um apart. A TERM_OFF input
+# within near_share of the data transition limit first gets a spare buffer of its own. The LMS_HOLD
+# flops must stand within clock_reach_um of the ungated AXI clock leaf. The logic's spares are counted
+# exactly, and the buffers follow from the layout, within the budget.
+set lms_hold_direct_um 10
+set lms_hold_segment_um 40
+set lms_hold_buffer_reach_um 8
+set lms_hold_near_share 0.95
+set lms_hold_clock_reach_um 10
+set lms_hold_buffer_budget 64
+set lms_hold_expected {
+  SDFHx1_ASAP7_75t_R 3
+  INVx1_ASAP7_75t_R 7
+  NAND2x1_ASAP7_75t_R 10
+  NOR2x1_ASAP7_75t_R 15
+  AND2x2_ASAP7_75t_R 5
+  AO22x1_ASAP7_75t_R 6
+}

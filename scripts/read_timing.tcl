@@ -35,7 +35,11 @@ puts "timing: reading $netlist and $spef"
 read_verilog $netlist
 link_design reggiano
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+set sdc constraints/func.sdc
+if {[info exists ::env(TIMING_SDC)]} {
+  set sdc $::env(TIMING_SDC)
+}
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 read_spef $spef
 set_cmd_units -time ps -capacitance fF

@@ -759,6 +759,21 @@ def coverage(arguments, masters, sites, report):
     if not spares:
         failures.append("no spare cell found")
 
+    # Read the spares that a metal change used
+    used = set()
+    if arguments.used:
+        try:
+            used = read_used(arguments.used)
+        except OSError as error:
+            raise ReadError(f"{arguments.used}: {error.strerror}")
+        names = {component.name for component in spares}
+        unknown = sorted(used - names)
+        if unknown:
+            failures.append(f"used spares that the layout lacks: {len(unknown)}, first {unknown[0]}")
+        if not used:
+            failures.append(f"{arguments.used} lists no spare")
+        used_table(spares, used, report)
+
     # Hold the spares to the instance and area budgets
     spare_area = spare_tables(layout, regions, spares, groups, masters, report)
     low, high = arguments.budget_instances
@@ -774,16 +789,32 @@ def coverage(arguments, masters, sites, report):
     if area_share >= arguments.budget_area:
         failures.append(f"spare area is {area_share:.2f}% of the standard-cell area, not under {arguments.budget_area:g}%")
 
-    failures += check_groups(layout, groups, masters, report)
+    failures += check_groups(layout, groups, masters, report, used)
     registers = [component for component in layout.components
-                 if is_register(component.master) and not component.name.startswith("spare_")]
-    report.say(f"spares: {len(registers)} registers")
-    failures += group_distances(layout, regions, registers, groups, arguments.bar, report)
+                 if is_register(component.master) and (not component.name.startswith("spare_") or component.name in used)]
+    report.say(f"spares: {len(registers)} registers, used spare flops included")
+
+    # Measure the coverage of the spares that are still free
+    free_groups = {}
+    for number, members in groups.items():
+        free = [member for member in members if member.name not in used and not member.master.startswith(TIE_PREFIXES)]
+        if free:
+            free_groups[number] = free
+    report.say(f"spares: {len(free_groups)} groups keep an unused cell")
+    distance_failures = group_distances(layout, regions, registers, free_groups, arguments.bar, report)
     register_clocks, leaf_nets, untraced = trace_clocks(layout, masters, registers, report)
     if untraced:
         failures.append(f"registers whose clock reaches no input port: {len(untraced)}, first {untraced[0]}")
-    flops = [component for component in spares if is_register(component.master)]
-    failures += flop_distances(layout, regions, registers, register_clocks, leaf_nets, flops, arguments, report)
+    flops = [component for component in spares if is_register(component.master) and component.name not in used]
+    distance_failures += flop_distances(layout, regions, registers, register_clocks, leaf_nets, flops, arguments, report)
+
+    # After a metal change the coverage of the unused spares is given against the bar of the plan, which
+    # held for the full set of spares, and a miss is reported without failing
+    if used:
+        for text in distance_failures:
+            report.say(f"spares: below the bar with the unused spares alone: {text}")
+    else:
+        failures += distance_failures
     return failures
 
 
@@ -821,12 +852,52 @@ def spare_tables(layout, regions, spares, groups, masters, report):
     return spare_area
 
 
+def read_used(path):
+    used = set()
+    with open(path) as file:
+        for line in file:
+            fields = line.split()
+            if fields and not fields[0].startswith("#"):
+                used.add(fields[0])
+    return used
+
+
+def used_table(spares, used, report):
+    masters = sorted({component.master for component in spares if component.name in used})
+    groups = {}
+    for component in spares:
+        if component.name in used:
+            number = int(SPARE_NAME.match(component.name).group(1))
+            groups.setdefault(number, []).append(component.master)
+    report.say(f"Spares used: {len(used)} cells in {len(groups)} groups")
+    report.say()
+    report.table(["master", "used", "of"], [[master, sum(1 for component in spares if component.master == master and component.name in used),
+                                           sum(1 for component in spares if component.master == master)] for master in masters])
+    rows = []
+    for number in sorted(groups):
+        kinds = sorted(set(groups[number]))
+        text = ", ".join(f"{groups[number].count(kind)} {kind.split('_')[0]}" for kind in kinds)
+        rows.append([f"spare_{number}", text])
+    report.say("Used cells by group")
+    report.say()
+    report.table(["group", "used"], [[name, text] for name, text in rows])
+
+
 def group_centre(members):
     return (sum(member.centre_x for member in members) / len(members),
             sum(member.centre_y for member in members) / len(members))
 
 
-def check_groups(layout, groups, masters, report):
+def tie_driver(layout, masters, net, names):
+    """Return the tie cell of the group that drives a net, or None."""
+    drivers = [instance for instance, driver_pin in layout.net_pins.get(net, ())
+               if masters[layout.by_name[instance].master].directions.get(driver_pin) == "OUTPUT"]
+    if len(drivers) == 1 and drivers[0] in names and layout.by_name[drivers[0]].master.startswith(TIE_PREFIXES):
+        return drivers[0]
+    return None
+
+
+def check_groups(layout, groups, masters, report, used=frozenset()):
     failures = []
 
     # Compare each group with the full group, with and without its flop
@@ -869,21 +940,40 @@ def check_groups(layout, groups, masters, report):
         failures.append(f"groups without both tie cells: {len(missing_ties)}, first group {min(missing_ties)}")
     loose_pins = []
     open_inputs = []
+    used_tied = []
+    loose_free = []
     for number, members in sorted(groups.items()):
         names = {member.name for member in members}
         for member in members:
             for pin in masters[member.master].inputs():
                 if (member.name, pin) not in layout.pin_net:
                     open_inputs.append(f"{member.name}/{pin}")
+            if member.master.startswith(TIE_PREFIXES):
+                continue
+            inputs = masters[member.master].inputs()
+            tied = [pin for pin in inputs if tie_driver(layout, masters, layout.pin_net.get((member.name, pin)), names)]
+            outputs = [layout.pin_net.get((member.name, pin)) for pin in masters[member.master].outputs()]
+            driving = [net for net in outputs if net and len(layout.net_pins.get(net, ())) > 1]
+
+            # A used spare drives a load and is off its ties: a flop on every tied pin, a gate on one input at least
+            if member.name in used:
+                off = [pin for pin in inputs if pin not in tied]
+                if is_register(member.master):
+                    still = [pin for pin in FLOP_TIED_PINS if pin in tied]
+                    if still or not driving:
+                        used_tied.append(f"{member.name}/{','.join(still) or 'QN'}")
+                elif not off or not driving:
+                    used_tied.append(f"{member.name}")
+                continue
+
+            # An unused spare has every input on its group's ties and its output open
+            if len(tied) != len(inputs) or driving:
+                loose_free.append(f"{member.name} ({len(inputs) - len(tied)} inputs untied, output {'driving' if driving else 'open'})")
             if not is_register(member.master):
                 continue
             for pin in FLOP_TIED_PINS:
                 net = layout.pin_net.get((member.name, pin))
-                drivers = [instance for instance, driver_pin in layout.net_pins.get(net, ())
-                           if masters[layout.by_name[instance].master].directions.get(driver_pin) == "OUTPUT"]
-                tied = (len(drivers) == 1 and drivers[0] in names
-                        and layout.by_name[drivers[0]].master.startswith(TIE_PREFIXES))
-                if not tied:
+                if not tie_driver(layout, masters, net, names):
                     loose_pins.append(f"{member.name}/{pin} on net {net}")
     for text in loose_pins[:10]:
         report.say(f"spare flop pin not tied within its group: {text}")
@@ -891,8 +981,20 @@ def check_groups(layout, groups, masters, report):
         report.say(f"spare input unconnected: {text}")
     if loose_pins or open_inputs:
         report.say()
+    for text in used_tied[:10]:
+        report.say(f"used spare still on its ties or driving nothing: {text}")
+    for text in loose_free[:10]:
+        report.say(f"unused spare off its ties or driving a net: {text}")
+    if used_tied or loose_free:
+        report.say()
+    if used:
+        report.say(f"spares: {len(used)} used spares checked off their ties, the others on them")
     if loose_pins:
         failures.append(f"spare flop pins off the tie nets of their own group: {len(loose_pins)}, first {loose_pins[0]}")
+    if used_tied:
+        failures.append(f"used spares still on their ties or driving nothing: {len(used_tied)}, first {used_tied[0]}")
+    if loose_free:
+        failures.append(f"unused spares off their ties or driving a net: {len(loose_free)}, first {loose_free[0]}")
     if open_inputs:
         failures.append(f"unconnected spare inputs: {len(open_inputs)}, first {open_inputs[0]}")
     return failures
@@ -1084,6 +1186,7 @@ def main():
     parser.add_argument("--budget-instances", type=percent_range, default="1,2",
                         help="spare share of instances, lowest and highest percent")
     parser.add_argument("--budget-area", type=float, default=2.0, help="spare share of cell area, percent, exclusive")
+    parser.add_argument("--used", metavar="FILE", help="list of the spares that a metal change used, for coverage")
     parser.add_argument("--out", metavar="FILE", help="also write the report to this file")
     arguments = parser.parse_args()
     if arguments.mode == "count" and len(arguments.definition) < 2:

@@ -2,8 +2,8 @@ include = ["signoff/reggiano.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [vars]
-switch_def = "build/eco_a/final/reggiano.def"
-layout_dir = "build/rev_a/final"
+start_def = "build/rev_a/final/reggiano.def"
+layout_dir = "build/hold_a/final"
 
 [files]
 synth = "build/flow/1_synth.v"
@@ -48,15 +48,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
-# Revision A adds spare cells to release 1.1's revision A, the term switch on release 1.0
-# The function is that of release 1.1, so every kind applies: no cell of release 1.1 moves or changes, its
-# clock tree and logic stay as they were, and the grid's own layers (M8, M9 and the cuts V7 and V8) are unchanged.
-# Under except stand the spare cells, whose names all start with spare_: the clock_tree kind lists every
-# spare flop as a new cell with a clock pin, though its clock pin is tied, and the logic kind counts it as a
-# new register.
+# Revision A of release 1.3 makes LMS_HOLD from the spare cells of release 1.2's revision A, in metal and vias alone
+# base_layers shows that every cell and fill cell of release 1.2 stands as it stood, with the same master, and the
+# layers kind that the grid's own layers (M8, M9 and the cuts V7 and V8) are unchanged. clock_tree and logic are
+# left out of keep, because the three LMS_HOLD flops become clock sinks and registers: one except list serves
+# every kind, so naming them there would take them out of base_layers as well. eco/lms_hold.tcl checks that
+# every clock net keeps its sinks and the AXI leaf gains the three flops, and equiv proves the new function.
 [frozen]
-start = "$switch_def"
-keep = ["pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
+start = "$start_def"
+keep = ["base_layers", "pins", "pin_order", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
-except = ["spare_*"]
-reason = "revision A adds spare cells, inputs tied and outputs open, to release 1.1's routed layout, which keeps its floorplan, macros, power grid, pins, logic and clock tree"
+except = []
+reason = "revision A of release 1.3 connects spare cells of release 1.2 in metal and vias, and keeps every cell, fill cell, pin, the outline and the grid's top layers"

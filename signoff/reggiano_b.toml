@@ -3,13 +3,13 @@ include = ["signoff/reggiano.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [vars]
-eco_dir = "build/eco_b"
-start_def = "build/rev_a/final/reggiano.def"
+hold_dir = "build/hold_b"
+start_def = "build/eco_b/reggiano_b.def"
 
 [files]
 synth = "build/flow/1_synth.v"
-def = "$eco_dir/reggiano_b.def"
-gds = "$eco_dir/reggiano_b.gds"
+def = "$hold_dir/final/reggiano.def"
+gds = "$hold_dir/final/reggiano.gds"
 
 [[mode]]
 name = "func"
@@ -60,17 +60,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
-# Revision B is an ECO on revision A's routed layout, which holds the spare cells
-# The placement kind shows that the macros and every cell of revision A stay where they are, and the
-# layers kind that the grid's own layers (M8, M9 and the cuts V7 and V8, which carry no signal) are unchanged.
-# The power grid on M1 to M7 shares its layers with signal wires, which the ECO reroutes, so no kind covers it.
-# Under except stand the cells that the ECO resized or moved, as build/eco_b/touched_cells.txt lists them for
-# release 1.2: the clock drivers that grew (a new size counts as a change of the clock tree) and the cells that
-# made room for them. They carry release 1.0's names, because revision A keeps every cell of release 1.0.
-# The spares need no entry, because revision A holds them too and the ECO leaves them as they are.
+# Revision B of release 1.3 makes LMS_HOLD from the spare cells of release 1.2's revision B, in metal and vias alone
+# The kinds are those of revision A: base_layers holds every cell and fill cell of release 1.2's revision B, and
+# clock_tree and logic are left out because the three LMS_HOLD flops become clock sinks and registers.
 [frozen]
 start = "$start_def"
-keep = ["pins", "pin_order", "outline", "logic", "clock_tree", "placement"]
+keep = ["base_layers", "pins", "pin_order", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
-except = ["sram_clock_buffer_0", "sram_clock_buffer_1", "sram_clock_buffer_11", "sram_clock_buffer_12", "hold34548", "hold34585", "rebuffer11366"]
-reason = "revision B adds hold and transition buffers and resizes clock drivers on revision A's layout, which keeps its floorplan, macros, power grid, pins, logic and clock tree"
+except = []
+reason = "revision B of release 1.3 connects spare cells of release 1.2's revision B in metal and vias, and keeps every cell, fill cell, pin, the outline and the grid's top layers"
