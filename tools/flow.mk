@@ -36,3 +36,9 @@ runs/layout_spares.png: $(REV_A_DIR)/3_spares.def scripts/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_HIGHLIGHT='spare_*' LAYOUT_IMAGE=$(abspath $@) \
 	  $(VIEWER) -gui -exit scripts/layout_image.tcl > $(REV_A_DIR)/layout_spares_image.log 2>&1
 	@echo "flow: wrote $@"
+
+runs/layout_hold.png: $(HOLD_A_DIR)/8_final.odb scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(HOLD_A_DIR)/final/reggiano.def LAYOUT_WIRES=1 LAYOUT_AREA='80 0 160 135' \
+	  LAYOUT_HIGHLIGHT_CELLS=$(HOLD_A_DIR)/lms_hold_spares.txt LAYOUT_HIGHLIGHT_NETS=$(HOLD_A_DIR)/lms_hold_nets.txt \
+	  LAYOUT_IMAGE=$(abspath $@) $(VIEWER) -gui -exit scripts/layout_image.tcl > $(HOLD_A_DIR)/layout_hold_image.log 2>&1
+	@echo "flow: wrote $@"
