@@ -3,6 +3,8 @@
 FLOW_DIR ?= build/flow
 REV_A_DIR ?= build/rev_a
 ECO_DIR ?= build/eco_b
+HOLD_A_DIR ?= build/hold_a
+HOLD_B_DIR ?= build/hold_b
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
 .PHONY: all synth floorplan pdn place cts global_route route hold final gds image check-floorplan timing-by-unit timing-gap FORCE
@@ -24,7 +26,7 @@ route: $(FLOW_DIR)/7_route.odb
 hold: $(FLOW_DIR)/7_hold.odb
 final: $(FLOW_DIR)/8_final.odb $(FLOW_DIR)/8_final.spef $(FINAL_TIMING)
 gds: $(FLOW_DIR)/final/reggiano.gds
-image: runs/layout.png runs/layout_routed.png runs/layout_spares.png
+image: runs/layout.png runs/layout_routed.png runs/layout_spares.png runs/layout_hold.png
 
 # Record the content of a stage's inputs and of the settings sections it reads;
 # the stage is redone only when this record changes. A section's title is a
@@ -300,8 +302,6 @@ ci:
 # ASAP7 has one RC set, so both corners read the same parasitics.
 REVISION ?= A
 START_DEF ?= $(BASE_FLOW)/2_floorplan.def
-HOLD_A_DIR ?= build/hold_a
-HOLD_B_DIR ?= build/hold_b
 ifeq ($(REVISION),B)
 CHECKS_DIR ?= build/checks_b
 FINAL_DIR ?= $(HOLD_B_DIR)
