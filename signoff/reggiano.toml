@@ -1,6 +1,10 @@
 include = ["signoff/reggiano.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
+# The gate-level run of the longest case (long_wrap, 474,000 cycles) needs about 20 minutes on its own
+# netlist of 118,686 cells, the default time-out, when other checks share the host.
+patience = 2
+
 [vars]
 start_def = "build/rev_a/final/reggiano.def"
 layout_dir = "build/hold_a/final"
