@@ -68,6 +68,36 @@ eco-report-spares   cells added, timing before and after         any cell of rel
 ``make spare-report-fault`` takes the scan enable of one spare flop off its
 tie net in a copy of the final DEF and fails unless the report fails on it.
 
+Release 1.3 adds these, and ``spare-report`` takes the list of spares that
+each revision's change used:
+
+==================  ===========================================  ==========================================
+Target              Figure                                       Fails when
+==================  ===========================================  ==========================================
+hold-a, hold-b      MD5 of release 1.2's routed DEF of the       it differs from ``REV_A_DEF_MD5`` or
+                    revision; spares used by type, cells and     ``REV_B_DEF_MD5``, the logic spares differ
+                    fill, clock net sinks                        from the expected count, the buffers pass
+                                                                 their budget, a cell or fill cell changed,
+                                                                 routing leaves a violation, or a clock
+                                                                 net's sinks changed other than by the
+                                                                 three LMS_HOLD flops
+hold-report-a, -b   instances touched, timing per corner and     any instance is touched or timing is
+                    mode before and after                        missed
+near-limit          pins within 5% of a transition limit on the  an input cannot be read or no listed net
+                    changed and rerouted nets and their fan-out  is found in the netlist
+spare-report        used spares off their ties and driving a     a used spare is still on its ties or
+                    load, unused ones tied with outputs open;    drives nothing, or an unused one is off
+                    coverage of the unused spares                its ties; a coverage distance over the
+                                                                 bar is reported without failing
+==================  ===========================================  ==========================================
+
+``make spare-report-fault`` now also leaves the scan enable of one used
+LMS_HOLD flop on its group's tie net in a copy of the final DEF and fails
+unless the report fails on it. ``scripts/wire_by_layer.py`` gives the signal
+wire and the vias added by layer for the run record, and
+``tests/mutants/lms_hold.sh`` runs the hand-made mutants of the new RTL
+lines (``tests/mutants/README.rst``).
+
 ``make docs`` was seen to fail on the two tables that docutils rejected in
 release 1.0 (``doc/clocking.rst`` and ``doc/release_notes.rst``) before they
 were mended.

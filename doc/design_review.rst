@@ -432,7 +432,8 @@ numbered M1 to M5, and the results table below calls them 1.3-M1 to 1.3-M5.
 Every bench case named in these tables passed at the last commit that
 changed the RTL or the cases. The checks on the layout gave these results on
 the routed layouts of release 1.2, in the clean ``make signoff`` of commit
-``1f6edef`` (doc/release_notes.rst, run record 07):
+``1f6edef`` (doc/release_notes.rst, run record 07), and, for the rows of
+release 1.3, on its layouts built from commit ``5c43b43`` (run record 08):
 
 ========  ==========================================  ==================================================
 Finding   Check                                       Result
@@ -461,4 +462,18 @@ E5        ``make eco-report-a``                       139 patch cells of 139 exp
 1.2-S5    ``make spare-survey``, ``spare-report``     2,336 cells (1.86% of instances, 1.41% of cell
                                                       area); largest distance 20.24 um to a group and
                                                       24.46 um to a flop that serves the register
+1.3-M1    sign-off ``equiv``, bench ``lms_hold``;     6 of 6 items in A and B; the bench passes on RTL
+          the script's reach lines                    and both netlists; three spare flops within
+                                                      4.1, 5.6 and 7.9 um of the AXI leaf, none else
+1.3-M2    ``make spare-report``,                      78 used spares off their ties in each revision,
+          ``make spare-report-fault``                 2,258 tied; both faulty copies fail
+1.3-M3    sign-off ``frozen`` of A and B; the         base_layers, pins, pin_order, outline and V7 to
+          script's sink check                         M9 pass with an empty except list; 0 clock nets
+                                                      differ beyond the three flops
+1.3-M4    bench case ``lms_hold``                     pass; 4 anchored writes and both AXI reset
+                                                      boundaries move the result when shifted a cycle;
+                                                      22 of 22 hand mutants of the new lines killed
+1.3-M5    ``make near-limit``, sign-off               A: term_off[2]/D off the list, worst pin 117.2
+          ``electrical``                              ps of 120; B: 14 pins over 90 ps on three nets
+                                                      (run record 08), open
 ========  ==========================================  ==================================================

@@ -248,3 +248,16 @@ buffers and change B's base layers. On each revision:
    transitions and hold from the group's buffers and delay cell alone.
 4. Check the result with sign-off's ``base_layers`` kind against that
    revision's released layout, and run ``make check-scan`` on it.
+
+Release 1.3 is such a change (``eco/lms_hold.tcl``, run record 08). It
+used 78 spares of 20 groups (19 in revision B): 46 gates and flops of the AXI
+band, channel 1 and the tone band around the AXI registers, and 32 BUFx4,
+most of them on the long branches through channel 1. The three flops had to
+join the ungated AXI leaf, and only three spare flops lay within 10 um of
+it. Two lessons came out of it. The AXI registers' outputs are SDFHx1 at 60
+to 80 ps in revision B, and each micron of new branch on them added 2 to 3
+ps, so a group pitch of 12.5 um in the AXI band leaves too little margin
+against B's 90 ps for a gate that reads them. A gate put on a path from the
+core cost up to 150 ps when it stood away from the register, so the change
+uses the term switch's gates in front of the response and read data
+registers where it can.

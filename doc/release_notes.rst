@@ -1,6 +1,41 @@
 Release notes
 =============
 
+Reggiano-SIC 1.3
+----------------
+
+Release 1.3 is the design at commit ``5c43b43``. It adds one function,
+LMS_HOLD, drawn on the released layout of each revision of release 1.2 in
+metal and vias alone. Revision A is signed off; revision B misses its data
+transition limit of 90 ps on three nets and is not signed off (see
+Sign-off below).
+
+The change
+~~~~~~~~~~
+
+A new register, LMS_HOLD at 0x038 (read-write, default 0), holds the
+coupling of term t with bit t. A held term keeps cancelling with its
+coupling as it stands, while the other terms go on adapting, so software
+can freeze a term that has converged without taking it out of the estimate
+(TERM_OFF) or stopping every term (``CONTROL.lms_enable``). The bit is taken
+when the term's step is registered, in cycle c + 15 for a tone on ``rx_*``
+in cycle c. The interface gives the rule against BVALID and the outcome of
+both resets. Software written for release 1.2 never writes 0x038, so it
+sees no change except that 0x038 answers OKAY.
+
+How it was made
+~~~~~~~~~~~~~~~
+
+The specification, the model, the testbench case ``lms_hold`` and the RTL
+changed first (commit ``2256162``). ``eco/lms_hold.tcl`` then connects 78
+of release 1.2's spare cells into the same logic on each revision's own
+released layout, with no cell or fill cell added, removed, moved or
+resized, and routes the changed nets (commit ``5c43b43``). Revision B's ECO
+is not run again. The build stops unless the routed DEFs of releases 1.0,
+1.1 (revision A) and 1.2 (both revisions) have their released MD5. Run
+record 08 gives the spares used, the nets and layers changed, timing and
+transitions before and after, and the attempts.
+
 Reggiano-SIC 1.2
 ----------------
 

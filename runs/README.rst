@@ -303,3 +303,38 @@ sign-off run.
      - pass
      - 16,091
      - ``doc/release_notes.rst``
+   * - hold-tries
+     - not committed
+     - LMS hold, runs 1 to 6 and 8 to 9 of run record 08 (layout, extraction
+       and flow timing of both revisions)
+     - -124.5 to +23.1 (flow)
+     - -0.19 to 0
+     - +6.0 (flow)
+     - 0
+     - 0 router markers
+     - not read
+     - ``08_lms_hold.rst`` (2 to 41 pins over 120 ps in A, 14 to 55 over
+       90 ps in B)
+   * - hold-1.3
+     - 5c43b43
+     - LMS hold on both revisions of 1.2, run 7 of run record 08, reports,
+       project checks and views
+     - +23.1 (flow; B +19.6)
+     - 0
+     - +6.0 (flow; B +4.7)
+     - 0
+     - 0 router markers
+     - 16,085 (B 16,091)
+     - ``08_lms_hold.rst`` (B: 14 pins over 90 ps)
+   * - signoff-1.3-a-1
+     - 5c43b43
+     - full sign-off of revision A with ``--record``, beside the project's
+       checks
+     - pass (sign-off)
+     - 0
+     - pass (sign-off)
+     - 0
+     - pass
+     - not read
+     - ``doc/release_notes.rst`` (gatesim: long_wrap past its 20-minute
+       time-out; 28 passed)
