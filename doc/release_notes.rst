@@ -36,6 +36,52 @@ is not run again. The build stops unless the routed DEFs of releases 1.0,
 record 08 gives the spares used, the nets and layers changed, timing and
 transitions before and after, and the attempts.
 
+Sign-off
+~~~~~~~~
+
+The layouts of both revisions were built in a working build from commit
+``5c43b43`` (``make hold-a hold-b``, which rebuilt releases 1.0 to 1.2
+from the history and checked each released DEF hash), and signed off with
+``--record``. No clean ``make signoff`` of release 1.3 in a fresh clone
+was run.
+
+=====================  ================================  ============================
+Sign-off run           Revision A (``signoff-1.3-a-2``)  Revision B (``signoff-1.3-b``)
+=====================  ================================  ============================
+Commit                 ``5bb6103``                       ``de42a0e``
+Verdict                SIGNOFF PASS                      see below
+Checks passed          29 (``frozen`` 8 of 8)            see below
+Not applicable         antenna, rebuilt, levels,         see below
+                       faults, record
+Duration               4,292 s                           see below
+Setup, hold            +24.1 ps, +5.9 ps                 +19.6 ps, +4.7 ps (flow)
+Worst data transition  117.2 ps of 120 ps                99.6 ps of 90 ps (flow)
+Power, IR drop (VDD)   128.18 mW, 1.22%                  see below
+Cell area              16,085 um2                        16,091 um2
+=====================  ================================  ============================
+
+Revision A's ``frozen`` check compares it with release 1.2's revision A:
+base_layers (every cell and fill cell in the same place with the same
+master), pins, pin order, outline and the layers V7, M8, V8 and M9 gave 0
+changes, with 152 nets rerouted and an empty except list. ``equiv``
+proved the netlist equal to the synthesis of the 1.3 RTL (6 of 6 items), and
+``rtl`` and ``gatesim`` ran the bench with ``lms_hold`` on it. The first
+run of revision A (``signoff-1.3-a-1``, commit ``5c43b43``) passed 28
+checks and failed ``gatesim`` alone: the four runs of ``long_wrap`` gave no
+verdict within their 20-minute time-out while the project's checks shared
+the host. The configuration then took ``patience = 2``, which doubles
+every time-out and changes no limit, and the second run passed all 24
+gate-level runs. The project's checks (``make checks``: four-state reset,
+scan shift of 8 chains with 16,310 flops and 135 tied spare flops left out,
+layout figures, clock slew, port skew) passed on both revisions, as did the
+spare report and its fault target. ``make hold-report-b`` fails on
+revision B's 14 pins over 90 ps. The routed DEFs of release 1.3 have MD5
+``49baf8e03fb24ab53d335d1bb081f61e`` (revision A) and
+``628bd9e4175dee06bbcf8d3264a88989`` (revision B).
+
+``.ci/run`` in a clean clone of ``5bb6103`` with an empty HOME passed 7 of 7
+steps in 1,864 s, beside revision A's second sign-off run.
+
 Reggiano-SIC 1.2
 ----------------
 

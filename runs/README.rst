@@ -338,3 +338,14 @@ sign-off run.
      - not read
      - ``doc/release_notes.rst`` (gatesim: long_wrap past its 20-minute
        time-out; 28 passed)
+   * - signoff-1.3-a-2
+     - 5bb6103
+     - full sign-off of revision A with ``--record`` and ``patience = 2``,
+       beside ``.ci/run``
+     - +24.1 (sign-off)
+     - 0
+     - +5.9 (sign-off)
+     - 0
+     - pass
+     - 16,085
+     - ``doc/release_notes.rst`` (SIGNOFF PASS, 29 passed)

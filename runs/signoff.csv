@@ -6,13 +6,13 @@ reggiano,die_area_um2,76493.6
 reggiano,die_aspect,1.19974
 reggiano,excepted_endpoints,0
 reggiano,exceptions,2
-reggiano,hold_slack_ns,0.007393
+reggiano,hold_slack_ns,0.005949
 reggiano,period_ns,0.892857
-reggiano,power_mw,128.174
-reggiano,setup_slack_ns,0.024075
-reggiano,synth_cells,88133
-reggiano,timed_endpoints,72055
-reggiano,wire_length_um,592481
+reggiano,power_mw,128.179
+reggiano,setup_slack_ns,0.024076
+reggiano,synth_cells,88317
+reggiano,timed_endpoints,72067
+reggiano,wire_length_um,593948
 reggiano_b,bench_tone_cycles,4
 reggiano_b,cell_area_um2,16090.9
 reggiano_b,core_area_um2,73911.7
