@@ -36,6 +36,18 @@ is not run again. The build stops unless the routed DEFs of releases 1.0,
 record 08 gives the spares used, the nets and layers changed, timing and
 transitions before and after, and the attempts.
 
+Rebuilding 1.3, 1.2, 1.1 and 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Clone the repository with its history and check out ``5c43b43`` or a later
+commit for release 1.3, ``1f6edef`` for release 1.2, ``20487ff`` for
+release 1.1 or ``a76a68f`` for release 1.0, and run ``make ci`` and then
+``make signoff``. Release 1.3's build makes release 1.0 in ``build/base``,
+release 1.1's revision A in ``build/eco_a``, release 1.2's revisions in
+``build/rev_a`` and ``build/eco_b``, and release 1.3 in ``build/hold_a``
+and ``build/hold_b``, stopping at the first routed DEF that differs from
+its release.
+
 Sign-off
 ~~~~~~~~
 
