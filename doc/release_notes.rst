@@ -61,14 +61,14 @@ was run.
 Sign-off run           Revision A (``signoff-1.3-a-2``)  Revision B (``signoff-1.3-b``)
 =====================  ================================  ============================
 Commit                 ``5bb6103``                       ``de42a0e``
-Verdict                SIGNOFF PASS                      see below
-Checks passed          29 (``frozen`` 8 of 8)            see below
-Not applicable         antenna, rebuilt, levels,         see below
-                       faults, record
-Duration               4,292 s                           see below
-Setup, hold            +24.1 ps, +5.9 ps                 +19.6 ps, +4.7 ps (flow)
-Worst data transition  117.2 ps of 120 ps                99.6 ps of 90 ps (flow)
-Power, IR drop (VDD)   128.18 mW, 1.22%                  see below
+Verdict                SIGNOFF PASS                      SIGNOFF OPEN (electrical)
+Checks passed          29 (``frozen`` 8 of 8)            28 (``frozen`` 8 of 8)
+Not applicable         antenna, rebuilt, levels,         antenna, rebuilt, levels,
+                       faults, record                    faults, record
+Duration               4,292 s                           4,771 s
+Setup, hold            +24.1 ps, +5.9 ps                 +20.3 ps, +4.7 ps
+Worst data transition  117.2 ps of 120 ps                99.6 ps of 90 ps (14 pins)
+Power, IR drop (VDD)   128.18 mW, 1.22%                  128.20 mW, 1.29%
 Cell area              16,085 um2                        16,091 um2
 =====================  ================================  ============================
 
@@ -90,6 +90,14 @@ spare report and its fault target. ``make hold-report-b`` fails on
 revision B's 14 pins over 90 ps. The routed DEFs of release 1.3 have MD5
 ``49baf8e03fb24ab53d335d1bb081f61e`` (revision A) and
 ``628bd9e4175dee06bbcf8d3264a88989`` (revision B).
+
+Revision B's run gave SIGNOFF OPEN: every check passed but ``electrical``,
+whose two slew items (functional and shift mode at SS) list the 14 pins over
+90 ps that ``signoff/pending`` holds. Its ``frozen`` check against release
+1.2's revision B gave 0 changes in every kind (150 nets rerouted), ``equiv``
+6 of 6, ``rtl`` 7 of 7 and ``gatesim`` 24 of 24 with the bench case
+``lms_hold`` on its netlist, and the IR drop was 1.29% (VDD) and 1.19%
+(VSS).
 
 ``.ci/run`` in a clean clone of ``5bb6103`` with an empty HOME passed 7 of 7
 steps in 1,864 s, beside revision A's second sign-off run.

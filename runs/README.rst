@@ -349,3 +349,14 @@ sign-off run.
      - pass
      - 16,085
      - ``doc/release_notes.rst`` (SIGNOFF PASS, 29 passed)
+   * - signoff-1.3-b
+     - de42a0e
+     - full sign-off of revision B with ``--record`` and ``patience = 2``
+     - +20.3 (sign-off)
+     - 0
+     - +4.7 (sign-off, 10 ps uncertainty)
+     - 0
+     - pass
+     - 16,091
+     - ``doc/release_notes.rst`` (SIGNOFF OPEN, 28 passed, electrical open:
+       14 pins over 90 ps)

@@ -22,8 +22,8 @@ reggiano_b,excepted_endpoints,0
 reggiano_b,exceptions,2
 reggiano_b,hold_slack_ns,0.004705
 reggiano_b,period_ns,0.892857
-reggiano_b,power_mw,128.195
-reggiano_b,setup_slack_ns,0.020281
-reggiano_b,synth_cells,88133
-reggiano_b,timed_endpoints,72055
-reggiano_b,wire_length_um,592563
+reggiano_b,power_mw,128.2
+reggiano_b,setup_slack_ns,0.020265
+reggiano_b,synth_cells,88317
+reggiano_b,timed_endpoints,72067
+reggiano_b,wire_length_um,594049
