@@ -207,9 +207,11 @@ proc take_spare {master x y label {reach_um 0}} {
   if {![dict exists $unused $master] || [llength [dict get $unused $master]] == 0} {
     error "eco: no unused $master left for $label"
   }
+  global taken
   set best ""
   set best_distance 0
   foreach inst [dict get $unused $master] {
+    if {[info exists taken] && $inst in $taken} continue
     lassign [centre $inst] cell_x cell_y
     set distance [expr {abs($cell_x - $x) + abs($cell_y - $y)}]
     if {$best eq "" || $distance < $best_distance} {
@@ -239,6 +241,32 @@ proc claim_spare {inst label distance} {
   }
   lappend used_spares [list [$inst getName] $master $label [format %.1f [expr {double($distance) / $dbu}]]]
   return $inst
+}
+
+# Give a register's weak output through a spare inverter on an inverter that it already drives
+# A register output with no buffered copy that drives an inverter of size x1 or more has that inverter's
+# output as a strong copy of the other polarity. A spare inverter beside the gate that reads it restores
+# the polarity, so that the register's own net gains no pin. Otherwise the net itself is given.
+proc inverted_copy {net x y label} {
+  set source [driver $net]
+  if {![string match SDFH* [[$source getMaster] getName]]} {
+    return $net
+  }
+  set best ""
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^INVx[0-9]+_} [[$inst getMaster] getName]]} {
+      set best $inst
+    }
+  }
+  if {$best eq ""} {
+    return $net
+  }
+  set inverter [take_spare INVx1_ASAP7_75t_R $x $y $label]
+  connect_pin $inverter A [pin_net $best Y]
+  set output [net_of $label]
+  connect_pin $inverter Y $output
+  return $output
 }
 
 # Use a spare gate: connect its inputs, give its output the net of its label, and return that net
@@ -278,7 +306,11 @@ proc add_gate {master label pins {near {}} {exact {}}} {
   lassign [centre $inst] x y
   foreach {pin net} $pins {
     if {![string match lms_hold_* [$net getName]] && $net ni $exact} {
-      set net [lindex [nearest_copy $net $x $y] 0]
+      set copy [lindex [nearest_copy $net $x $y] 0]
+      if {$copy eq $net && [info exists planned($label)]} {
+        set copy [inverted_copy $net $x $y ${label}_[string tolower $pin]]
+      }
+      set net $copy
     }
     connect_pin $inst $pin $net
   }
@@ -411,17 +443,56 @@ for {set bit 0} {$bit < 12} {incr bit} {
   set read_address($bit) [register_output "u_axi_registers.read_address\\\[$bit\\\]*"]
 }
 set write_high_zeros [pin_net [find_cell term_switch_write_high_zeros] Y]
-set write_pending [pin_net [find_cell term_switch_write_pending] Y]
 set read_high_zeros [pin_net [find_cell term_switch_read_high_zeros] Y]
 set read_full [pin_net [find_cell term_switch_read_full] Y]
 set bvalid_n [register_output {u_axi_registers.s_axi_bvalid$*}]
+
+# Find the core's write_pending: both slots full and no response pending
+# It is the AND3 among the response register's loads whose other two inputs invert the outputs of the
+# two slots' full registers. Its buffered copies are strong, where the response register's own output
+# is weak and already loaded.
+proc inverts {net source} {
+  if {![has_driver $net]} {
+    return 0
+  }
+  set inst [driver $net]
+  if {![string match INV* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  return [expr {[[pin_net $inst A] getName] eq [$source getName]}]
+}
+set full_n [list [register_output {u_axi_registers.write_address_full$*}] \
+  [register_output {u_axi_registers.write_data_full$*}]]
+set core_write_pending {}
+foreach iterm [$bvalid_n getITerms] {
+  set inst [$iterm getInst]
+  if {![$iterm isInputSignal] || ![string match AND3* [[$inst getMaster] getName]]} continue
+  set others {}
+  foreach input [$inst getITerms] {
+    if {[$input isInputSignal] && [$input getSigType] ni {POWER GROUND} && [$input getId] != [$iterm getId]} {
+      lappend others [$input getNet]
+    }
+  }
+  if {[llength $others] != 2} continue
+  lassign $others first second
+  lassign $full_n address_full data_full
+  if {([inverts $first $address_full] && [inverts $second $data_full]) ||
+      ([inverts $first $data_full] && [inverts $second $address_full])} {
+    lappend core_write_pending [pin_net $inst Y]
+  }
+}
+if {[llength $core_write_pending] != 1} {
+  error "eco: found [llength $core_write_pending] gates of the core's write_pending, expected one"
+}
+set core_write_pending [lindex $core_write_pending 0]
+puts "eco: the core's write_pending is [$core_write_pending getName]"
 set rvalid_n [register_output {u_axi_registers.s_axi_rvalid$*}]
 set strobe_n [register_output {u_axi_registers.write_strobes\[0\]*}]
 
 # Plan the spares of the gates that read the registers' weak outputs
 # Each such gate takes a spare by a greedy match over all of them, cheapest pair first, with the cost the
 # largest distance to the driver of a net that it reads or of a buffered copy of it, so that no gate takes
-# a spare that a later one needs.
+# a spare that a later one needs. Other gates take no planned spare.
 set tap_gates [list \
   read_ones_high NOR2x1_ASAP7_75t_R [list $read_address(5) $read_address(4)] \
   read_pair_0 NAND2x1_ASAP7_75t_R [list $read_high_zeros $read_full] \
@@ -430,7 +501,7 @@ set tap_gates [list \
   read_triple NOR2x1_ASAP7_75t_R [list $read_address(3)] \
   write_ones_high NOR2x1_ASAP7_75t_R [list $write_address(5) $write_address(4)] \
   write_pair_0 NAND2x1_ASAP7_75t_R [list $write_high_zeros $write_address(6)] \
-  write_pair_1 NAND2x1_ASAP7_75t_R [list $write_pending $bvalid_n] \
+  write_pair_1 INVx1_ASAP7_75t_R [list $core_write_pending] \
   write_pair_2 NAND2x1_ASAP7_75t_R [list $write_address(2) $write_address(1)] \
   write_pair_3 NAND2x1_ASAP7_75t_R [list $write_address(0)] \
   write_select NOR2x1_ASAP7_75t_R [list $write_address(3)]]
@@ -455,7 +526,10 @@ foreach pair [lsort -integer -index 0 $pairs] {
 
 # Decode 0x038 from the address slots
 # Each flop gives its bit inverted: bits 5, 4 and 3 of 0x038 are one and the rest zero. The decode of bits
-# 11 to 7 and the full slots come from the term switch's gates.
+# 11 to 7 and the read slot's full flag come from the term switch's gates. A write takes the core's own
+# write_pending, inverted, in place of the slots' full flags and the response register, whose weak
+# output has no margin for a new branch. A register output that drives an inverter is read through a
+# spare inverter on it (inverted_copy), so that the register's own net gains no pin.
 set read_ones_high [add_gate NOR2x1_ASAP7_75t_R read_ones_high [list A $read_address(5) B $read_address(4)]]
 set read_pair_0 [add_gate NAND2x1_ASAP7_75t_R read_pair_0 [list A $read_high_zeros B $read_full]]
 set read_pair_1 [add_gate NAND2x1_ASAP7_75t_R read_pair_1 [list A $read_address(6) B $read_address(2)]]
@@ -463,7 +537,7 @@ set read_pair_2 [add_gate NAND2x1_ASAP7_75t_R read_pair_2 [list A $read_address(
 set read_triple [add_gate NOR2x1_ASAP7_75t_R read_triple [list A $read_pair_2 B $read_address(3)]]
 set ones_high [add_gate NOR2x1_ASAP7_75t_R write_ones_high [list A $write_address(5) B $write_address(4)]]
 set pair_0 [add_gate NAND2x1_ASAP7_75t_R write_pair_0 [list A $write_high_zeros B $write_address(6)]]
-set pair_1 [add_gate NAND2x1_ASAP7_75t_R write_pair_1 [list A $write_pending B $bvalid_n]]
+set pair_1 [add_gate INVx1_ASAP7_75t_R write_pair_1 [list A $core_write_pending]]
 set pair_2 [add_gate NAND2x1_ASAP7_75t_R write_pair_2 [list A $write_address(2) B $write_address(1)]]
 set pair_3 [add_gate NAND2x1_ASAP7_75t_R write_pair_3 [list A $write_address(0) B $ones_high]]
 set write_select [add_gate NOR2x1_ASAP7_75t_R write_select [list A [net_of write_octet_n] B $write_address(3)]]
@@ -578,7 +652,9 @@ set hold_keep [add_gate NOR2x1_ASAP7_75t_R keep [list A $write_enable B $axi_res
 
 # LMS_HOLD registers
 # Their value is taken with the AXI reset for the read data, because the read data must stay 0 while
-# the reset is registered; the tone path takes the register itself.
+# the reset is registered; the tone path takes the register itself. The read data's gate stands at its
+# register and the next value's gate at the LMS_HOLD flop, which may lie apart, so each takes the value
+# from a NOR2 of its own beside the flop, and the NOR2's weak output drives one of them.
 set used_flops {}
 for {set term 0} {$term < $terms} {incr term} {
   set flop [lindex $order $term]
@@ -588,7 +664,8 @@ for {set term 0} {$term < $terms} {incr term} {
   connect_pin $flop CLK $axi_leaf
   set held($term) [add_gate NOR2x1_ASAP7_75t_R held_$term [list A $hold_n($term) B $axi_reset] [list $flop]]
   set data($term) [add_gate INVx1_ASAP7_75t_R write_data_$term [list A [pin_net $data_register QN]]]
-  set next [add_gate AO22x1_ASAP7_75t_R next_$term [list A1 $hold_load A2 $data($term) B1 $hold_keep B2 $held($term)] [list $flop]]
+  set held_next [add_gate NOR2x1_ASAP7_75t_R held_next_$term [list A $hold_n($term) B $axi_reset] [list $flop]]
+  set next [add_gate AO22x1_ASAP7_75t_R next_$term [list A1 $hold_load A2 $data($term) B1 $hold_keep B2 $held_next] [list $flop]]
   connect_pin $flop D $next
   lappend used_flops [$flop getName]
 }

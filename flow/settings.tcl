@@ -121,9 +121,9 @@ set lms_hold_clock_reach_um 10
 set lms_hold_buffer_budget 64
 set lms_hold_expected {
   SDFHx1_ASAP7_75t_R 3
-  INVx1_ASAP7_75t_R 7
-  NAND2x1_ASAP7_75t_R 10
-  NOR2x1_ASAP7_75t_R 15
+  INVx1_ASAP7_75t_R 10
+  NAND2x1_ASAP7_75t_R 9
+  NOR2x1_ASAP7_75t_R 18
   AND2x2_ASAP7_75t_R 5
   AO22x1_ASAP7_75t_R 6
 }
