@@ -465,15 +465,16 @@ E5        ``make eco-report-a``                       139 patch cells of 139 exp
 1.3-M1    sign-off ``equiv``, bench ``lms_hold``;     6 of 6 items in A and B; the bench passes on RTL
           the script's reach lines                    and both netlists; three spare flops within
                                                       4.1, 5.6 and 7.9 um of the AXI leaf, none else
-1.3-M2    ``make spare-report``,                      78 used spares off their ties in each revision,
-          ``make spare-report-fault``                 2,258 tied; both faulty copies fail
+1.3-M2    ``make spare-report``,                      83 used spares off their ties in each revision,
+          ``make spare-report-fault``                 2,253 tied; both faulty copies fail
 1.3-M3    sign-off ``frozen`` of A and B; the         base_layers, pins, pin_order, outline and V7 to
           script's sink check                         M9 pass with an empty except list; 0 clock nets
                                                       differ beyond the three flops
 1.3-M4    bench case ``lms_hold``                     pass; 4 anchored writes and both AXI reset
                                                       boundaries move the result when shifted a cycle;
                                                       22 of 22 hand mutants of the new lines killed
-1.3-M5    ``make near-limit``, sign-off               A: term_off[2]/D off the list, worst pin 117.2
-          ``electrical``                              ps of 120; B: 14 pins over 90 ps on three nets
-                                                      (run record 08), open
+1.3-M5    ``make near-limit``, sign-off               A: term_off[2]/D off the list, worst pin 117.1
+          ``electrical``                              ps of 120; B: 0 pins over 90 ps, worst 88.7 ps
+                                                      (the first layout's 14 pins over closed by the
+                                                      script of ``605821a``, run record 08)
 ========  ==========================================  ==================================================

@@ -250,14 +250,17 @@ buffers and change B's base layers. On each revision:
    revision's released layout, and run ``make check-scan`` on it.
 
 Release 1.3 is such a change (``eco/lms_hold.tcl``, run record 08). It
-used 78 spares of 20 groups (19 in revision B): 46 gates and flops of the AXI
+used 83 spares of 20 groups (19 in revision B): 51 gates and flops of the AXI
 band, channel 1 and the tone band around the AXI registers, and 32 BUFx4,
 most of them on the long branches through channel 1. The three flops had to
 join the ungated AXI leaf, and only three spare flops lay within 10 um of
-it. Two lessons came out of it. The AXI registers' outputs are SDFHx1 at 60
-to 80 ps in revision B, and each micron of new branch on them added 2 to 3
-ps, so a group pitch of 12.5 um in the AXI band leaves too little margin
-against B's 90 ps for a gate that reads them. A gate put on a path from the
+it. Two lessons came out of it. The AXI registers' outputs are SDFHx1 at 55
+to 80 ps in revision B, and each new branch of 5 to 10 um on them added 20
+to 30 ps, so a group pitch of 12.5 um in the AXI band leaves too little
+margin against B's 90 ps for a gate that reads them: the change reads two
+of them through copies that the core already has (``write_pending``'s
+BUFx3 and an INVx3), each behind a spare inverter, and keeps 1.3 ps at the
+worst of the others. A gate put on a path from the
 core cost up to 150 ps when it stood away from the register, so the change
 uses the term switch's gates in front of the response and read data
 registers where it can.

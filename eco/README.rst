@@ -134,19 +134,24 @@ Stage         Script                        What it does
 The script is run on each revision with that revision's constraints and
 its own extracted parasitics. It finds by query the AXI address, write
 data, strobe, response and read data registers, the term switch's decode
-gates that it reuses, the AXI reset and its buffered copies, and the three
-step-valid registers of the tone equalizer, and then:
+gates that it reuses, the core's own ``write_pending`` gate (the AND3 that
+reads the response register and both full flags through inverters), the
+AXI reset and its buffered copies, and the three step-valid registers of
+the tone equalizer, and then:
 
 1. gives every TERM_OFF register input within 5% of the data transition
    limit a spare BUFx4 beside its driver (revision A's term_off[2]/D at
    120.0 ps),
 2. plans the spares of the gates that read the registers' outputs by a
    greedy match over all of them, so that each stands near the nets it
-   reads,
+   reads; such a gate reads a buffered copy of a register's output where
+   there is one, or else a spare inverter on an inverter that the register
+   already drives, so that the register's weak output gains no pin,
 3. decodes 0x038 on both address slots, answers OKAY to it through the
    term switch's response gates, returns LMS_HOLD on the read data through
    an AO22 beside each read data register, and builds the three LMS_HOLD
-   registers with their load, keep and data gates,
+   registers with their load, keep and data gates and two NOR2s of the held
+   value beside each, one for the read data and one for the next value,
 4. takes the three spare flops within reach of the ungated AXI clock leaf
    of CONTROL and TERM_OFF, and stops if fewer than three are in reach,
    joins them to that leaf and stitches each into the scan chain just ahead
