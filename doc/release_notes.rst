@@ -4,11 +4,10 @@ Release notes
 Reggiano-SIC 1.3
 ----------------
 
-Release 1.3 is the design at commit ``5c43b43``. It adds one function,
-LMS_HOLD, drawn on the released layout of each revision of release 1.2 in
-metal and vias alone. Revision A is signed off; revision B misses its data
-transition limit of 90 ps on three nets and is not signed off (see
-Sign-off below).
+Release 1.3 is the design at commit ``19662b8``, whose layouts the script
+of commit ``605821a`` draws. It adds one function, LMS_HOLD, drawn on the
+released layout of each revision of release 1.2 in metal and vias alone.
+Both revisions are signed off (see Sign-off below).
 
 The change
 ~~~~~~~~~~
@@ -27,19 +26,27 @@ How it was made
 ~~~~~~~~~~~~~~~
 
 The specification, the model, the testbench case ``lms_hold`` and the RTL
-changed first (commit ``2256162``). ``eco/lms_hold.tcl`` then connects 78
+changed first (commit ``2256162``). ``eco/lms_hold.tcl`` then connects 83
 of release 1.2's spare cells into the same logic on each revision's own
 released layout, with no cell or fill cell added, removed, moved or
-resized, and routes the changed nets (commit ``5c43b43``). Revision B's ECO
-is not run again. The build stops unless the routed DEFs of releases 1.0,
-1.1 (revision A) and 1.2 (both revisions) have their released MD5. Run
-record 08 gives the spares used, the nets and layers changed, timing and
-transitions before and after, and the attempts.
+resized, and routes the changed nets (commit ``5c43b43``, revised in
+``605821a``). Revision B's ECO is not run again. The build stops unless the
+routed DEFs of releases 1.0, 1.1 (revision A) and 1.2 (both revisions) have
+their released MD5. Run record 08 gives the spares used, the nets and
+layers changed, timing and transitions before and after, and the attempts.
+
+The first script (``5c43b43``) left revision B 14 pins over its 90 ps data
+transition limit on three nets. Commit ``605821a`` reads the core's own
+``write_pending`` in place of the response register's weak output, reads
+address bit 4 of both slots through a spare inverter on the inverter that
+its register already drives, and gives each term a second NOR2 of its held
+value, so that no NOR2x1 drives two gates far apart. That takes three more
+INVx1 and three more NOR2x1 and one NAND2x1 fewer.
 
 Rebuilding 1.3, 1.2, 1.1 and 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Clone the repository with its history and check out ``5c43b43`` or a later
+Clone the repository with its history and check out ``19662b8`` or a later
 commit for release 1.3, ``1f6edef`` for release 1.2, ``20487ff`` for
 release 1.1 or ``a76a68f`` for release 1.0, and run ``make ci`` and then
 ``make signoff``. Release 1.3's build makes release 1.0 in ``build/base``,
@@ -51,56 +58,55 @@ its release.
 Sign-off
 ~~~~~~~~
 
-The layouts of both revisions were built in a working build from commit
-``5c43b43`` (``make hold-a hold-b``, which rebuilt releases 1.0 to 1.2
-from the history and checked each released DEF hash), and signed off with
-``--record``. No clean ``make signoff`` of release 1.3 in a fresh clone
-was run.
+Both revisions were built from a fresh clone of commit ``19662b8``, placed
+beside the lock, with an empty build folder, by ``make signoff
+SIGNOFF_FLAGS=--record``, which passed all 21 of its steps in 210
+minutes on 15 cores. The figures of the two sign-off runs stand in
+``runs/signoff.csv``.
 
-=====================  ================================  ============================
-Sign-off run           Revision A (``signoff-1.3-a-2``)  Revision B (``signoff-1.3-b``)
-=====================  ================================  ============================
-Commit                 ``5bb6103``                       ``de42a0e``
-Verdict                SIGNOFF PASS                      SIGNOFF OPEN (electrical)
-Checks passed          29 (``frozen`` 8 of 8)            28 (``frozen`` 8 of 8)
-Not applicable         antenna, rebuilt, levels,         antenna, rebuilt, levels,
-                       faults, record                    faults, record
-Duration               4,292 s                           4,771 s
-Setup, hold            +24.1 ps, +5.9 ps                 +20.3 ps, +4.7 ps
-Worst data transition  117.2 ps of 120 ps                99.6 ps of 90 ps (14 pins)
-Power, IR drop (VDD)   128.18 mW, 1.22%                  128.20 mW, 1.29%
-Cell area              16,085 um2                        16,091 um2
-=====================  ================================  ============================
+=====================  ============================  ============================
+Sign-off run           Revision A (``signoff-a``)    Revision B (``signoff-b``)
+=====================  ============================  ============================
+Verdict                SIGNOFF PASS                  SIGNOFF PASS
+Checks passed          29 (``frozen`` 8 of 8)        29 (``frozen`` 8 of 8)
+Not applicable         antenna, rebuilt, levels,     antenna, rebuilt, levels,
+                       faults, record                faults, record
+Duration               4,569 s                       3,635 s
+Setup, hold            +24.1 ps, +5.9 ps             +20.4 ps, +4.7 ps
+Worst data transition  117.1 ps of 120 ps            88.7 ps of 90 ps
+Power, IR drop (VDD)   128.18 mW, 1.22%              128.20 mW, 1.29%
+Cell area              16,085 um2                    16,091 um2
+=====================  ============================  ============================
 
-Revision A's ``frozen`` check compares it with release 1.2's revision A:
-base_layers (every cell and fill cell in the same place with the same
-master), pins, pin order, outline and the layers V7, M8, V8 and M9 gave 0
-changes, with 152 nets rerouted and an empty except list. ``equiv``
-proved the netlist equal to the synthesis of the 1.3 RTL (6 of 6 items), and
-``rtl`` and ``gatesim`` ran the bench with ``lms_hold`` on it. The first
-run of revision A (``signoff-1.3-a-1``, commit ``5c43b43``) passed 28
-checks and failed ``gatesim`` alone: the four runs of ``long_wrap`` gave no
-verdict within their 20-minute time-out while the project's checks shared
-the host. The configuration then took ``patience = 2``, which doubles
-every time-out and changes no limit, and the second run passed all 24
-gate-level runs. The project's checks (``make checks``: four-state reset,
-scan shift of 8 chains with 16,310 flops and 135 tied spare flops left out,
-layout figures, clock slew, port skew) passed on both revisions, as did the
-spare report and its fault target. ``make hold-report-b`` fails on
-revision B's 14 pins over 90 ps. The routed DEFs of release 1.3 have MD5
-``49baf8e03fb24ab53d335d1bb081f61e`` (revision A) and
-``628bd9e4175dee06bbcf8d3264a88989`` (revision B).
+Each revision's ``frozen`` check compares it with release 1.2's layout of
+the same revision: base_layers (every cell and fill cell in the same place
+with the same master), pins, pin order, outline and the layers V7, M8, V8
+and M9 gave 0 changes, with an empty except list (155 nets rerouted in
+revision A, 153 in B). ``equiv`` proved each netlist equal to the
+synthesis of the 1.3 RTL (6 of 6 items), ``rtl`` passed 7 of 7 items, and
+``gatesim`` passed all 24 runs of the bench, the case ``lms_hold`` among
+them, on the synthesized and the final netlist. ``lock`` found the locked
+file unchanged. The IR drop was 1.22% (VDD) and 1.11% (VSS) in revision A
+and 1.29% and 1.19% in B. The project's checks (``make checks`` and ``make
+checks-b``: four-state reset, scan shift of 8 chains with 16,310 flops and
+135 tied spare flops left out, layout figures, clock slew, port skew), the
+ECO reports of every release, ``make hold-report-a``, ``make
+hold-report-b``, ``make near-limit``, the spare report and its fault target
+passed. The routed DEFs of release 1.3 have MD5
+``a54a5349ed4a773433c5b92dde855c57`` (revision A) and
+``fe5b4eca489f816a8d7dafc1813ac35e`` (revision B).
 
-Revision B's run gave SIGNOFF OPEN: every check passed but ``electrical``,
-whose two slew items (functional and shift mode at SS) list the 14 pins over
-90 ps that ``signoff/pending`` holds. Its ``frozen`` check against release
-1.2's revision B gave 0 changes in every kind (150 nets rerouted), ``equiv``
-6 of 6, ``rtl`` 7 of 7 and ``gatesim`` 24 of 24 with the bench case
-``lms_hold`` on its netlist, and the IR drop was 1.29% (VDD) and 1.19%
-(VSS).
+The earlier layouts of release 1.3, from commit ``5c43b43``, were signed off
+from a working build: revision A passed (``signoff-1.3-a-2``, 29 checks)
+after a first run whose ``gatesim`` timed out on a busy host, and the
+configuration took ``patience = 2``, which doubles every time-out and
+changes no limit; revision B gave SIGNOFF OPEN (``signoff-1.3-b``) with
+``electrical`` open on the 14 pins over 90 ps. ``runs/signoff.csv`` now
+holds the figures of the clean run; the earlier ones stand in its history.
 
-``.ci/run`` in a clean clone of ``5bb6103`` with an empty HOME passed 7 of 7
-steps in 1,864 s, beside revision A's second sign-off run.
+``.ci/run`` in a clean clone of ``9ad9d97`` (``19662b8`` and documents)
+with an empty HOME passed 7 of 7 steps in 2,164 s, beside revision A's
+sign-off run. The ``--release`` runs of release 1.3 have not been made.
 
 Reggiano-SIC 1.2
 ----------------

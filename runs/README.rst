@@ -360,3 +360,38 @@ sign-off run.
      - 16,091
      - ``doc/release_notes.rst`` (SIGNOFF OPEN, 28 passed, electrical open:
        14 pins over 90 ps)
+   * - hold-tries-2
+     - not committed
+     - LMS hold, runs 10 and 11 of run record 08 (layout, extraction and
+       flow timing of both revisions)
+     - +23.1 (flow; B +19.7)
+     - 0
+     - +6.0 (flow; B +4.7)
+     - 0
+     - 0 router markers
+     - not read
+     - ``08_lms_hold.rst`` (B: 3 pins over 90 ps in run 10, 0 in run 11)
+   * - hold-1.3-2
+     - 605821a
+     - LMS hold on both revisions of 1.2, run 11 of run record 08, reports
+       in the working build, and ``signoff run --only equiv,electrical`` of
+       revision B
+     - +23.1 (flow; B +19.7)
+     - 0
+     - +6.0 (flow; B +4.7)
+     - 0
+     - 0 router markers
+     - 16,085 (B 16,091)
+     - ``08_lms_hold.rst`` (B: worst 88.7 ps; electrical failed only on the
+       stale pending row, then removed)
+   * - record-1.3-a, record-1.3-b
+     - 19662b8
+     - ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone beside the
+       lock, 21 of 21 steps in 210 minutes (``signoff-a``, ``signoff-b``)
+     - +24.1 (sign-off; B +20.4)
+     - 0
+     - +5.9 (sign-off; B +4.7, 10 ps uncertainty)
+     - 0
+     - pass
+     - 16,085 (B 16,091)
+     - ``doc/release_notes.rst`` (SIGNOFF PASS in both, 29 passed each)

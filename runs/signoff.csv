@@ -6,13 +6,13 @@ reggiano,die_area_um2,76493.6
 reggiano,die_aspect,1.19974
 reggiano,excepted_endpoints,0
 reggiano,exceptions,2
-reggiano,hold_slack_ns,0.005949
+reggiano,hold_slack_ns,0.005947
 reggiano,period_ns,0.892857
 reggiano,power_mw,128.179
 reggiano,setup_slack_ns,0.024076
 reggiano,synth_cells,88317
 reggiano,timed_endpoints,72067
-reggiano,wire_length_um,593948
+reggiano,wire_length_um,593925
 reggiano_b,bench_tone_cycles,4
 reggiano_b,cell_area_um2,16090.9
 reggiano_b,core_area_um2,73911.7
@@ -23,7 +23,7 @@ reggiano_b,exceptions,2
 reggiano_b,hold_slack_ns,0.004705
 reggiano_b,period_ns,0.892857
 reggiano_b,power_mw,128.2
-reggiano_b,setup_slack_ns,0.020265
+reggiano_b,setup_slack_ns,0.020365
 reggiano_b,synth_cells,88317
 reggiano_b,timed_endpoints,72067
-reggiano_b,wire_length_um,594049
+reggiano_b,wire_length_um,594026
