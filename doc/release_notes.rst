@@ -106,7 +106,19 @@ holds the figures of the clean run; the earlier ones stand in its history.
 
 ``.ci/run`` in a clean clone of ``9ad9d97`` (``19662b8`` and documents)
 with an empty HOME passed 7 of 7 steps in 2,164 s, beside revision A's
-sign-off run. The ``--release`` runs of release 1.3 have not been made.
+sign-off run.
+
+The release runs followed on the same build, after commit ``16763b7`` had
+added ``runs/signoff.csv`` and documents, with the lock beside the clone.
+``make signoff-b SIGNOFF_FLAGS=--release`` took 3,780 s::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  frozen       8 of 8 items passed, 740 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS reggiano_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Revision A's release run (``make signoff-a SIGNOFF_FLAGS=--release``) was
+started next and is not recorded here yet.
 
 Reggiano-SIC 1.2
 ----------------

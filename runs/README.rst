@@ -395,3 +395,13 @@ sign-off run.
      - pass
      - 16,085 (B 16,091)
      - ``doc/release_notes.rst`` (SIGNOFF PASS in both, 29 passed each)
+   * - release-1.3-b
+     - 16763b7
+     - sign-off with release bars on the build of record-1.3-b
+     - +20.4 (sign-off)
+     - 0
+     - +4.7 (sign-off, 10 ps uncertainty)
+     - 0
+     - pass
+     - 16,091
+     - ``doc/release_notes.rst`` (SIGNOFF PASS, 30 passed)
