@@ -117,8 +117,12 @@ added ``runs/signoff.csv`` and documents, with the lock beside the clone.
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS reggiano_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-Revision A's release run (``make signoff-a SIGNOFF_FLAGS=--release``) was
-started next and is not recorded here yet.
+``make signoff-a SIGNOFF_FLAGS=--release`` followed and took 4,048 s::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  frozen       8 of 8 items passed, 856 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS reggiano: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Reggiano-SIC 1.2
 ----------------

@@ -405,3 +405,13 @@ sign-off run.
      - pass
      - 16,091
      - ``doc/release_notes.rst`` (SIGNOFF PASS, 30 passed)
+   * - release-1.3-a
+     - 16763b7
+     - sign-off with release bars on the build of record-1.3-a
+     - +24.1 (sign-off)
+     - 0
+     - +5.9 (sign-off)
+     - 0
+     - pass
+     - 16,085
+     - ``doc/release_notes.rst`` (SIGNOFF PASS, 30 passed)
