@@ -18,27 +18,21 @@ $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.inputs
 
 $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.inputs
 	@echo "flow: $*"
-	@RESULTS_DIR=$(FLOW_DIR) $(LAYOUT) -threads $(THREADS) -exit flow/$(subst $(firstword $(subst _, ,$*))_,,$*).tcl > $(FLOW_DIR)/$*.log 2>&1 || { tail -20 $(FLOW_DIR)/$*.log; exit 1; }
+	@RESULTS_DIR=$(FLOW_DIR) LAYOUT_TOOL=$(LAYOUT) $(LAYOUT) -threads $(THREADS) -exit flow/$(subst $(firstword $(subst _, ,$*))_,,$*).tcl > $(FLOW_DIR)/$*.log 2>&1 || { tail -20 $(FLOW_DIR)/$*.log; exit 1; }
 	$(call check_names,$(FLOW_DIR)/$*.log)
 	@grep -E '^flow:|^worst slack|^tns|Design area' $(FLOW_DIR)/$*.log
 
-runs/layout.png: $(REV_A_DIR)/3_spares.def scripts/layout_image.tcl
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_IMAGE=$(abspath $@) \
-	  $(VIEWER) -gui -exit scripts/layout_image.tcl > $(REV_A_DIR)/layout_image.log 2>&1
+runs/layout.png: $(FLOW_DIR)/7_spares.odb scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_DIR)/7_spares.def LAYOUT_IMAGE=$(abspath $@) \
+	  $(VIEWER) -gui -exit scripts/layout_image.tcl > $(FLOW_DIR)/layout_image.log 2>&1
 	@echo "flow: wrote $@"
 
-runs/layout_routed.png: $(REV_A_DIR)/final/reggiano.def scripts/layout_image.tcl
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_WIRES=1 LAYOUT_IMAGE=$(abspath $@) \
-	  $(VIEWER) -gui -exit scripts/layout_image.tcl > $(REV_A_DIR)/layout_routed_image.log 2>&1
+runs/layout_routed.png: $(FLOW_DIR)/8_final.odb scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_DIR)/final/reggiano.def LAYOUT_WIRES=1 LAYOUT_IMAGE=$(abspath $@) \
+	  $(VIEWER) -gui -exit scripts/layout_image.tcl > $(FLOW_DIR)/layout_routed_image.log 2>&1
 	@echo "flow: wrote $@"
 
-runs/layout_spares.png: $(REV_A_DIR)/3_spares.def scripts/layout_image.tcl
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_HIGHLIGHT='spare_*' LAYOUT_IMAGE=$(abspath $@) \
-	  $(VIEWER) -gui -exit scripts/layout_image.tcl > $(REV_A_DIR)/layout_spares_image.log 2>&1
-	@echo "flow: wrote $@"
-
-runs/layout_hold.png: $(HOLD_A_DIR)/8_final.odb scripts/layout_image.tcl
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(HOLD_A_DIR)/final/reggiano.def LAYOUT_WIRES=1 LAYOUT_AREA='80 0 160 135' \
-	  LAYOUT_HIGHLIGHT_CELLS=$(HOLD_A_DIR)/lms_hold_spares.txt LAYOUT_HIGHLIGHT_NETS=$(HOLD_A_DIR)/lms_hold_nets.txt \
-	  LAYOUT_IMAGE=$(abspath $@) $(VIEWER) -gui -exit scripts/layout_image.tcl > $(HOLD_A_DIR)/layout_hold_image.log 2>&1
+runs/layout_spares.png: $(FLOW_DIR)/7_spares.odb scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_DIR)/7_spares.def LAYOUT_HIGHLIGHT='spare_*' LAYOUT_IMAGE=$(abspath $@) \
+	  $(VIEWER) -gui -exit scripts/layout_image.tcl > $(FLOW_DIR)/layout_spares_image.log 2>&1
 	@echo "flow: wrote $@"
