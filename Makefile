@@ -1,14 +1,11 @@
 # Reggiano-SIC build
 
 FLOW_DIR ?= build/flow
-REV_A_DIR ?= build/rev_a
 ECO_DIR ?= build/eco_b
-HOLD_A_DIR ?= build/hold_a
-HOLD_B_DIR ?= build/hold_b
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
-.PHONY: all synth floorplan pdn place cts global_route route hold final gds image check-floorplan timing-by-unit timing-gap FORCE
-all: eco-a
+.PHONY: all synth floorplan pdn place cts global_route route hold spares final layout gds image check-floorplan timing-by-unit timing-gap FORCE
+all: layout eco-b
 FORCE:
 .DELETE_ON_ERROR:
 
@@ -24,9 +21,11 @@ cts: $(FLOW_DIR)/5_cts.odb
 global_route: $(FLOW_DIR)/6_global_route.odb
 route: $(FLOW_DIR)/7_route.odb
 hold: $(FLOW_DIR)/7_hold.odb
+spares: $(FLOW_DIR)/7_spares.odb
 final: $(FLOW_DIR)/8_final.odb $(FLOW_DIR)/8_final.spef $(FINAL_TIMING)
 gds: $(FLOW_DIR)/final/reggiano.gds
-image: runs/layout.png runs/layout_routed.png runs/layout_spares.png runs/layout_hold.png
+layout: final gds
+image: runs/layout.png runs/layout_routed.png runs/layout_spares.png
 
 # Record the content of a stage's inputs and of the settings sections it reads;
 # the stage is redone only when this record changes. A section's title is a
@@ -43,22 +42,25 @@ LAYOUT_INPUTS := flow/common.tcl constraints/func.sdc
 
 $(FLOW_DIR)/1_synth.inputs: $(RTL_FILES) tools/synth.tcl constraints/func.sdc FORCE
 	$(call inputs_record)
-$(FLOW_DIR)/2_floorplan.inputs: $(FLOW_DIR)/1_synth.v flow/floorplan.tcl $(LAYOUT_INPUTS) FORCE
+$(FLOW_DIR)/2_floorplan.inputs: $(FLOW_DIR)/1_synth.v flow/floorplan.tcl flow/pins.tcl $(LAYOUT_INPUTS) FORCE
 	$(call inputs_record,Platform Layers Floorplan Scan)
 $(FLOW_DIR)/3_pdn.inputs: $(FLOW_DIR)/2_floorplan.odb flow/pdn.tcl $(LAYOUT_INPUTS) FORCE
 	$(call inputs_record,Platform Layers Floorplan Power_grid)
 $(FLOW_DIR)/4_place.inputs: $(FLOW_DIR)/3_pdn.odb flow/place.tcl $(LAYOUT_INPUTS) FORCE
-	$(call inputs_record,Platform Layers Scan Placement)
+	$(call inputs_record,Platform Layers Scan Placement Timing_repair)
 $(FLOW_DIR)/5_cts.inputs: $(FLOW_DIR)/4_place.odb flow/cts.tcl $(LAYOUT_INPUTS) FORCE
 	$(call inputs_record,Platform Layers Floorplan Scan Clock_tree Timing_repair)
 $(FLOW_DIR)/6_global_route.inputs: $(FLOW_DIR)/5_cts.odb flow/global_route.tcl $(LAYOUT_INPUTS) FORCE
 	$(call inputs_record,Platform Layers Scan Timing_repair Routing)
 $(FLOW_DIR)/7_route.inputs: $(FLOW_DIR)/6_global_route.odb flow/route.tcl $(LAYOUT_INPUTS) FORCE
 	$(call inputs_record,Platform Layers Routing)
-$(FLOW_DIR)/7_hold.inputs: $(FLOW_DIR)/7_route.odb $(FLOW_DIR)/7_route.spef flow/hold.tcl $(LAYOUT_INPUTS) FORCE
+$(FLOW_DIR)/7_hold.inputs: $(FLOW_DIR)/7_route.odb $(FLOW_DIR)/7_route.spef flow/hold.tcl scripts/extract_spef.tcl $(LAYOUT_INPUTS) FORCE
 	$(call inputs_record,Platform Layers Scan Timing_repair Routing)
-$(FLOW_DIR)/8_final.inputs: $(FLOW_DIR)/7_hold.odb flow/final.tcl $(LAYOUT_INPUTS) FORCE
+$(FLOW_DIR)/7_spares.inputs: $(FLOW_DIR)/7_hold.odb flow/spares.tcl $(LAYOUT_INPUTS) FORCE
+	$(call inputs_record,Platform Layers Floorplan Routing Spares)
+$(FLOW_DIR)/8_final.inputs: $(FLOW_DIR)/7_spares.odb flow/final.tcl $(LAYOUT_INPUTS) FORCE
 	$(call inputs_record,Platform Layers Fill)
+
 
 # Parasitics of the routed layout, extracted as sign-off extracts them
 $(FLOW_DIR)/%.spef: $(FLOW_DIR)/%.odb scripts/extract_spef.tcl
@@ -84,10 +86,10 @@ $(FLOW_DIR)/final/reggiano.gds: $(FLOW_DIR)/8_final.odb scripts/merge_gds.py
 	klayout -zz -r scripts/merge_gds.py -rd def_file=$(FLOW_DIR)/final/reggiano.def -rd gds_file=$@ > $(FLOW_DIR)/8_merge.log 2>&1 || { tail -20 $(FLOW_DIR)/8_merge.log; exit 1; }
 	@grep '^merge: wrote' $(FLOW_DIR)/8_merge.log
 
-# Release 1.0 base
-# Revision A of release 1.1 is a functional ECO on release 1.0's routed layout. The base is
-# built by release 1.0's own Makefile and scripts, taken from the repository's history into a
-# folder of its own, and a routed DEF that differs from release 1.0's stops the build.
+# Release 1.0
+# Release 1.0's final layout is the start of revision A's frozen table, and its floorplan holds the
+# pin places. It is built by release 1.0's own Makefile and scripts, taken from the repository's
+# history into a folder of its own, and a routed DEF that differs from release 1.0's stops the build.
 BASE_COMMIT := a76a68f5b855c3392ef86e05dfd0d4c7fffa6221
 BASE_DEF_MD5 := cdc24692fea1d824e917c1b20fc84172
 BASE_DIR ?= build/base
@@ -115,145 +117,33 @@ $(BASE_DIR)/base.md5: $(BASE_SOURCE)/commit.txt FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 	@echo "base: routed DEF equal to release 1.0's (MD5 $(BASE_DEF_MD5))"
 
-# Release 1.1's revision A: the term switch on the base
-# The patch adds the switch's cells and routes them; the repair then times the routed wires,
-# extracted as sign-off extracts them, and fill completes the layout. Its routed DEF must equal
-# release 1.1's, and its database before fill is the start of release 1.2.
-SWITCH_DIR ?= build/eco_a
-SWITCH_DEF_MD5 := f28a94ae1fc56233ce3429b30f890176
 
-.PHONY: eco-a term-switch eco-report-a eco-report-spares eco-survey spare-survey spare-report spare-report-fault
-term-switch: $(SWITCH_DIR)/release.md5
+# Spare cells
+# Survey the free gaps of the routed layout before the spares, report the spares' coverage, and count them
+# in both revisions
+.PHONY: spare-survey spare-report spare-report-fault
+spare-survey: $(FLOW_DIR)/7_hold.odb scripts/spare_report.py
+	python3 scripts/spare_report.py survey --def $(FLOW_DIR)/7_hold.def --out $(FLOW_DIR)/spare_survey.txt
 
-$(SWITCH_DIR)/1_patch.inputs: $(BASE_DIR)/base.md5 eco/term_switch.tcl $(LAYOUT_INPUTS) FORCE
-	$(call inputs_record,Platform Layers Scan Routing)
-$(SWITCH_DIR)/2_repair.inputs: $(SWITCH_DIR)/1_patch.spef eco/routed_repair.tcl $(LAYOUT_INPUTS) FORCE
-	$(call inputs_record,Platform Layers Scan Timing_repair Routing)
-$(SWITCH_DIR)/8_final.inputs: $(SWITCH_DIR)/2_repair.odb flow/final.tcl $(LAYOUT_INPUTS) FORCE
-	$(call inputs_record,Platform Layers Fill)
+spare-report: $(FLOW_DIR)/8_final.odb $(ECO_DIR)/reggiano_b.odb scripts/spare_report.py
+	python3 scripts/spare_report.py count --def $(FLOW_DIR)/final/reggiano.def --def $(ECO_DIR)/reggiano_b.def
+	python3 scripts/spare_report.py coverage --def $(FLOW_DIR)/final/reggiano.def --out $(FLOW_DIR)/spare_coverage.txt
+	python3 scripts/spare_report.py coverage --def $(ECO_DIR)/reggiano_b.def --out $(ECO_DIR)/spare_coverage.txt
 
-$(SWITCH_DIR)/1_patch.odb: $(SWITCH_DIR)/1_patch.inputs
-	@echo "eco: term switch on release 1.0"
-	@RESULTS_DIR=$(SWITCH_DIR) ECO_START=$(BASE_FLOW)/7_hold.odb ECO_SPEF=$(BASE_FLOW)/8_final.spef \
-	  $(LAYOUT) -threads $(THREADS) -exit eco/term_switch.tcl > $(SWITCH_DIR)/1_patch.log 2>&1 || { tail -20 $(SWITCH_DIR)/1_patch.log; exit 1; }
-	$(call check_names,$(SWITCH_DIR)/1_patch.log)
-	@grep '^eco:' $(SWITCH_DIR)/1_patch.log
-
-$(SWITCH_DIR)/2_repair.odb: $(SWITCH_DIR)/2_repair.inputs
-	@RESULTS_DIR=$(SWITCH_DIR) $(LAYOUT) -threads $(THREADS) -exit eco/routed_repair.tcl > $(SWITCH_DIR)/2_repair.log 2>&1 || { tail -20 $(SWITCH_DIR)/2_repair.log; exit 1; }
-	$(call check_names,$(SWITCH_DIR)/2_repair.log)
-	@grep '^eco:' $(SWITCH_DIR)/2_repair.log
-
-# Check the routed DEF against release 1.1's; the record changes only when the layout does
-$(SWITCH_DIR)/release.md5: $(SWITCH_DIR)/8_final.odb
-	@md5sum $(SWITCH_DIR)/final/reggiano.def | cut -d' ' -f1 > $@.new
-	@if [ "$$(cat $@.new)" != $(SWITCH_DEF_MD5) ]; then echo "eco: FAIL, the term switch's routed DEF has MD5 $$(cat $@.new), release 1.1 has $(SWITCH_DEF_MD5)"; rm -f $@.new; exit 1; fi
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-	@echo "eco: routed DEF equal to release 1.1's revision A (MD5 $(SWITCH_DEF_MD5))"
-
-# Revision A: spare cells on release 1.1's revision A before fill
-# The spare script writes the database before fill, which is also the start of revision B.
-REV_A_TIMING := $(foreach mode,func shift,$(foreach corner,slow fast,$(REV_A_DIR)/timing/$(mode)_$(corner).txt))
-eco-a: $(REV_A_DIR)/final/reggiano.gds $(REV_A_DIR)/8_final.spef $(REV_A_TIMING)
-
-$(REV_A_DIR)/3_spares.inputs: $(SWITCH_DIR)/release.md5 eco/spare_cells.tcl $(LAYOUT_INPUTS) FORCE
-	$(call inputs_record,Platform Layers Floorplan Routing Spares)
-$(REV_A_DIR)/8_final.inputs: $(REV_A_DIR)/3_spares.odb flow/final.tcl $(LAYOUT_INPUTS) FORCE
-	$(call inputs_record,Platform Layers Fill)
-
-$(REV_A_DIR)/3_spares.odb: $(REV_A_DIR)/3_spares.inputs
-	@RESULTS_DIR=$(REV_A_DIR) ECO_START=$(SWITCH_DIR)/2_repair.odb \
-	  $(LAYOUT) -threads $(THREADS) -exit eco/spare_cells.tcl > $(REV_A_DIR)/3_spares.log 2>&1 || { tail -20 $(REV_A_DIR)/3_spares.log; exit 1; }
-	$(call check_names,$(REV_A_DIR)/3_spares.log)
-	@grep '^eco:' $(REV_A_DIR)/3_spares.log
-
-# Fill of a layout
-# Arguments: folder, stage before fill
-define finished_layout
-$(1)/8_final.odb: $(1)/8_final.inputs
-	@RESULTS_DIR=$(1) FINAL_START=$(2) $$(LAYOUT) -threads $$(THREADS) -exit flow/final.tcl > $(1)/8_final.log 2>&1 || { tail -20 $(1)/8_final.log; exit 1; }
-	$$(call check_names,$(1)/8_final.log)
-	@grep -E '^flow:|Design area' $(1)/8_final.log
-endef
-
-# Parasitics, timing in each mode and GDS of a finished layout
-# Arguments: folder, suffix of the revision's constraints (empty for revision A, _b for B)
-define layout_results
-$(1)/%.spef: $(1)/%.odb scripts/extract_spef.tcl
-	@echo "eco: extracting $$(notdir $(1)) $$*"
-	@EXTRACT_DEF=$(1)/$$*.def EXTRACT_SPEF=$$@ openroad -no_init -threads $$(THREADS) -exit scripts/extract_spef.tcl > $(1)/$$*_spef.log 2>&1 || { tail -20 $(1)/$$*_spef.log; exit 1; }
-
-$(1)/timing/%.txt: $(1)/8_final.spef scripts/layout_timing.tcl constraints/func$(2).sdc constraints/shift$(2).sdc constraints/func.sdc constraints/shift.sdc
-	@mkdir -p $$(@D)
-	@TIMING_CORNER=$$(call timing_corner,$$*) TIMING_NETLIST=$(1)/final/reggiano.v TIMING_SPEF=$$< \
-	  TIMING_SDC=constraints/$$(call timing_mode,$$*)$(2).sdc TIMING_FIGURES=$$@ TIMING_SLACK=$$(@D)/$$*_slack.txt \
-	  $$(LAYOUT) -threads 2 -exit scripts/layout_timing.tcl > $$(@D)/$$*.log 2>&1 || { tail -20 $$(@D)/$$*.log; exit 1; }
-	@grep '^timing: [a-z]* worst' $$(@D)/$$*.log | sed 's/^/$$(notdir $(1)) $$(call timing_mode,$$*) $$(call timing_corner,$$*) /'
-
-$(1)/final/reggiano.gds: $(1)/8_final.odb scripts/merge_gds.py
-	klayout -zz -r scripts/merge_gds.py -rd def_file=$(1)/final/reggiano.def -rd gds_file=$$@ > $(1)/8_merge.log 2>&1 || { tail -20 $(1)/8_merge.log; exit 1; }
-	@grep '^merge: wrote' $(1)/8_merge.log
-endef
-$(eval $(call finished_layout,$(SWITCH_DIR),2_repair))
-$(eval $(call finished_layout,$(REV_A_DIR),3_spares))
-$(eval $(call layout_results,$(SWITCH_DIR)))
-$(eval $(call layout_results,$(REV_A_DIR)))
-
-SWITCH_TIMING := $(foreach mode,func shift,$(foreach corner,slow fast,$(SWITCH_DIR)/timing/$(mode)_$(corner).txt))
-
-# Time the endpoints that the term switch touches, and count the free sites around them, on the base and on release 1.1
-eco-survey: $(BASE_DIR)/base.md5 $(SWITCH_DIR)/8_final.spef scripts/eco_survey.tcl
-	@RESULTS_DIR=$(BASE_DIR) SURVEY_DB=$(BASE_FLOW)/7_hold.odb SURVEY_SPEF=$(BASE_FLOW)/8_final.spef SURVEY_REPORT=$(BASE_DIR)/survey.txt \
-	  $(LAYOUT) -threads 4 -exit scripts/eco_survey.tcl > $(BASE_DIR)/survey.log 2>&1 || { tail -20 $(BASE_DIR)/survey.log; exit 1; }
-	@RESULTS_DIR=$(SWITCH_DIR) SURVEY_DB=$(SWITCH_DIR)/2_repair.odb SURVEY_SPEF=$(SWITCH_DIR)/8_final.spef SURVEY_REPORT=$(SWITCH_DIR)/survey.txt \
-	  $(LAYOUT) -threads 4 -exit scripts/eco_survey.tcl > $(SWITCH_DIR)/survey.log 2>&1 || { tail -20 $(SWITCH_DIR)/survey.log; exit 1; }
-	@echo "Release 1.0:"; cat $(BASE_DIR)/survey.txt; echo "Revision A of release 1.1:"; cat $(SWITCH_DIR)/survey.txt
-
-# Compare release 1.1's revision A with the base: instances added against the patch, at most 1% touched,
-# and clock pins within revision A's limit of 80 ps
-eco-report-a: $(SWITCH_TIMING) $(BASE_DIR)/base.md5
-	python3 scripts/eco_report.py --title "Revision A of release 1.1 (term switch on release 1.0)" \
-	  --start-def $(BASE_FLOW)/final/reggiano.def --final-def $(SWITCH_DIR)/final/reggiano.def \
-	  --before $(BASE_FLOW)/timing --after $(SWITCH_DIR)/timing --max-share 1 --clock-limit 80 \
-	  --patch-log $(SWITCH_DIR)/1_patch.log --cells-out $(SWITCH_DIR)/touched_cells.txt
-
-# Compare revision A with release 1.1's: the spares are the only cells added, at most 2% of the instances
-eco-report-spares: $(REV_A_TIMING) $(SWITCH_TIMING)
-	python3 scripts/eco_report.py --title "Revision A of release 1.2 (spare cells on release 1.1)" \
-	  --start-def $(SWITCH_DIR)/final/reggiano.def --final-def $(REV_A_DIR)/final/reggiano.def \
-	  --before $(SWITCH_DIR)/timing --after $(REV_A_DIR)/timing --max-share 2 --clock-limit 80 \
-	  --cells-out $(REV_A_DIR)/touched_cells.txt
-
-# Survey the free gaps before the spares, report their coverage, and count them in both revisions
-spare-survey: $(SWITCH_DIR)/2_repair.odb scripts/spare_report.py
-	python3 scripts/spare_report.py survey --def $(SWITCH_DIR)/2_repair.def --out $(SWITCH_DIR)/spare_survey.txt
-
-# After release 1.3 the report takes the list of spares that each revision used
-spare-report: $(HOLD_A_DIR)/8_final.odb $(HOLD_B_DIR)/8_final.odb scripts/spare_report.py
-	python3 scripts/spare_report.py count --def $(HOLD_A_DIR)/final/reggiano.def --def $(HOLD_B_DIR)/final/reggiano.def
-	python3 scripts/spare_report.py coverage --def $(HOLD_A_DIR)/final/reggiano.def --used $(HOLD_A_DIR)/lms_hold_spares.txt \
-	  --out $(HOLD_A_DIR)/spare_coverage.txt
-	python3 scripts/spare_report.py coverage --def $(HOLD_B_DIR)/final/reggiano.def --used $(HOLD_B_DIR)/lms_hold_spares.txt \
-	  --out $(HOLD_B_DIR)/spare_coverage.txt
-
-# Show that the coverage report fails on an unused spare flop whose scan enable is taken off its tie net,
-# and on a used spare flop whose scan enable is left on its group's tie net
-spare-report-fault: $(HOLD_A_DIR)/8_final.odb scripts/spare_report.py
-	sed -e 's/ ( spare_0_flop SE )//' $(HOLD_A_DIR)/final/reggiano.def > $(HOLD_A_DIR)/spare_fault.def
-	@if python3 scripts/spare_report.py coverage --def $(HOLD_A_DIR)/spare_fault.def --used $(HOLD_A_DIR)/lms_hold_spares.txt \
-	  > $(HOLD_A_DIR)/spare_fault.txt; then echo "spares: FAIL, the report passed a spare flop with its scan enable open"; exit 1; fi
-	@grep 'spare_0_flop' $(HOLD_A_DIR)/spare_fault.txt
-	@flop=$$(awk '$$2 ~ /^SDFH/ {print $$1; exit}' $(HOLD_A_DIR)/lms_hold_spares.txt); group=$${flop%_flop}; \
-	  test -n "$$flop" || { echo "spares: FAIL, no used spare flop listed"; exit 1; }; \
-	  sed -e "s/ ( $$flop SE )//" -e "s/^\( *- $${group}_low\) /\1 ( $$flop SE ) /" $(HOLD_A_DIR)/final/reggiano.def > $(HOLD_A_DIR)/spare_fault_used.def; \
-	  if python3 scripts/spare_report.py coverage --def $(HOLD_A_DIR)/spare_fault_used.def --used $(HOLD_A_DIR)/lms_hold_spares.txt \
-	    > $(HOLD_A_DIR)/spare_fault_used.txt; then echo "spares: FAIL, the report passed $$flop with its scan enable on its tie"; exit 1; fi; \
-	  grep "$$flop" $(HOLD_A_DIR)/spare_fault_used.txt
-	@echo "spares: the report fails on both faulty copies, as it must"
+# Show that the coverage report fails on a spare flop whose scan enable is taken off its tie net
+spare-report-fault: $(FLOW_DIR)/8_final.odb scripts/spare_report.py
+	sed -e 's/ ( spare_0_flop SE )//' $(FLOW_DIR)/final/reggiano.def > $(FLOW_DIR)/spare_fault.def
+	@if python3 scripts/spare_report.py coverage --def $(FLOW_DIR)/spare_fault.def > $(FLOW_DIR)/spare_fault.txt; then \
+	  echo "spares: FAIL, the report passed a spare flop with its scan enable open"; exit 1; fi
+	@grep 'spare_0_flop' $(FLOW_DIR)/spare_fault.txt
+	@echo "spares: the report fails on the faulty copy, as it must"
 
 # Floorplan and scan check
-check-floorplan: $(FLOW_DIR)/4_place.odb
+check-floorplan: $(FLOW_DIR)/4_place.odb $(BASE_DIR)/base.md5 scripts/release_pins.py
 	python3 scripts/check_floorplan.py $(FLOW_DIR)/4_place.def
+	python3 scripts/release_pins.py $(BASE_FLOW)/2_floorplan.def --out $(FLOW_DIR)/release_pins.tcl --source "release 1.0's floorplan DEF (make base)"
+	@if diff -q $(FLOW_DIR)/release_pins.tcl flow/pins.tcl > /dev/null; then echo "pins: flow/pins.tcl holds release 1.0's pin places"; \
+	  else diff $(FLOW_DIR)/release_pins.tcl flow/pins.tcl | head -5; echo "pins: FAIL, flow/pins.tcl differs from release 1.0's floorplan"; exit 1; fi
 
 # Failing setup endpoints of the placement by unit
 timing-by-unit: $(FLOW_DIR)/4_place.odb
@@ -301,19 +191,18 @@ ci:
 # Project sign-off scripts
 # ASAP7 has one RC set, so both corners read the same parasitics.
 REVISION ?= A
-START_DEF ?= $(BASE_FLOW)/2_floorplan.def
+START_DEF ?= $(FLOW_DIR)/2_floorplan.def
 ifeq ($(REVISION),B)
 CHECKS_DIR ?= build/checks_b
-FINAL_DIR ?= $(HOLD_B_DIR)
-FINAL_SDC ?= constraints/func_b.sdc
+FINAL_DEF ?= $(ECO_DIR)/reggiano_b.def
+FINAL_NETLIST ?= $(ECO_DIR)/reggiano_b.v
+FINAL_SPEF ?= $(ECO_DIR)/reggiano_b.spef
 else
 CHECKS_DIR ?= build/checks
-FINAL_DIR ?= $(HOLD_A_DIR)
-FINAL_SDC ?= constraints/func.sdc
+FINAL_DEF ?= $(FLOW_DIR)/final/reggiano.def
+FINAL_NETLIST ?= $(FLOW_DIR)/final/reggiano.v
+FINAL_SPEF ?= $(FLOW_DIR)/8_final.spef
 endif
-FINAL_DEF ?= $(FINAL_DIR)/final/reggiano.def
-FINAL_NETLIST ?= $(FINAL_DIR)/final/reggiano.v
-FINAL_SPEF ?= $(FINAL_DIR)/8_final.spef
 SCAN_DEF ?= $(FINAL_DEF)
 FINAL_SPEF_SLOW ?= $(FINAL_SPEF)
 FINAL_SPEF_FAST ?= $(FINAL_SPEF)
@@ -343,26 +232,25 @@ check-port-skew: $(FINAL_NETLIST)
 	TIMING_CORNER=fast TIMING_NETLIST=$(FINAL_NETLIST) TIMING_SPEF=$(FINAL_SPEF_FAST) sta -exit -no_init scripts/check_port_skew.tcl
 
 # Bump feed points for the drop analysis, from the routed layout
-power-sources: $(REV_A_DIR)/final/reggiano.def
+power-sources: $(FLOW_DIR)/final/reggiano.def
 	python3 scripts/bump_sources.py $< signoff/power_sources.toml
 
 # Revision B ECO
 # Revision B is an ECO on revision A's routed database before fill, with its own limits and sign-off configuration.
-ECO_DIR ?= build/eco_b
-ECO_START ?= $(REV_A_DIR)/3_spares.odb
-ECO_START_DEF ?= $(REV_A_DIR)/final/reggiano.def
-ECO_START_NETLIST ?= $(REV_A_DIR)/final/reggiano.v
+ECO_START ?= $(FLOW_DIR)/7_spares.odb
+ECO_START_DEF ?= $(FLOW_DIR)/final/reggiano.def
+ECO_START_NETLIST ?= $(FLOW_DIR)/final/reggiano.v
 ECO_TIMING := $(foreach mode,func shift,$(foreach corner,slow fast,$(mode)_$(corner).txt))
 
 .PHONY: eco-b eco-report
 eco-b: $(ECO_DIR)/reggiano_b.gds $(ECO_DIR)/reggiano_b.spef
 
-$(ECO_DIR)/start.spef: $(ECO_START_DEF) scripts/extract_spef.tcl
+# Revision A's parasitics, extracted from its final layout, whose wires the database before fill shares
+$(ECO_DIR)/start.spef: $(FLOW_DIR)/8_final.spef
 	@mkdir -p $(ECO_DIR)
-	@echo "eco: extracting revision A"
-	@EXTRACT_DEF=$< EXTRACT_SPEF=$@ openroad -no_init -threads $(THREADS) -exit scripts/extract_spef.tcl > $(ECO_DIR)/start_spef.log 2>&1 || { tail -20 $(ECO_DIR)/start_spef.log; exit 1; }
+	@ln -sfr $< $@
 
-$(ECO_DIR)/reggiano_b.odb: $(ECO_START) $(ECO_DIR)/start.spef eco/revision_b.tcl constraints/func_b.sdc constraints/func.sdc flow/common.tcl flow/settings.tcl
+$(ECO_DIR)/reggiano_b.odb: $(FLOW_DIR)/8_final.odb $(ECO_DIR)/start.spef eco/revision_b.tcl constraints/func_b.sdc constraints/func.sdc flow/common.tcl flow/settings.tcl
 	@echo "eco: revision B on $(ECO_START)"
 	@RESULTS_DIR=$(ECO_DIR) ECO_START=$(ECO_START) ECO_SPEF=$(ECO_DIR)/start.spef \
 	  $(LAYOUT) -threads $(THREADS) -exit eco/revision_b.tcl > $(ECO_DIR)/revision_b.log 2>&1 || { tail -20 $(ECO_DIR)/revision_b.log; exit 1; }
@@ -397,86 +285,11 @@ eco-report: $(addprefix $(ECO_DIR)/timing/before/,$(ECO_TIMING)) $(addprefix $(E
 	python3 scripts/eco_report.py --start-def $(ECO_START_DEF) --final-def $(ECO_DIR)/reggiano_b.def \
 	  --before $(ECO_DIR)/timing/before --after $(ECO_DIR)/timing/after --cells-out $(ECO_DIR)/touched_cells.txt
 
-# Release 1.3: LMS hold in metal and vias on each revision's own 1.2 layout
-# Each start is the released final layout of release 1.2, after fill, and a routed DEF that differs
-# from the released one stops the build. eco/lms_hold.tcl changes no cell or fill cell.
-REV_A_DEF_MD5 := a97a70f42149831196c23953c962d9ad
-REV_B_DEF_MD5 := cb89d0e9bbcc2a61981dd0decd8ff88d
-HOLD_A_TIMING := $(foreach mode,func shift,$(foreach corner,slow fast,$(HOLD_A_DIR)/timing/$(mode)_$(corner).txt))
-HOLD_B_TIMING := $(foreach mode,func shift,$(foreach corner,slow fast,$(HOLD_B_DIR)/timing/$(mode)_$(corner).txt))
-
-.PHONY: hold-a hold-b hold-report-a hold-report-b
-hold-a: $(HOLD_A_DIR)/final/reggiano.gds $(HOLD_A_TIMING)
-hold-b: $(HOLD_B_DIR)/final/reggiano.gds $(HOLD_B_TIMING)
-
-# Check a released DEF against its hash: DEF, hash, record
-define release_check
-	@md5sum $(1) | cut -d' ' -f1 > $(3).new
-	@if [ "$$(cat $(3).new)" != $(2) ]; then echo "eco: FAIL, $(1) has MD5 $$(cat $(3).new), the release has $(2)"; rm -f $(3).new; exit 1; fi
-	@if cmp -s $(3).new $(3); then rm $(3).new; else mv $(3).new $(3); fi
-	@echo "eco: $(1) equal to the release (MD5 $(2))"
-endef
-
-$(REV_A_DIR)/release.md5: $(REV_A_DIR)/8_final.odb
-	$(call release_check,$(REV_A_DIR)/final/reggiano.def,$(REV_A_DEF_MD5),$@)
-$(ECO_DIR)/release.md5: $(ECO_DIR)/reggiano_b.odb
-	$(call release_check,$(ECO_DIR)/reggiano_b.def,$(REV_B_DEF_MD5),$@)
-
-# Run the change on a revision: folder, start database, its parasitics, constraints, data transition limit (ps)
-define lms_hold_stage
-$(1)/8_final.odb: $(1)/8_final.inputs
-	@echo "eco: LMS hold on $(2)"
-	@RESULTS_DIR=$(1) ECO_START=$(2) ECO_SPEF=$(3) ECO_SDC=$(4) ECO_SLEW_LIMIT=$(5) \
-	  $$(LAYOUT) -threads $$(THREADS) -exit eco/lms_hold.tcl > $(1)/lms_hold.log 2>&1 || { tail -20 $(1)/lms_hold.log; exit 1; }
-	$$(call check_names,$(1)/lms_hold.log)
-	@grep -E '^eco:|^flow:' $(1)/lms_hold.log
-endef
-
-# The data transition limits are those of constraints/func.sdc (120 ps) and constraints/func_b.sdc (90 ps).
-$(HOLD_A_DIR)/8_final.inputs: $(REV_A_DIR)/release.md5 $(REV_A_DIR)/8_final.spef eco/lms_hold.tcl constraints/func.sdc $(LAYOUT_INPUTS) FORCE
-	$(call inputs_record,Platform Layers Routing Fill LMS_hold)
-$(HOLD_B_DIR)/8_final.inputs: $(ECO_DIR)/release.md5 $(ECO_DIR)/reggiano_b.spef eco/lms_hold.tcl constraints/func_b.sdc $(LAYOUT_INPUTS) FORCE
-	$(call inputs_record,Platform Layers Routing Fill LMS_hold)
-$(eval $(call lms_hold_stage,$(HOLD_A_DIR),$(REV_A_DIR)/final/reggiano.odb,$(REV_A_DIR)/8_final.spef,constraints/func.sdc,120))
-$(eval $(call lms_hold_stage,$(HOLD_B_DIR),$(ECO_DIR)/reggiano_b.odb,$(ECO_DIR)/reggiano_b.spef,constraints/func_b.sdc,90))
-$(eval $(call layout_results,$(HOLD_A_DIR)))
-$(eval $(call layout_results,$(HOLD_B_DIR),_b))
-
-# Compare each revision with its own 1.2 layout: no cell added, timing per corner and mode before and after
-hold-report-a: $(HOLD_A_TIMING) $(REV_A_TIMING)
-	python3 scripts/eco_report.py --title "Revision A of release 1.3 (LMS hold on release 1.2)" \
-	  --start-def $(REV_A_DIR)/final/reggiano.def --final-def $(HOLD_A_DIR)/final/reggiano.def \
-	  --before $(REV_A_DIR)/timing --after $(HOLD_A_DIR)/timing --max-share 0 --clock-limit 80 \
-	  --cells-out $(HOLD_A_DIR)/touched_cells.txt
-
-hold-report-b: $(HOLD_B_TIMING) $(addprefix $(ECO_DIR)/timing/after/,$(ECO_TIMING))
-	python3 scripts/eco_report.py --title "Revision B of release 1.3 (LMS hold on release 1.2)" \
-	  --start-def $(ECO_DIR)/reggiano_b.def --final-def $(HOLD_B_DIR)/final/reggiano.def \
-	  --before $(ECO_DIR)/timing/after --after $(HOLD_B_DIR)/timing --max-share 0 --clock-limit 60 \
-	  --cells-out $(HOLD_B_DIR)/touched_cells.txt
-
-# List the nets that the change connected or routed again, and the pins within 5% of a transition limit on
-# them and their fan-out, before and after, at the slow corner of each revision
-near-limit: $(HOLD_A_DIR)/8_final.spef $(HOLD_B_DIR)/8_final.spef $(REV_A_DIR)/8_final.spef $(ECO_DIR)/reggiano_b.spef scripts/changed_nets.py scripts/near_limit.tcl
-	python3 scripts/changed_nets.py $(REV_A_DIR)/final/reggiano.def $(HOLD_A_DIR)/final/reggiano.def --out $(HOLD_A_DIR)/changed_nets.txt
-	python3 scripts/changed_nets.py $(ECO_DIR)/reggiano_b.def $(HOLD_B_DIR)/final/reggiano.def --out $(HOLD_B_DIR)/changed_nets.txt
-	$(call near_limit,A,$(REV_A_DIR)/final/reggiano.v,$(REV_A_DIR)/8_final.spef,constraints/func.sdc,$(HOLD_A_DIR)/changed_nets.txt,$(HOLD_A_DIR)/near_limit_before.txt)
-	$(call near_limit,A,$(HOLD_A_DIR)/final/reggiano.v,$(HOLD_A_DIR)/8_final.spef,constraints/func.sdc,$(HOLD_A_DIR)/changed_nets.txt,$(HOLD_A_DIR)/near_limit_after.txt)
-	$(call near_limit,B,$(ECO_DIR)/reggiano_b.v,$(ECO_DIR)/reggiano_b.spef,constraints/func_b.sdc,$(HOLD_B_DIR)/changed_nets.txt,$(HOLD_B_DIR)/near_limit_before.txt)
-	$(call near_limit,B,$(HOLD_B_DIR)/final/reggiano.v,$(HOLD_B_DIR)/8_final.spef,constraints/func_b.sdc,$(HOLD_B_DIR)/changed_nets.txt,$(HOLD_B_DIR)/near_limit_after.txt)
-
-# Arguments: revision, netlist, parasitics, constraints, net list, report
-define near_limit
-	@REVISION=$(1) TIMING_CORNER=slow TIMING_NETLIST=$(2) TIMING_SPEF=$(3) TIMING_SDC=$(4) NEAR_NETS=$(5) NEAR_OUT=$(6) \
-	  sta -exit -no_init scripts/near_limit.tcl > $(6:.txt=.log) 2>&1 || { tail -5 $(6:.txt=.log); exit 1; }
-	@grep '^near limit:' $(6:.txt=.log)
-endef
-
 # Hand-off views
 # Each timing view is written in a session of its own corner, because with
 # both corners loaded the fast view would carry the slow delays.
-VIEWS_DIR ?= $(HOLD_A_DIR)/views
-VIEWS_B_DIR ?= $(HOLD_B_DIR)/views
+VIEWS_DIR ?= $(FLOW_DIR)/views
+VIEWS_B_DIR ?= $(ECO_DIR)/views
 VIEWS_A := $(addprefix $(VIEWS_DIR)/reggiano,.gds .v .spef .lef _func.sdc _shift.sdc _slow.lib _fast.lib)
 VIEWS_B := $(addprefix $(VIEWS_B_DIR)/reggiano_b,.gds .v .spef .lef _func.sdc _shift.sdc _slow.lib _fast.lib)
 
@@ -499,45 +312,45 @@ define link_view
 endef
 
 views: $(VIEWS_A)
-	$(call view_step,check,reggiano,$(HOLD_A_DIR)/final/reggiano.odb,,,$(VIEWS_DIR))
+	$(call view_step,check,reggiano,$(FLOW_DIR)/final/reggiano.odb,,,$(VIEWS_DIR))
 
 views-b: $(VIEWS_B)
-	$(call view_step,check,reggiano_b,$(HOLD_B_DIR)/final/reggiano.odb,,,$(VIEWS_B_DIR))
+	$(call view_step,check,reggiano_b,$(ECO_DIR)/reggiano_b.odb,,,$(VIEWS_B_DIR))
 
 # Revision A
-$(VIEWS_DIR)/reggiano.gds: $(HOLD_A_DIR)/final/reggiano.gds
+$(VIEWS_DIR)/reggiano.gds: $(FLOW_DIR)/final/reggiano.gds
 	$(call link_view,$<)
-$(VIEWS_DIR)/reggiano.v: $(HOLD_A_DIR)/8_final.odb
-	$(call link_view,$(HOLD_A_DIR)/final/reggiano.v)
-$(VIEWS_DIR)/reggiano.spef: $(HOLD_A_DIR)/8_final.spef
+$(VIEWS_DIR)/reggiano.v: $(FLOW_DIR)/8_final.odb
+	$(call link_view,$(FLOW_DIR)/final/reggiano.v)
+$(VIEWS_DIR)/reggiano.spef: $(FLOW_DIR)/8_final.spef
 	$(call link_view,$<)
-$(VIEWS_DIR)/reggiano.lef: $(HOLD_A_DIR)/8_final.spef flow/views.tcl constraints/func.sdc
-	$(call view_step,abstract,reggiano,$(HOLD_A_DIR)/final/reggiano.odb,$(HOLD_A_DIR)/8_final.spef,constraints/func.sdc,$(@D))
-$(VIEWS_DIR)/reggiano_%.sdc: $(HOLD_A_DIR)/8_final.spef flow/views.tcl constraints/%.sdc
-	$(call view_step,$*,reggiano,$(HOLD_A_DIR)/final/reggiano.odb,$(HOLD_A_DIR)/8_final.spef,constraints/$*.sdc,$(@D))
-$(VIEWS_DIR)/reggiano_%.lib: $(HOLD_A_DIR)/8_final.spef flow/views.tcl constraints/func.sdc
-	$(call view_step,$*,reggiano,$(HOLD_A_DIR)/final/reggiano.odb,$(HOLD_A_DIR)/8_final.spef,constraints/func.sdc,$(@D))
+$(VIEWS_DIR)/reggiano.lef: $(FLOW_DIR)/8_final.spef flow/views.tcl constraints/func.sdc
+	$(call view_step,abstract,reggiano,$(FLOW_DIR)/final/reggiano.odb,$(FLOW_DIR)/8_final.spef,constraints/func.sdc,$(@D))
+$(VIEWS_DIR)/reggiano_%.sdc: $(FLOW_DIR)/8_final.spef flow/views.tcl constraints/%.sdc
+	$(call view_step,$*,reggiano,$(FLOW_DIR)/final/reggiano.odb,$(FLOW_DIR)/8_final.spef,constraints/$*.sdc,$(@D))
+$(VIEWS_DIR)/reggiano_%.lib: $(FLOW_DIR)/8_final.spef flow/views.tcl constraints/func.sdc
+	$(call view_step,$*,reggiano,$(FLOW_DIR)/final/reggiano.odb,$(FLOW_DIR)/8_final.spef,constraints/func.sdc,$(@D))
 
 # Revision B
-$(VIEWS_B_DIR)/reggiano_b.gds: $(HOLD_B_DIR)/final/reggiano.gds
+$(VIEWS_B_DIR)/reggiano_b.gds: $(ECO_DIR)/reggiano_b.gds
 	$(call link_view,$<)
-$(VIEWS_B_DIR)/reggiano_b.v: $(HOLD_B_DIR)/8_final.odb
-	$(call link_view,$(HOLD_B_DIR)/final/reggiano.v)
-$(VIEWS_B_DIR)/reggiano_b.spef: $(HOLD_B_DIR)/8_final.spef
+$(VIEWS_B_DIR)/reggiano_b.v: $(ECO_DIR)/reggiano_b.odb
+	$(call link_view,$(ECO_DIR)/reggiano_b.v)
+$(VIEWS_B_DIR)/reggiano_b.spef: $(ECO_DIR)/reggiano_b.spef
 	$(call link_view,$<)
-$(VIEWS_B_DIR)/reggiano_b.lef: $(HOLD_B_DIR)/8_final.spef flow/views.tcl constraints/func_b.sdc
-	$(call view_step,abstract,reggiano_b,$(HOLD_B_DIR)/final/reggiano.odb,$(HOLD_B_DIR)/8_final.spef,constraints/func_b.sdc,$(@D))
-$(VIEWS_B_DIR)/reggiano_b_func.sdc $(VIEWS_B_DIR)/reggiano_b_shift.sdc: $(VIEWS_B_DIR)/reggiano_b_%.sdc: $(HOLD_B_DIR)/8_final.spef flow/views.tcl constraints/%_b.sdc constraints/%.sdc
-	$(call view_step,$*,reggiano_b,$(HOLD_B_DIR)/final/reggiano.odb,$(HOLD_B_DIR)/8_final.spef,constraints/$*_b.sdc,$(@D))
-$(VIEWS_B_DIR)/reggiano_b_%.lib: $(HOLD_B_DIR)/8_final.spef flow/views.tcl constraints/func_b.sdc
-	$(call view_step,$*,reggiano_b,$(HOLD_B_DIR)/final/reggiano.odb,$(HOLD_B_DIR)/8_final.spef,constraints/func_b.sdc,$(@D))
+$(VIEWS_B_DIR)/reggiano_b.lef: $(ECO_DIR)/reggiano_b.spef flow/views.tcl constraints/func_b.sdc
+	$(call view_step,abstract,reggiano_b,$(ECO_DIR)/reggiano_b.odb,$(ECO_DIR)/reggiano_b.spef,constraints/func_b.sdc,$(@D))
+$(VIEWS_B_DIR)/reggiano_b_func.sdc $(VIEWS_B_DIR)/reggiano_b_shift.sdc: $(VIEWS_B_DIR)/reggiano_b_%.sdc: $(ECO_DIR)/reggiano_b.spef flow/views.tcl constraints/%_b.sdc constraints/%.sdc
+	$(call view_step,$*,reggiano_b,$(ECO_DIR)/reggiano_b.odb,$(ECO_DIR)/reggiano_b.spef,constraints/$*_b.sdc,$(@D))
+$(VIEWS_B_DIR)/reggiano_b_%.lib: $(ECO_DIR)/reggiano_b.spef flow/views.tcl constraints/func_b.sdc
+	$(call view_step,$*,reggiano_b,$(ECO_DIR)/reggiano_b.odb,$(ECO_DIR)/reggiano_b.spef,constraints/func_b.sdc,$(@D))
 
 # Full sign-off
 # Rebuild both revisions and sign them off one after the other, because each
 # sign-off run takes about 36 GB. Every step runs unless the layout that it
 # reads has failed, every check runs despite an earlier one failing (-k), and
 # the summary lists them all.
-SIGNOFF_STEPS := synth base eco-a eco-b hold-a hold-b views views-b signoff-a signoff-b checks checks-b eco-report-a eco-survey eco-report-spares eco-report hold-report-a hold-report-b near-limit spare-report spare-report-fault
+SIGNOFF_STEPS := synth base layout eco-b views views-b signoff-a signoff-b checks checks-b check-floorplan eco-report spare-survey spare-report spare-report-fault
 
 .PHONY: signoff signoff-a signoff-b checks-b
 
@@ -558,11 +371,9 @@ signoff:
 	passed=0; failed=0; skipped=0; broken=" "; \
 	for step in $(SIGNOFF_STEPS); do \
 	  case $$step in \
-	    eco-a) layout=base;; \
-	    eco-b|hold-a|eco-report-a|eco-survey|eco-report-spares) layout=eco-a;; \
-	    hold-b|eco-report) layout=eco-b;; \
-	    views|signoff-a|checks|hold-report-a|spare-report-fault) layout=hold-a;; \
-	    views-b|signoff-b|checks-b|hold-report-b|near-limit|spare-report) layout=hold-b;; \
+	    layout) layout=synth;; \
+	    eco-b|views|signoff-a|checks|check-floorplan|spare-survey|spare-report-fault) layout=layout;; \
+	    views-b|signoff-b|checks-b|eco-report|spare-report) layout=eco-b;; \
 	    *) layout=none;; \
 	  esac; \
 	  if [ "$${broken#* $$layout }" != "$$broken" ]; then \

@@ -58,7 +58,7 @@ global_route -start_incremental
 
 # List the larger drive strengths of a clock buffer or clock gate
 set clock_ladders {
-  {BUFx4 BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+  {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
   {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
 }
 proc larger_clock_cells {master_name} {

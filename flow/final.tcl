@@ -3,13 +3,9 @@
 source flow/common.tcl
 puts "flow: fill and hand-off views"
 
-# Start from the hold stage, or from the stage that an ECO names
-set start_stage 7_hold
-if {[info exists ::env(FINAL_START)]} {
-  set start_stage $::env(FINAL_START)
-}
+# Read the layout with its spares
 read_libraries {slow fast}
-read_db $results/$start_stage.odb
+read_db $results/7_spares.odb
 set ::clock_tree_built 1
 read_constraints
 set block [ord::get_db_block]

@@ -84,35 +84,19 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
-# Estimate the taps: two end caps and one tap per 2 x distance in every row
-set tap_master [[ord::get_db] findMaster TAPCELL_ASAP7_75t_R]
-set tap_area [expr {double([$tap_master getWidth]) * [$tap_master getHeight] / $dbu / $dbu}]
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width [expr {sqrt($core_area / $core_aspect)}]
-set rows [expr {round($core_aspect * $core_width / $row_height)}]
-set tap_estimate [expr {$rows * (2 + ceil($core_width / (2.0 * $tap_distance)))}]
-set core_area [expr {($cell_area + $macro_area + $tap_estimate * $tap_area) / $core_utilization}]
-
-# Size the core on the row grid, 1.2 times as tall as wide
-set core_width [expr {sqrt($core_area / $core_aspect)}]
-set sites [expr {round($core_width / $site_width)}]
-set core_width [expr {$sites * $site_width}]
-set rows [expr {round($core_area / $core_width / $row_height)}]
-set core_height [expr {$rows * $row_height}]
-
-# Make the die 1.2 times as tall as wide around the core
-# Both vertical margins are whole rows, because the M2 tracks repeat every row from the die's origin.
-set die_x1 [expr {$core_width + 2 * $core_margin}]
-set die_y1 [expr {round($die_aspect * $die_x1 / $row_height) * $row_height}]
-set margin_rows [expr {round(($die_y1 - $core_height) / $row_height)}]
-set core_x0 $core_margin
-set core_y0 [expr {($margin_rows / 2) * $row_height}]
-set core_x1 [expr {$core_x0 + $core_width}]
-set core_y1 [expr {$core_y0 + $core_height}]
-if {$core_y0 < $core_margin || $die_y1 - $core_y1 < $core_margin} {
-  error "the die leaves less than $core_margin um above or below the core"
+# Take release 1.0's outline, and check that it lies on the row and site grid
+lassign $core_box core_x0 core_y0 core_x1 core_y1
+lassign $die_box die_x0 die_y0 die_x1 die_y1
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+set sites [expr {$core_width / $site_width}]
+set rows [expr {$core_height / $row_height}]
+if {abs($sites - round($sites)) > 1e-6 || abs($rows - round($rows)) > 1e-6} {
+  error "the core of $core_box is not a whole number of sites and rows"
 }
-puts [format "flow: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" $cell_area $macro_area $core_width $core_height]
+set core_area [expr {$core_width * $core_height}]
+puts [format "flow: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um (%d sites, %d rows), starting utilization without taps %.2f%%" \
+  $cell_area $macro_area $core_width $core_height [expr {round($sites)}] [expr {round($rows)}] [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 puts [format "flow: die %.3f x %.3f um, height / width %.5f, core at %.3f um from the south edge" \
   $die_x1 $die_y1 [expr {$die_y1 / $die_x1}] $core_y0]
 
@@ -177,15 +161,12 @@ set slice_y1 [expr {$slice_y + max($spectrum_height, $coupling_height)}]
 # Stack the FFT delay macros down the north-east corner, pins facing the FFT
 # Keep one halo between neighbours, because abutting macros put their M4 pins too close.
 set delay_y [expr {$core_y1 + $macro_halo}]
-set delay_x0 $core_x1
 foreach delay $fft_delays {
   lassign [macro_size $delay] delay_width delay_height
   set delay_y [expr {floor(($delay_y - $macro_halo - $delay_height) / $track_pitch) * $track_pitch}]
   set delay_x [expr {floor(($core_x1 - $delay_width) * 1000) / 1000.0}]
   place_macro -macro_name $delay -location [list $delay_x $delay_y] -orientation R0 -exact
-  set delay_x0 [expr {min($delay_x0, $delay_x)}]
 }
-set delay_y0 $delay_y
 
 # Check every macro: allowed orientation, inside the core, on the grid, no overlap
 set placed {}
@@ -211,6 +192,25 @@ foreach inst [$block getInsts] {
   lappend placed $inst
 }
 puts "flow: placed [llength $placed] macros"
+
+# Hold every macro to release 1.0's origin and orientation
+dict for {master origins} $release_macros {
+  set names [macros_of $master]
+  if {[llength $names] != [llength $origins]} {
+    error "expected [llength $origins] macros of $master, found [llength $names]"
+  }
+  foreach name $names origin $origins {
+    lassign $origin want_x want_y want_orient
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    set orient [dict get {R0 R0 MY MY MX MX R180 R180} [$inst getOrient]]
+    if {$x != round($want_x * $dbu) || $y != round($want_y * $dbu) || $orient ne $want_orient} {
+      error [format "macro %s at %.3f %.3f %s, release 1.0 has %.3f %.3f %s" $name \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $orient $want_x $want_y $want_orient]
+    }
+  }
+}
+puts "flow: every macro stands at release 1.0's origin and orientation"
 
 # Keep cells out of the narrow gap east of the slices and above the history column
 set gaps {}
@@ -239,24 +239,15 @@ tapcell -distance $tap_distance \
   -halo_width_x $macro_halo \
   -halo_width_y $macro_halo
 
-# Place the pins by side: receive west, corrected tones east, transmit north, the rest south
-set band_y0 [expr {$slice_y1 + $macro_halo}]
-set band_y1 [expr {min($history_y, $delay_y0) - $macro_halo}]
-set north_x0 [expr {$history_x2 + $history_width + $macro_halo}]
-set north_x1 [expr {$delay_x0 - $macro_halo}]
-set south_names {}
+# Place the pins where release 1.0 placed them
+# Pin placement follows the netlist, so the places of release 1.0's floorplan (receive west, corrected
+# tones east, transmit north, the rest south) stand in flow/pins.tcl and every later netlist takes them.
+source flow/pins.tcl
 foreach port [$block getBTerms] {
-  set name [$port getName]
-  if {[$port getSigType] in {POWER GROUND}} continue
-  if {![string match rx_* $name] && ![string match out_* $name] && ![string match tx_* $name]} {
-    lappend south_names $name
+  foreach pin [$port getBPins] {
+    $pin setPlacementStatus PLACED
   }
 }
-set_io_pin_constraint -pin_names [get_ports rx_*] -region left:$band_y0-$band_y1
-set_io_pin_constraint -pin_names [get_ports out_*] -region right:$band_y0-$band_y1
-set_io_pin_constraint -pin_names [get_ports tx_*] -region top:$north_x0-$north_x1
-set_io_pin_constraint -pin_names [get_ports $south_names] -region bottom:*
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
 # Read the constraints, to catch names that match nothing
 read_constraints

@@ -25,6 +25,7 @@ report_corners {slow fast}
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+repair_timing -recover_power 100 -setup_margin $setup_margin
 set cells_before [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin
 puts "flow: hold repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"

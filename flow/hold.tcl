@@ -1,113 +1,216 @@
-# Hold repair on the routed layout
+# Repair on the routed layout
 
 source flow/common.tcl
-puts "flow: hold repair on the routed wires"
+puts "flow: repair on the routed wires"
 
-# The last hold repair before this stage works on global-route estimates, and
-# the routed clock wires can take some of its margin. This stage times the
-# routed wires, extracted as sign-off extracts them, and mends what they break.
+# The repairs before this stage work on estimates. This stage times the routed
+# wires, extracted as sign-off extracts them, repairs transitions to revision B's
+# target and hold at both corners, routes what changed, extracts it again, and
+# goes on until a round changes nothing.
 read_libraries {slow fast}
 read_db $results/7_route.odb
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-foreach corner {slow fast} {
-  read_spef -corner $corner $results/7_route.spef
-}
-puts "flow: timing of the routed wires before the repair"
-report_corners {slow fast}
-report_worst_slack -min -digits 1
+set spef $results/7_route.spef
 
-# Record every cell and the pin count of every net
-set start_cells [dict create]
-foreach inst [$block getInsts] {
-  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-set start_pins [dict create]
-foreach net [$block getNets] {
-  dict set start_pins [$net getName] [llength [$net getITerms]]
-}
-
-global_route -start_incremental
-
-# Repair transitions and loads on the routed wires, since the last repair of
-# setup can leave a small rebuffer driving a large cell
-set cells_before [llength [$block getInsts]]
-repair_design -slew_margin 5 -cap_margin 5
-puts "flow: design repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"
-detailed_placement -max_displacement {2 1}
-
-# Hold every placed cell, so that the repair adds buffers and moves nothing
-set placed_cells {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend placed_cells $inst
-    $inst setPlacementStatus LOCKED
+for {set round 1} {$round <= $routed_rounds} {incr round} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
   }
-}
+  puts "flow: round $round, timing of the routed wires before the repair"
+  report_corners {slow fast}
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
 
-# Repair hold at both corners against the limit plus the hold margin
-# A hold margin just under zero keeps the repair from padding endpoints that already meet it.
-set_clock_uncertainty -hold [expr {5 + $hold_margin}] [all_clocks]
-set cells_before [llength [$block getInsts]]
-repair_timing -hold -hold_margin -0.01
-puts "flow: hold repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"
-set_clock_uncertainty -hold 5 [all_clocks]
-
-# Legalize the new buffers beside cells that stay where they are
-detailed_placement -max_displacement {2 1}
-foreach inst $placed_cells {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Take the wires off every net whose pins were added or moved
-set dirty_nets [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $start_cells $name]} {
-    lassign [dict get $start_cells $name] master x y
-    lassign [$inst getLocation] new_x new_y
-    if {$master eq [[$inst getMaster] getName] && $x == $new_x && $y == $new_y} continue
+  # Record every cell and the pin count of every net
+  set start_cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set start_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL"} {
-      dict set dirty_nets [$net getName] $net
+  set start_pins [dict create]
+  foreach net [$block getNets] {
+    dict set start_pins [$net getName] [llength [$net getITerms]]
+  }
+
+  global_route -start_incremental
+
+  # Repair transitions and loads to revision B's target
+  set cells_before [llength [$block getInsts]]
+  set_max_transition $routed_max_transition [current_design]
+  repair_design -slew_margin $routed_slew_margin -cap_margin 5
+  set design_cells [expr {[llength [$block getInsts]] - $cells_before}]
+  puts "flow: design repair added $design_cells cells"
+  detailed_placement -max_displacement {2 1}
+
+  # Hold every placed cell, so that the repair adds buffers and moves nothing
+  set placed_cells {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend placed_cells $inst
+      $inst setPlacementStatus LOCKED
     }
   }
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {![dict exists $start_pins $name] || [dict get $start_pins $name] != [llength [$net getITerms]]} {
-    dict set dirty_nets $name $net
-  }
-}
-set changed_nets 0
-set removed 0
-dict for {name net} $dirty_nets {
-  if {[$net isSpecial]} continue
-  incr changed_nets
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr removed
-  }
-}
-# The repair itself takes the wires off the nets that it splits, so some changed nets have none left here
-puts "flow: $changed_nets nets to route again, $removed of them still had wires"
 
-# Route the changed nets
-global_route -end_incremental -guide_file $results/7_hold.guide \
-  -congestion_report_file $results/7_hold_congestion.rpt
-detailed_route -output_drc $results/7_hold_drc.rpt \
-  -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-  -top_routing_layer [lindex [split $signal_layers -] 1] \
-  -verbose 0
-puts "flow: detailed routing done with [detailed_route_num_drvs] violations"
+  # Repair hold at both corners against the limit plus the hold margin
+  # A hold margin just under zero keeps the repair from padding endpoints that already meet it.
+  set_clock_uncertainty -hold [expr {5 + $hold_margin}] [all_clocks]
+  set cells_before [llength [$block getInsts]]
+  repair_timing -hold -hold_margin -0.01
+  set hold_cells [expr {[llength [$block getInsts]] - $cells_before}]
+  puts "flow: hold repair added $hold_cells cells"
+  set_clock_uncertainty -hold 5 [all_clocks]
 
-# Count what is still over a limit, on the wires before this stage's routing
+  # Legalize the new buffers beside cells that stay where they are
+  detailed_placement -max_displacement {2 1}
+  foreach inst $placed_cells {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Take the wires off every net whose pins were added or moved
+  set dirty_nets [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_cells $name]} {
+      lassign [dict get $start_cells $name] master x y
+      lassign [$inst getLocation] new_x new_y
+      if {$master eq [[$inst getMaster] getName] && $x == $new_x && $y == $new_y} continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        dict set dirty_nets [$net getName] $net
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![dict exists $start_pins $name] || [dict get $start_pins $name] != [llength [$net getITerms]]} {
+      dict set dirty_nets $name $net
+    }
+  }
+  set changed_nets 0
+  set removed 0
+  dict for {name net} $dirty_nets {
+    if {[$net isSpecial]} continue
+    incr changed_nets
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr removed
+    }
+  }
+  # The repair itself takes the wires off the nets that it splits, so some changed nets have none left here
+  puts "flow: $changed_nets nets to route again, $removed of them still had wires"
+
+  # Route the changed nets
+  global_route -end_incremental -guide_file $results/7_hold.guide \
+    -congestion_report_file $results/7_hold_congestion.rpt
+  if {$changed_nets == 0} break
+  detailed_route -output_drc $results/7_hold_drc.rpt \
+    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer [lindex [split $signal_layers -] 1] \
+    -verbose 0
+  puts "flow: detailed routing done with [detailed_route_num_drvs] violations"
+
+  # Extract the new wires as sign-off does, for the next round
+  set spef $results/7_hold_$round.spef
+  write_def $results/7_hold_$round.def
+  set ::env(EXTRACT_DEF) $results/7_hold_$round.def
+  set ::env(EXTRACT_SPEF) $spef
+  exec openroad -no_init -threads [ord::thread_count] -exit scripts/extract_spef.tcl > $results/7_hold_${round}_spef.log 2>@1
+  puts "flow: round $round extracted to $spef"
+}
+if {$round > $routed_rounds} {
+  puts "flow: the last of $routed_rounds rounds still changed the layout"
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+}
+
+# Check hold as sign-off does, one mode and corner a session, and pad the pins that miss
+# With both corners in one session, the AXI clock's generated latency mixes them, so the rounds
+# above can pass an endpoint of that clock that one corner alone fails.
+set pad_master [[ord::get_db] findMaster $hold_pad_cell]
+set pads 0
+for {set check 1} {$check <= 2} {incr check} {
+  write_def $results/7_hold_check.def
+  write_verilog $results/7_hold_check.v
+  set ::env(EXTRACT_DEF) $results/7_hold_check.def
+  set ::env(EXTRACT_SPEF) $results/7_hold_check.spef
+  exec openroad -no_init -threads [ord::thread_count] -exit scripts/extract_spef.tcl > $results/7_hold_check_spef.log 2>@1
+  set missing [dict create]
+  foreach mode {func shift} {
+    foreach corner {slow fast} {
+      set ::env(TIMING_CORNER) $corner
+      set ::env(TIMING_NETLIST) $results/7_hold_check.v
+      set ::env(TIMING_SPEF) $results/7_hold_check.spef
+      set ::env(TIMING_SDC) constraints/$mode.sdc
+      set ::env(TIMING_FIGURES) $results/7_hold_check_${mode}_$corner.txt
+      set ::env(TIMING_SLACK) $results/7_hold_check_${mode}_${corner}_slack.txt
+      exec $::env(LAYOUT_TOOL) -threads 2 -exit scripts/layout_timing.tcl > $results/7_hold_check_${mode}_$corner.log 2>@1
+      set file [open $::env(TIMING_SLACK)]
+      while {[gets $file line] >= 0} {
+        lassign $line check_kind check_corner pin slack
+        if {$check_kind eq "hold" && $slack < $hold_margin} {
+          dict set missing $pin 1
+        }
+      }
+      close $file
+    }
+  }
+  if {[dict size $missing] == 0} {
+    puts "flow: hold met in both modes at both corners, timed one corner a session"
+    break
+  }
+  puts "flow: check $check, [dict size $missing] pins miss hold when timed one corner a session"
+
+  # Put a delay cell in front of each pin that misses
+  global_route -start_incremental
+  foreach name [dict keys $missing] {
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    set net [$iterm getNet]
+    set pad [odb::dbInst_create $block $pad_master "hold_pad_$pads"]
+    set pad_net [odb::dbNet_create $block "hold_pad_net_$pads"]
+    $iterm disconnect
+    $iterm connect $pad_net
+    [$pad findITerm A] connect $net
+    [$pad findITerm Y] connect $pad_net
+    lassign [[$iterm getInst] getLocation] x y
+    $pad setLocation $x $y
+    $pad setPlacementStatus PLACED
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr pads
+  }
+  set placed_cells {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match hold_pad_* [$inst getName]]} {
+      lappend placed_cells $inst
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement -max_displacement {5 2}
+  foreach inst $placed_cells {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+  check_placement -verbose
+  global_route -end_incremental -guide_file $results/7_hold.guide \
+    -congestion_report_file $results/7_hold_congestion.rpt
+  detailed_route -output_drc $results/7_hold_drc.rpt \
+    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer [lindex [split $signal_layers -] 1] \
+    -verbose 0
+  puts "flow: $pads delay cells in all, detailed routing done with [detailed_route_num_drvs] violations"
+}
+
+# Count what is still over a limit, on the wires of the last extraction
 puts "flow: [sta::max_slew_violation_count] pins over a transition limit, [sta::max_capacitance_violation_count] over a load limit"
 
 write_stage 7_hold

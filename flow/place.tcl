@@ -9,8 +9,10 @@ read_constraints
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-# Place globally, driven by timing
-global_placement -timing_driven -density $place_density
+# Place globally, driven by timing, and keep the netlist
+# The placer's own repair kept 1,400 um2 of buffers in release 1.0, sized on estimates before the tree,
+# so here only the repairs after placement add cells, each for a limit or a path that needs it.
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
 puts "flow: global placement done"
 
 # Order the scan flops by location: eight strips from west to east, each chain up one half and down the other

@@ -13,14 +13,26 @@ set dont_use_cells {DFFHQx4_* DFFLQ* DFFASRHQN* SDFL* DHL* DLL* ICGx*DC_*}
 # Layers
 set signal_layers M2-M7
 set clock_layers M4-M7
-set pin_layer_horizontal M4
-set pin_layer_vertical M5
 
 # Floorplan
-set core_utilization 0.52
+# The outline was fixed at RTL freeze: release 1.0's core and die, derived in doc/floorplan.rst
+# from its netlist at a starting utilization of 52%, a core 1.2 times as tall as wide and a die
+# of the same ratio around it. Later netlists keep it, so that macros and pins stay where they are.
+set core_box {2.160 2.430 250.344 300.240}
+set die_box {0 0 252.504 302.940}
 set core_aspect 1.2
+set core_utilization 0.52
 set die_aspect 1.2
 set core_margin 2.16
+# Release 1.0's macro origins (um) and orientations, by master and rank of instance name, as the script places them
+set release_macros {
+  fakeram7_2048x39  {{2.160 133.632 MY} {34.506 133.632 R0} {54.836 133.632 MY}}
+  fakeram7_256x256  {{2.160 13.248 MY} {77.146 13.248 MY} {152.098 13.248 MY}}
+  fakeram_256x128   {{60.426 13.248 R0} {135.378 13.248 R0} {210.330 13.248 R0}}
+  fakeram_256x64    {{233.624 258.240 R0}}
+  fakeram7_128x64   {{233.624 234.624 R0}}
+  fakeregfile_64x64 {{241.983 204.624 R0} {241.983 174.624 R0}}
+}
 set tap_distance 25
 set macro_halo 2.0
 set history_channel 12.0
@@ -59,18 +71,30 @@ set cut_pitch_m8_m9 0.114
 set place_density 0.60
 
 # Clock tree
+# Release 1.0's aim of 35 ps left the routed register clock pins at 15 to 37 ps at SS, well under both
+# revisions' limits (80 and 60 ps). An aim of 50 ps with smaller buffers reaches 53.5 ps at SS once routed,
+# under 54 ps, revision B's repair target. A BUFx12 left the SRAM clock pins at 54 to 61 ps, so those
+# buffers are one size larger. The SRAM clocks are taken two buffer levels above their nearest leaf.
 set clock_buffer BUFx12_ASAP7_75t_R
-set clock_buffer_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_buffer_list {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set clock_wire_layer M5
 set clock_max_skew 30
-set clock_sink_slew 35
-set sram_clock_buffer BUFx12_ASAP7_75t_R
+set clock_sink_slew 50
+set sram_clock_buffer BUFx16f_ASAP7_75t_R
+set sram_clock_levels_up 2
 
 # Timing repair
 # The setup margin covers the global route's estimate, which read the SRAM write data up to 13 ps
 # better than the routed wires, and the hold margin the timers' gap on the same wires (run record 05).
 set setup_margin 15
 set hold_margin 1
+# Before routing, data transitions are repaired to the constraints' 120 ps. On the extracted wires
+# the routed stage repairs them to revision B's 90 ps less 8%, or 82.8 ps, the target of revision B's
+# own repair, so that buffers stand only where the routed wires need them.
+set routed_max_transition 90
+set routed_slew_margin 8
+set routed_rounds 3
+set hold_pad_cell HB1xp67_ASAP7_75t_R
 
 # Routing
 set layer_adjustment 0.25
@@ -105,25 +129,4 @@ set spare_expected_groups {
   tone     {40 40}
   rest     {4 4}
   north    {72 72}
-}
-
-# LMS hold
-# A new branch longer than direct_um is driven through spare buffers: the first within buffer_reach_um
-# (or a quarter of the branch) of its start, the next ones at most segment_um apart. A TERM_OFF input
-# within near_share of the data transition limit first gets a spare buffer of its own. The LMS_HOLD
-# flops must stand within clock_reach_um of the ungated AXI clock leaf. The logic's spares are counted
-# exactly, and the buffers follow from the layout, within the budget.
-set lms_hold_direct_um 10
-set lms_hold_segment_um 40
-set lms_hold_buffer_reach_um 8
-set lms_hold_near_share 0.95
-set lms_hold_clock_reach_um 10
-set lms_hold_buffer_budget 64
-set lms_hold_expected {
-  SDFHx1_ASAP7_75t_R 3
-  INVx1_ASAP7_75t_R 10
-  NAND2x1_ASAP7_75t_R 9
-  NOR2x1_ASAP7_75t_R 18
-  AND2x2_ASAP7_75t_R 5
-  AO22x1_ASAP7_75t_R 6
 }

@@ -3,7 +3,7 @@
 source flow/settings.tcl
 set def_file $::env(FIGURES_DEF)
 set stage $::env(FIGURES_STAGE)
-set hold_pattern {^hold[0-9]+$}
+set hold_pattern {^hold([0-9]+|_pad_[0-9]+)$}
 set slvt_limit_pct 25.0
 set hold_limit_pct 10.0
 set start_utilization_pct 52.0

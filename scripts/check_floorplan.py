@@ -23,6 +23,20 @@ def read_settings(path):
     return settings
 
 
+def read_release_macros(path):
+    """Macro origins and orientations by master, in the order of their instance names."""
+    text = open(path).read()
+    block = re.search(r"^set release_macros \{\n(.*?)^\}", text, re.S | re.M)
+    if not block:
+        return {}
+    macros = {}
+    for line in block.group(1).splitlines():
+        words = line.split(None, 1)
+        if len(words) == 2:
+            macros[words[0]] = [tuple(entry.split()) for entry in re.findall(r"\{([^{}]+)\}", words[1])]
+    return macros
+
+
 def read_lef_sizes(paths):
     """Size of every LEF macro and the side of the die-facing edge its signal pins lie on."""
     sizes = {}
@@ -191,7 +205,7 @@ def main():
     check = Checker()
     print(f"check: {arguments.placed_def}")
 
-    # Core outline from the die, the side margin and the rows
+    # Core and die: release 1.0's outline, as the settings fix it
     margin = float(settings["core_margin"])
     die = layout["die"]
     row_ys = sorted({y for _, y, _, _, _ in layout["rows"]})
@@ -199,19 +213,21 @@ def main():
     core = (die[0] + margin, row_ys[0], die[2] - margin, row_ys[-1] + row_height)
     core_width, core_height = core[2] - core[0], core[3] - core[1]
     core_area = core_width * core_height
-    aspect = float(settings["core_aspect"])
-    ratio = core_height / core_width
-    check.report("core ratio", abs(ratio - aspect) <= 0.01 * aspect,
-                 f"core {core_width:.3f} x {core_height:.3f} um, height / width {ratio:.4f} (target {aspect})")
+    want_core = [float(value) for value in settings["core_box"].split()]
+    want_die = [float(value) for value in settings["die_box"].split()]
+    check.report("core", all(abs(a - b) < 1e-3 for a, b in zip(core, want_core)),
+                 f"core {core[0]:.3f} {core[1]:.3f} {core[2]:.3f} {core[3]:.3f} um, {core_width:.3f} x {core_height:.3f} um "
+                 f"(release 1.0: {settings['core_box']}), height / width {core_height / core_width:.4f}")
 
     # Die outline: 1.2 times as tall as wide within 0.1%, around the core
     die_width, die_height = die[2] - die[0], die[3] - die[1]
     die_aspect = float(settings["die_aspect"])
     die_ratio = die_height / die_width
     south, north = core[1] - die[1], die[3] - core[3]
-    check.report("die ratio", abs(die_ratio - die_aspect) <= 0.001 * die_aspect and min(south, north) >= margin,
-                 f"die {die_width:.3f} x {die_height:.3f} um, height / width {die_ratio:.5f} (target {die_aspect} within 0.1%), "
-                 f"margins {south:.3f} um south and {north:.3f} um north")
+    check.report("die", all(abs(a - b) < 1e-3 for a, b in zip(die, want_die))
+                 and abs(die_ratio - die_aspect) <= 0.001 * die_aspect and min(south, north) >= margin,
+                 f"die {die_width:.3f} x {die_height:.3f} um (release 1.0: {settings['die_box']}), height / width {die_ratio:.5f} "
+                 f"(target {die_aspect} within 0.1%), margins {south:.3f} um south and {north:.3f} um north")
 
     # Starting utilization: cells, taps and macros over the core
     target = float(settings["core_utilization"])
@@ -234,6 +250,21 @@ def main():
     outside = [name for name, (_, _, box) in boxes.items()
                if box[0] < core[0] - 1e-3 or box[1] < core[1] - 1e-3 or box[2] > core[2] + 1e-3 or box[3] > core[3] + 1e-3]
     check.report("macros inside the core", not outside, "all inside" if not outside else ", ".join(outside))
+    release = read_release_macros(arguments.settings)
+    moved = []
+    for master, origins in release.items():
+        names = sorted((name for name in boxes if boxes[name][0] == master),
+                       key=lambda name: [int(n) if n.isdigit() else n for n in re.split(r"(\d+)", name)])
+        if len(names) != len(origins):
+            moved.append(f"{len(names)} macros of {master}, release 1.0 has {len(origins)}")
+            continue
+        for name, (want_x, want_y, want_orientation) in zip(names, origins):
+            _, orientation, box = boxes[name]
+            if abs(box[0] - float(want_x)) > 1e-3 or abs(box[1] - float(want_y)) > 1e-3 or ALLOWED_ORIENTATIONS.get(orientation, orientation) != want_orientation:
+                moved.append(f"{name} at {box[0]:.3f} {box[1]:.3f} {ALLOWED_ORIENTATIONS.get(orientation, orientation)}")
+    check.report("macro origins", release and not moved,
+                 f"all {sum(len(origins) for origins in release.values())} at release 1.0's origin and orientation" if release and not moved
+                 else ("no release_macros in the settings" if not release else ", ".join(moved)))
     names = sorted(boxes)
     overlaps = [f"{a} and {b}" for i, a in enumerate(names) for b in names[i + 1:] if overlap(boxes[a][2], boxes[b][2])]
     check.report("macro overlap", not overlaps, "none" if not overlaps else ", ".join(overlaps))

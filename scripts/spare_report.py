@@ -29,13 +29,13 @@ FLOP_MASTER = "SDFHx1_ASAP7_75t_R"
 FLOP_TIED_PINS = ("CLK", "D", "SI", "SE")
 GROUP_CONTENT = {
     FLOP_MASTER: 1,
-    "INVx1_ASAP7_75t_R": 2,
+    "INVx1_ASAP7_75t_R": 1,
     "NAND2x1_ASAP7_75t_R": 2,
     "NOR2x1_ASAP7_75t_R": 2,
     "AND2x2_ASAP7_75t_R": 1,
     "AO22x1_ASAP7_75t_R": 1,
     "XOR2xp5_ASAP7_75t_R": 1,
-    "BUFx4_ASAP7_75t_R": 2,
+    "BUFx4_ASAP7_75t_R": 1,
     "HB1xp67_ASAP7_75t_R": 1,
     "TIELOx1_ASAP7_75t_R": 1,
     "TIEHIx1_ASAP7_75t_R": 1,

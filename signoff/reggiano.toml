@@ -2,12 +2,12 @@ include = ["signoff/reggiano.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 # The gate-level run of the longest case (long_wrap, 474,000 cycles) needs about 20 minutes on its own
-# netlist of 118,686 cells, the default time-out, when other checks share the host.
+# netlist of about 103,000 cells, the default time-out, when other checks share the host.
 patience = 2
 
 [vars]
-start_def = "build/rev_a/final/reggiano.def"
-layout_dir = "build/hold_a/final"
+start_def = "build/base/source/build/flow/final/reggiano.def"
+layout_dir = "build/flow/final"
 
 [files]
 synth = "build/flow/1_synth.v"
@@ -52,15 +52,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
-# Revision A of release 1.3 makes LMS_HOLD from the spare cells of release 1.2's revision A, in metal and vias alone
-# base_layers shows that every cell and fill cell of release 1.2 stands as it stood, with the same master, and the
-# layers kind that the grid's own layers (M8, M9 and the cuts V7 and V8) are unchanged. clock_tree and logic are
-# left out of keep, because the three LMS_HOLD flops become clock sinks and registers: one except list serves
-# every kind, so naming them there would take them out of base_layers as well. eco/lms_hold.tcl checks that
-# every clock net keeps its sinks and the AXI leaf gains the three flops, and equiv proves the new function.
+# Revision A is laid out anew on release 1.0's floorplan, so its interface is held to release 1.0's final layout
+# pins, pin_order and outline hold the die, the core and every pin's shape, edge and order, and the layers kind
+# shows the grid's own layers (M8, M9 and the cuts V7 and V8, which carry no signal) unchanged. Every cell and the
+# wires on M1 to M7 are new, so placement, logic, clock_tree and base_layers do not apply.
 [frozen]
 start = "$start_def"
-keep = ["base_layers", "pins", "pin_order", "outline"]
+keep = ["pins", "pin_order", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
 except = []
-reason = "revision A of release 1.3 connects spare cells of release 1.2 in metal and vias, and keeps every cell, fill cell, pin, the outline and the grid's top layers"
+reason = "release 2.0 lays out the same function anew on release 1.0's floorplan, and keeps its pins, pin order, outline and the grid's top layers"

@@ -3,17 +3,17 @@ include = ["signoff/reggiano.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 # The gate-level run of the longest case (long_wrap, 474,000 cycles) needs about 20 minutes on its own
-# netlist of 118,686 cells, the default time-out, when other checks share the host.
+# netlist of about 103,000 cells, the default time-out, when other checks share the host.
 patience = 2
 
 [vars]
-hold_dir = "build/hold_b"
-start_def = "build/eco_b/reggiano_b.def"
+eco_dir = "build/eco_b"
+start_def = "build/flow/final/reggiano.def"
 
 [files]
 synth = "build/flow/1_synth.v"
-def = "$hold_dir/final/reggiano.def"
-gds = "$hold_dir/final/reggiano.gds"
+def = "$eco_dir/reggiano_b.def"
+gds = "$eco_dir/reggiano_b.gds"
 
 [[mode]]
 name = "func"
@@ -64,12 +64,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
-# Revision B of release 1.3 makes LMS_HOLD from the spare cells of release 1.2's revision B, in metal and vias alone
-# The kinds are those of revision A: base_layers holds every cell and fill cell of release 1.2's revision B, and
-# clock_tree and logic are left out because the three LMS_HOLD flops become clock sinks and registers.
+# Revision B is an ECO on revision A's routed layout, which holds the spare cells
+# The placement kind shows that the macros and every cell of revision A stay where they are, and the
+# layers kind that the grid's own layers (M8, M9 and the cuts V7 and V8, which carry no signal) are unchanged.
+# The power grid on M1 to M7 shares its layers with signal wires, which the ECO reroutes, so no kind covers it.
+# Under except stand the cells that the ECO resized or moved, as build/eco_b/touched_cells.txt lists them:
+# five leaf clock buffers and two SRAM clock buffers one size larger, and two neighbours moved one site.
+# The spares need no entry, because revision A holds them too and the ECO leaves them as they are.
 [frozen]
 start = "$start_def"
-keep = ["base_layers", "pins", "pin_order", "outline"]
+keep = ["pins", "pin_order", "outline", "logic", "clock_tree", "placement"]
 layers = ["V7", "M8", "V8", "M9"]
-except = []
-reason = "revision B of release 1.3 connects spare cells of release 1.2's revision B in metal and vias, and keeps every cell, fill cell, pin, the outline and the grid's top layers"
+except = ["clkbuf_leaf_6_clk", "clkbuf_leaf_35_clk", "clkbuf_leaf_69_clk", "clkbuf_leaf_211_clk", "clkbuf_leaf_312_clk", "sram_clock_buffer_11", "sram_clock_buffer_12", "_152718_", "u_tone_equalizer.spectrum_hold*2*80*_SDFFE_PP0P_"]
+reason = "revision B adds hold and transition buffers and resizes clock drivers on revision A's layout, which keeps its floorplan, macros, power grid, pins, logic and clock tree"

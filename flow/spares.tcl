@@ -1,12 +1,11 @@
 # Spare cells
 
 source flow/common.tcl
-set start_db $::env(ECO_START)
-puts "eco: spare cells on $start_db"
+puts "flow: spare cells"
 
-# Read the database and the functional constraints
+# Read the routed database and the functional constraints
 read_libraries {slow fast}
-read_db $start_db
+read_db $results/7_hold.odb
 set ::clock_tree_built 1
 read_constraints
 set block [ord::get_db_block]
@@ -19,7 +18,7 @@ foreach inst [$block getInsts] {
   dict set start_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getPlacementStatus]]
   $inst setPlacementStatus LOCKED
 }
-puts "eco: [dict size $start_cells] cells at the start, all locked"
+puts "flow: [dict size $start_cells] cells at the start, all locked"
 
 # Find the macros of each kind
 proc macros_of {master_name} {
@@ -31,7 +30,7 @@ proc macros_of {master_name} {
     }
   }
   if {[llength $found] == 0} {
-    error "eco: no macro $master_name"
+    error "flow: no macro $master_name"
   }
   return [lsort -command compare_x $found]
 }
@@ -81,7 +80,7 @@ foreach spectrum $spectrum_banks {
     }
   }
   if {$coupling eq ""} {
-    error "eco: no coupling bank east of [$spectrum getName]"
+    error "flow: no coupling bank east of [$spectrum getName]"
   }
   lappend regions [list channel$term $east $slice_y0 [[$coupling getBBox] xMin] $slice_y1]
   incr term
@@ -93,7 +92,7 @@ lappend regions [list tone $core_x0 $slice_y1 $core_x1 $history_y0]
 lappend regions [list north $history_x1 $history_y0 $core_x1 $core_y1]
 foreach region $regions {
   lassign $region name x0 y0 x1 y1
-  puts [format "eco: region %-9s %8.2f %8.2f to %8.2f %8.2f um" $name \
+  puts [format "flow: region %-9s %8.2f %8.2f to %8.2f %8.2f um" $name \
     [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}]]
 }
 
@@ -141,7 +140,7 @@ foreach row [$block getRows] {
   lappend rows [list [$box yMin] [$box xMin] $site_width [$row getOrient] $spans]
 }
 set rows [lsort -integer -index 0 $rows]
-puts "eco: [llength $rows] rows indexed"
+puts "flow: [llength $rows] rows indexed"
 
 # Move a point that falls on a macro or its halo to the nearest edge of the halo inside the region
 # Registers crowd the macro edges, so a point there is moved rather than dropped.
@@ -195,7 +194,7 @@ dict for {name plan} $spare_plan {
     }
   }
   if {!$matched} {
-    error "eco: the spare plan names region $name, which the floorplan lacks"
+    error "flow: the spare plan names region $name, which the floorplan lacks"
   }
 }
 
@@ -211,13 +210,13 @@ dict for {name counts} $spare_expected_groups {
   lassign $counts expected_groups expected_flops
   set groups_here [expr {[dict exists $planned "$name groups"] ? [dict get $planned "$name groups"] : 0}]
   set flops_here [expr {[dict exists $planned "$name flops"] ? [dict get $planned "$name flops"] : 0}]
-  puts [format "eco: region %-9s %3d groups, %3d with a flop, expected %3d and %3d" $name $groups_here $flops_here $expected_groups $expected_flops]
+  puts [format "flow: region %-9s %3d groups, %3d with a flop, expected %3d and %3d" $name $groups_here $flops_here $expected_groups $expected_flops]
   if {$groups_here != $expected_groups || $flops_here != $expected_flops} {
     incr mismatches
   }
 }
 if {$mismatches} {
-  error "eco: the group plan differs from the expected counts in $mismatches regions"
+  error "flow: the group plan differs from the expected counts in $mismatches regions"
 }
 
 # Find the free place nearest a point for a cell of the given width
@@ -256,7 +255,7 @@ proc nearest_place {x y width} {
     incr row_index
   }
   if {$best eq ""} {
-    error [format "eco: no free span within %.0f um of (%.2f, %.2f)" $spare_search_um [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    error [format "flow: no free span within %.0f um of (%.2f, %.2f)" $spare_search_um [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   }
   return $best
 }
@@ -424,7 +423,7 @@ proc add_spare {master_name name x y} {
   global block
   set master [[ord::get_db] findMaster $master_name]
   if {$master eq "NULL"} {
-    error "eco: no cell $master_name"
+    error "flow: no cell $master_name"
   }
   set width [$master getWidth]
   if {[string match SDF* $master_name]} {
@@ -461,12 +460,12 @@ foreach inst [$block getInsts] {
   if {![string match SDF* $master] && ![string match DFF* $master]} continue
   set net [[$inst findITerm CLK] getNet]
   if {$net eq "NULL"} {
-    error "eco: [$inst getName] has no clock"
+    error "flow: [$inst getName] has no clock"
   }
   if {![dict exists $leaf_nets [$net getName]]} {
     set source [clock_source $net]
     if {$source eq ""} {
-      error "eco: the clock of [$inst getName] reaches no clock gate or port"
+      error "flow: the clock of [$inst getName] reaches no clock gate or port"
     }
     dict set leaf_nets [$net getName] $source
     foreach iterm [$net getITerms] {
@@ -494,7 +493,7 @@ foreach inst [$block getInsts] {
   }
   incr register_count
 }
-puts "eco: $register_count registers on [dict size $leaf_nets] clock leaf nets from [llength [lsort -unique [dict values $leaf_nets]]] clock gates and ports"
+puts "flow: $register_count registers on [dict size $leaf_nets] clock leaf nets from [llength [lsort -unique [dict values $leaf_nets]]] clock gates and ports"
 
 # Place the flops alone in a trial, and count the registers that they leave unserved as hard
 # The places are chosen group by group, so a group early in the plan can take the place that
@@ -513,7 +512,7 @@ for {set index 0} {$index < $register_count} {incr index} {
     dict set hard $index 1
   }
 }
-puts "eco: the trial placement of the flops leaves [dict size $hard] registers unserved"
+puts "flow: the trial placement of the flops leaves [dict size $hard] registers unserved"
 set rows $saved_rows
 set served [dict create]
 
@@ -540,8 +539,7 @@ foreach group $groups {
   [$cell findITerm H] connect $high
   lappend spare_cells $cell
   foreach {master role pins net} {
-    INVx1_ASAP7_75t_R inv_0 {A} low
-    INVx1_ASAP7_75t_R inv_1 {A} low
+    INVx1_ASAP7_75t_R inv {A} low
     NAND2x1_ASAP7_75t_R nand_0 {A B} high
     NAND2x1_ASAP7_75t_R nand_1 {A B} high
     NOR2x1_ASAP7_75t_R nor_0 {A B} low
@@ -549,8 +547,7 @@ foreach group $groups {
     AND2x2_ASAP7_75t_R and {A B} high
     AO22x1_ASAP7_75t_R ao22 {A1 A2 B1 B2} low
     XOR2xp5_ASAP7_75t_R xor {A B} low
-    BUFx4_ASAP7_75t_R buffer_0 {A} low
-    BUFx4_ASAP7_75t_R buffer_1 {A} low
+    BUFx4_ASAP7_75t_R buffer {A} low
     HB1xp67_ASAP7_75t_R hold {A} low
   } {
     set cell [add_spare $master ${prefix}_$role $x $y]
@@ -560,7 +557,7 @@ foreach group $groups {
   incr group_number
 }
 
-puts "eco: the spare flops serve [dict size $served] of $register_count registers within [format %.0f $spare_bar_um] um"
+puts "flow: the spare flops serve [dict size $served] of $register_count registers within [format %.0f $spare_bar_um] um"
 
 # Keep the repairs of later steps off the spares and their tie nets
 foreach cell $spare_cells {
@@ -580,9 +577,9 @@ foreach group $groups {
 }
 set expected [dict create SDFHx1_ASAP7_75t_R $flop_groups]
 foreach {master per_group} {
-  TIELOx1_ASAP7_75t_R 1 TIEHIx1_ASAP7_75t_R 1 INVx1_ASAP7_75t_R 2 NAND2x1_ASAP7_75t_R 2
+  TIELOx1_ASAP7_75t_R 1 TIEHIx1_ASAP7_75t_R 1 INVx1_ASAP7_75t_R 1 NAND2x1_ASAP7_75t_R 2
   NOR2x1_ASAP7_75t_R 2 AND2x2_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 1 XOR2xp5_ASAP7_75t_R 1
-  BUFx4_ASAP7_75t_R 2 HB1xp67_ASAP7_75t_R 1
+  BUFx4_ASAP7_75t_R 1 HB1xp67_ASAP7_75t_R 1
 } {
   dict set expected $master [expr {$per_group * [llength $groups]}]
 }
@@ -599,7 +596,7 @@ dict for {master count} $expected {
   set here [expr {[dict exists $found $master] ? [dict get $found $master] : 0}]
   set cell_master [[ord::get_db] findMaster $master]
   set cell_area [expr {double([$cell_master getWidth]) * [$cell_master getHeight] / $dbu / $dbu}]
-  puts [format "eco: %-22s %5d added, expected %5d, %7.2f um2" $master $here $count [expr {$here * $cell_area}]]
+  puts [format "flow: %-22s %5d added, expected %5d, %7.2f um2" $master $here $count [expr {$here * $cell_area}]]
   if {$here != $count} {
     incr mismatches
   }
@@ -609,9 +606,9 @@ dict for {master count} $expected {
 if {[dict size $found] != [dict size $expected]} {
   incr mismatches
 }
-puts [format "eco: %d spare cells in %d groups, %d of them with a flop, %.1f um2" $total [llength $groups] $flop_groups $area]
+puts [format "flow: %d spare cells in %d groups, %d of them with a flop, %.1f um2" $total [llength $groups] $flop_groups $area]
 if {$mismatches} {
-  error "eco: the spare cells differ from the expected count by type"
+  error "flow: the spare cells differ from the expected count by type"
 }
 
 # Check the placement with every start cell locked
@@ -630,18 +627,18 @@ foreach inst [$block getInsts] {
     incr moved
   }
 }
-puts "eco: $moved start cells moved or resized"
+puts "flow: $moved start cells moved or resized"
 if {$moved} {
-  error "eco: the spares moved or resized cells of the start"
+  error "flow: the spares moved or resized cells of the start"
 }
 
 # Route the tie nets
-global_route -end_incremental -guide_file $results/3_spares.guide \
-  -congestion_report_file $results/3_spares_congestion.rpt
-detailed_route -output_drc $results/3_spares_drc.rpt \
+global_route -end_incremental -guide_file $results/7_spares.guide \
+  -congestion_report_file $results/7_spares_congestion.rpt
+detailed_route -output_drc $results/7_spares_drc.rpt \
   -bottom_routing_layer [lindex [split $signal_layers -] 0] \
   -top_routing_layer [lindex [split $signal_layers -] 1] \
   -verbose 0
-puts "eco: detailed routing done with [detailed_route_num_drvs] violations"
+puts "flow: detailed routing done with [detailed_route_num_drvs] violations"
 
-write_stage 3_spares
+write_stage 7_spares
