@@ -28,75 +28,66 @@ check-port-skew     ``FINAL_NETLIST``, ``FINAL_SPEF``   port-register skew and  
                                                         insertion, both corners
 ==================  ==================================  ===========================  ====================
 
-Set ``REVISION=B`` for the tighter clock transition of revision B. Logs and
-generated harnesses go to ``build/checks/``.
+Set ``REVISION=B`` for revision B. By default the targets read revision
+A's final layout (``build/flow/final/reggiano.def`` and ``.v``, with
+``build/flow/8_final.spef``) and, with ``REVISION=B``, revision B's
+(``build/eco_b/reggiano_b.def``, ``.v`` and ``.spef``). ``START_DEF`` is
+the floorplan of the same build (``build/flow/2_floorplan.def``). Logs and
+generated harnesses go to ``build/checks/`` (revision A) and
+``build/checks_b/`` (revision B), and ``make checks-b`` runs every check on
+revision B.
 
-Release 1.1 adds four checks outside ``make checks``:
+Checks of the build
+-------------------
+
+These targets check the layout and its ECO outside ``make checks``. ``make
+signoff`` runs all of them except ``docs``, and CI runs ``base``,
+``check-floorplan`` and ``docs``.
 
 ==================  ===========================================  ==========================================
 Target              Figure                                       Fails when
 ==================  ===========================================  ==========================================
 base                MD5 of release 1.0's routed DEF              it differs from ``BASE_DEF_MD5``, or the
                                                                  history lacks release 1.0's commit
-eco-report-a        cells added by the patch and by the repair,  the patch's count differs from its
-                    instances touched, timing before and after   expected count, more than 1% of instances
-                                                                 are touched, a cell moved over 2 um or was
-                                                                 removed, or timing or a transition limit
-                                                                 is missed
-eco-survey          setup slack and free sites of the endpoints  an endpoint group matches no pin
-                    that the term switch touches
+check-floorplan     the placed layout's core, die, starting      the core or die differs from release 1.0's
+                    utilization, macro orientations, origins,    in ``flow/settings.tcl``, a macro stands
+                    halos and pin edges, pin sides, scan         away from release 1.0's origin or
+                    chains and signal layers; the pin places     orientation, any other item misses, or
+                    of ``flow/pins.tcl``                         ``flow/pins.tcl`` differs from the pins
+                                                                 that ``scripts/release_pins.py`` writes
+                                                                 from release 1.0's floorplan DEF
+eco-report          revision B against revision A: instances     setup or hold misses, a pin is over a
+                    touched, timing per mode and corner before   transition limit, more than 3% of the
+                    and after                                    instances are touched, a cell moved over
+                                                                 2 um or was removed
+spare-survey        free gaps of 25 sites or more by region,     an input cannot be read
+                    on the layout before the spares
+                    (``build/flow/7_hold.def``)
+spare-report        spare count and area by type and region,     the spares of the two revisions differ, a
+                    largest distance from a register to a        group's content or ties are wrong, a spare
+                    group and to a flop that serves it           input is open, a spare is off its ties or
+                                                                 drives a net, the budget of 1 to 2% of
+                                                                 instances or 2% of cell area is missed,
+                                                                 or a distance is over 25 um
+spare-report-fault  the coverage report on a faulty copy of      the report passes the faulty copy
+                    revision A's final DEF
 docs                messages of the document build               any document gives a warning or an error
 ==================  ===========================================  ==========================================
 
-Release 1.2 adds four more:
+``make base`` builds release 1.0 in ``build/base/source`` from its commit in
+the history. Its final DEF is the start of revision A's frozen table in
+sign-off, and its floorplan DEF holds the pin places, so ``make
+check-floorplan`` runs ``make base`` first.
 
-==================  ===========================================  ==========================================
-Target              Figure                                       Fails when
-==================  ===========================================  ==========================================
-term-switch         MD5 of release 1.1's revision A routed DEF   it differs from ``SWITCH_DEF_MD5``
-spare-survey        free gaps of 25 sites or more by region      an input cannot be read
-spare-report        spare count and area by type and region,     the spares of the two revisions differ, a
-                    largest distance from a register to a        group's content or ties are wrong, a spare
-                    group and to a flop that serves it           input is open, the budget of 1 to 2% of
-                                                                 instances or 2% of cell area is missed,
-                                                                 or a distance is over 25 um
-eco-report-spares   cells added, timing before and after         any cell of release 1.1 moved, changed
-                                                                 size or went, more than 2% of instances
-                                                                 are added, or timing is missed
-==================  ===========================================  ==========================================
+``make spare-report-fault`` takes the scan enable of ``spare_0_flop`` off
+its tie net in a copy of revision A's final DEF
+(``build/flow/spare_fault.def``) and passes only when the coverage report
+fails on that flop.
 
-``make spare-report-fault`` takes the scan enable of one spare flop off its
-tie net in a copy of the final DEF and fails unless the report fails on it.
-
-Release 1.3 adds these, and ``spare-report`` takes the list of spares that
-each revision's change used:
-
-==================  ===========================================  ==========================================
-Target              Figure                                       Fails when
-==================  ===========================================  ==========================================
-hold-a, hold-b      MD5 of release 1.2's routed DEF of the       it differs from ``REV_A_DEF_MD5`` or
-                    revision; spares used by type, cells and     ``REV_B_DEF_MD5``, the logic spares differ
-                    fill, clock net sinks                        from the expected count, the buffers pass
-                                                                 their budget, a cell or fill cell changed,
-                                                                 routing leaves a violation, or a clock
-                                                                 net's sinks changed other than by the
-                                                                 three LMS_HOLD flops
-hold-report-a, -b   instances touched, timing per corner and     any instance is touched or timing is
-                    mode before and after                        missed
-near-limit          pins within 5% of a transition limit on the  an input cannot be read or no listed net
-                    changed and rerouted nets and their fan-out  is found in the netlist
-spare-report        used spares off their ties and driving a     a used spare is still on its ties or
-                    load, unused ones tied with outputs open;    drives nothing, or an unused one is off
-                    coverage of the unused spares                its ties; a coverage distance over the
-                                                                 bar is reported without failing
-==================  ===========================================  ==========================================
-
-``make spare-report-fault`` now also leaves the scan enable of one used
-LMS_HOLD flop on its group's tie net in a copy of the final DEF and fails
-unless the report fails on it. ``scripts/wire_by_layer.py`` gives the signal
-wire and the vias added by layer for the run record, and
-``tests/mutants/lms_hold.sh`` runs the hand-made mutants of the new RTL
-lines (``tests/mutants/README.rst``).
+``tests/mutants/lms_hold.sh`` runs the hand-made mutants of the LMS_HOLD
+lines of the RTL (``tests/mutants/README.rst``), and
+``scripts/wire_by_layer.py`` gives the signal wire length and the via count
+by layer of two DEFs, for a run record.
 
 ``make docs`` was seen to fail on the two tables that docutils rejected in
 release 1.0 (``doc/clocking.rst`` and ``doc/release_notes.rst``) before they
@@ -150,10 +141,12 @@ the routed layout.
 
 The SLVT share counts standard cells by their master's ``_SL`` suffix, over
 every standard cell except taps, fill and decap. The hold buffers are the
-instances that hold repair inserted. The router names each of them ``hold``
-followed by a number, and no other instance has such a name, so they are
-counted by name. Their area is compared with the area of all standard cells,
-macros and taps aside.
+instances that hold repair inserted, and the delay cells that the routed
+stage's hold check puts in front of a pin that misses. The repair names each
+buffer ``hold`` followed by a number, the check names each delay cell
+``hold_pad_N``, and no other instance has such a name, so they are counted
+by name. Their area is compared with the area of all standard cells, macros
+and taps aside.
 
 Clock transition and port registers
 -----------------------------------

@@ -172,6 +172,26 @@ against those on ``clk``, because the paths between the two are timed as
 synchronous, and it must hold the port registers close to the mean arrival
 that the port budgets count from.
 
+The tree's sink slew is set from both revisions' clock limits, 80 ps in A
+and 60 ps in B, and from the slew that the routed wires give. Revision B's
+ECO resizes the drivers of clock pins over 54 ps (its limit less 10%), and
+it can grow a driver only where its neighbours leave room. Release 1.0
+aimed at 35 ps with BUFx4 to BUFx12, and its routed register clock pins
+came out at 15 to 37 ps at SS, well under either limit, at 10.3 mW of clock
+buffer power. Release 2.0 aims at 50 ps with BUFx2 to BUFx12. The tree
+builder then reports 40.7 ps at the registers, and the routed pins reach
+53.5 ps at SS and 43.2 ps at FF, under revision B's 54 ps by the
+single-corner timing. Revision B's own session still grows five BUFx3 leaf
+drivers and two SRAM clock buffers (run record 09). An aim of 60 ps cut the
+tree from 984 to 631 buffers but grew the rest of the layout through setup
+repair, and 40 ps cost 227 buffers more, so neither stands.
+
+The SRAM clock buffers are fed from two buffer levels above the nearest
+ungated leaf, so that each SRAM is clocked ahead of the registers that
+write it. Its inputs must hold 50 ps after its clock, and the write data
+then meets that with few hold buffers; the write paths pay the lead in
+setup, which the repair at the tree closes.
+
 Sign-off measured the tree in func mode on the layout of release 1.0
 (doc/release_notes.rst). Insertion is the mean clock arrival over the
 registers of a clock, and port skew the largest difference between a port
@@ -213,8 +233,11 @@ Margin in ``flow/settings.tcl``              15            1
 Target of repair                             42            6
 ===========================================  ============  ============
 
-The estimate of global routing read the SRAM write-data pins up to 13 ps
-better than the routed wires, and setup was not repaired after detailed
+These margins hold for release 2.0, whose routed layout read 31.9 ps of
+setup at SS by the flow against 26.2 ps on the global routes, and whose
+routed repair works on the extracted wires as before. The estimate of global
+routing read the SRAM write-data pins up to 13 ps better than the routed
+wires in run record 05, and setup was not repaired after detailed
 routing, so the setup margin must cover that gap; 2 ps cover the spread
 between runs. The hold margin needs to cover only the timers' gap, since the
 routed hold stage mends what the routed wires break.

@@ -429,11 +429,99 @@ numbered M1 to M5, and the results table below calls them 1.3-M1 to 1.3-M5.
      - Sign-off ``electrical`` of both revisions; the near-limit lists in
        run record 08.
 
+Release 2.0 review
+------------------
+
+The plan of release 2.0, the RTL of release 1.3 synthesized and laid out
+from the start on release 1.0's floorplan with cell area and logic power
+recovered in both revisions, was reviewed by reading the requirements, the
+plan, the locked limits, the floorplan, placement, tree and hold scripts,
+revision B's ECO script, both sign-off configurations, the clocking and
+floorplan documents, the release notes, run records 03, 05, 07 and 08, the
+kit's Liberty figures for a BUFx2, and sign-off's notes on the frozen kinds,
+goals and the lock. No flow was run for the review. Its findings are
+numbered P1 to P5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The floorplan script sized the core from the synthesized area, and
+       release 1.0's 4,596 sites hold only for a cell area within -9.9 to
+       +6.8 um2 of release 1.0's. The 1.3 RTL synthesizes to other cells
+       (88,317 against 88,733), so one site more moves the east FFT macros
+       and every ``out_*`` pin by 0.054 um, and the frozen outline and pins
+       fail.
+     - serious
+     - ``flow/settings.tcl`` gives release 1.0's core and die as fixed
+       values, ``doc/floorplan.rst`` keeps their derivation, the pins come
+       from release 1.0's floorplan (``flow/pins.tcl``), and both the
+       floorplan script and ``make check-floorplan`` hold every macro to
+       release 1.0's origin and orientation.
+     - Sign-off ``frozen`` (pins, pin_order, outline) of revision A against
+       release 1.0's final DEF; ``make check-floorplan`` in CI.
+   * - P2
+     - Bounds of 14,800 um2 and 125.0 mW in the locked limits would fail
+       the goals until a layout met both, and a miss after three attempts
+       would leave the design open against bounds that are not the
+       requirements'. The power bound rests on a split of the logic's
+       power that no run had measured.
+     - serious
+     - The locked limits record ``logic_power_mw`` as ``power_mw -
+       macro_power_mw`` without a bound. The targets (at most 14,800 um2,
+       at least 10% under release 1.3's logic power by the same command)
+       are the release's, measured on release 1.3's layouts first.
+     - The baseline split in run record 09; sign-off's ``logic_power_mw``
+       of both revisions.
+   * - P3
+     - Revision B's count is decided in narrow bands that routing moves
+       (hold between 6 and 14 ps, data transitions between 82.8 and 120 ps,
+       clock transitions between 54 and 80 ps), so judging an idea on
+       revision A at placement and the tree says nothing of revision B.
+     - serious
+     - Every idea judged at placement and the tree that was kept is carried
+       through routing, the routed repair, the spares and
+       ``eco/revision_b.tcl`` before it is adopted, and revision B's count,
+       area and power are reported beside revision A's.
+     - The attempts table of run record 09; revision B's ECO report in the
+       clean ``make signoff``.
+   * - P4
+     - A downsize or a change of threshold voltage after the routed repair,
+       judged by setup alone, sets transitions that no later step repairs
+       (a BUFx2 at SS drives 11.5 fF in 86.7 ps as RVT, over revision B's
+       82.8 ps target). The leakage saved at TT is small (about 0.2 mW for
+       every SLVT cell of 1.3 raised to RVT).
+     - serious
+     - Sizing and power recovery run at the tree and at global routing,
+       before routing. The routed stage then repairs every pin over
+       82.8 ps at SS on the extracted wires, and nothing is downsized after
+       it. The plan had the tree repair to 82.8 ps on its estimates; run
+       record 09 shows that this cost 700 um2 over repairing on the
+       extracted wires (tries 7 and 11), so the target is applied there.
+     - Sign-off ``electrical`` of both revisions; the power split by part in
+       run record 09.
+   * - P5
+     - Every target of the release binds revision B too, whose area and
+       power are revision A's plus its ECO (A at 14,760 um2 with 600 BUFx2
+       added gives B 14,804 um2).
+     - moderate
+     - Revision A aims under the targets by revision B's expected additions,
+       and revision B's area and power are reported beside its count.
+     - Both revisions' figures in the README's table and in run record 09.
+
 Every bench case named in these tables passed at the last commit that
 changed the RTL or the cases. The checks on the layout gave these results on
 the routed layouts of release 1.2, in the clean ``make signoff`` of commit
 ``1f6edef`` (doc/release_notes.rst, run record 07), and, for the rows of
-release 1.3, on its layouts built from commit ``5c43b43`` (run record 08):
+release 1.3, on its layouts built from commit ``5c43b43`` (run record 08),
+and, for the rows of release 2.0, in the clean ``make signoff`` of commit
+``7c93b7b`` (run record 09):
 
 ========  ==========================================  ==================================================
 Finding   Check                                       Result
@@ -477,4 +565,16 @@ E5        ``make eco-report-a``                       139 patch cells of 139 exp
           ``electrical``                              ps of 120; B: 0 pins over 90 ps, worst 88.7 ps
                                                       (the first layout's 14 pins over closed by the
                                                       script of ``605821a``, run record 08)
+2.0-P1    sign-off ``frozen`` of A against release    pins, pin_order, outline, V7 to M9: 7 of 7 items,
+          1.0's final DEF; ``make check-floorplan``   0 changes; all 13 macros at release 1.0's origin
+                                                      and orientation, pins equal to release 1.0's
+2.0-P2    ``signoff run --only power`` on 1.3;        1.3: 31.09 mW (A), 31.11 mW (B); 2.0: 30.09 mW in
+          sign-off ``logic_power_mw`` of 2.0          both, the 10% target missed (run record 09)
+2.0-P3    attempts table; ``make eco-report``         13 tries, revision B run on 9 of them; 2.0's B
+                                                      touches 85 instances (0.08%), largest move
+                                                      0.432 um
+2.0-P4    sign-off ``electrical`` of A and B;         worst data pin 82.8 ps at SS in both (limits 120
+          power by part in run record 09              and 90 ps); no downsize after the routed repair
+2.0-P5    README table, run record 09                 A 15,277 um2 and 30.09 mW, B 15,282 um2 and
+                                                      30.09 mW; both miss the area and power targets
 ========  ==========================================  ==================================================

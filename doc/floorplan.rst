@@ -56,14 +56,27 @@ The macros take 24,285 um2 in all.
 Outline
 -------
 
-The outline is derived from the netlist of synthesis, after the floorplan
-script has swapped every flop for its scan flop. Utilization is cells, taps
-and macros over the core, 52% at the start. The script sums the cell area
-A_cells and the macro area A_macros from the masters. It sizes the core once
-without taps, estimates the taps of that outline as rows x (2 + ceil(W / 50))
-cells of 0.108 x 0.27 um (a tap every 2 x 25 um and an end cap at both ends
-of every row), and sizes the core again with them on the row grid (sites of
-0.054 um, rows of 0.27 um). For the build at ``TERMS`` = 3 the steps are:
+The outline was fixed at RTL freeze and is release 1.0's. It stands in
+``flow/settings.tcl`` (Floorplan) as ``core_box`` and ``die_box``, and the
+floorplan script takes it from there and stops unless the core is a whole
+number of sites and rows. Every later netlist keeps it, so that the macros,
+the pins, the grid and the bump feed points stay where release 1.0 put them.
+The script still places the macros from the data flow, as the sections
+below describe, and then stops unless every macro stands at release 1.0's
+origin and orientation (``release_macros`` in the settings, by master and by
+rank of instance name). The floorplan does not run the pin placer. The pins
+stand in ``flow/pins.tcl``, which ``scripts/release_pins.py`` writes from
+release 1.0's floorplan DEF, as ``make base`` builds it.
+
+Release 1.0 derived the outline from the netlist of its synthesis, after
+the floorplan script had swapped every flop for its scan flop. Utilization
+is cells, taps and macros over the core, 52% at the start. Release 1.0's
+script summed the cell area A_cells and the macro area A_macros from the
+masters. It sized the core once without taps, estimated the taps of that
+outline as rows x (2 + ceil(W / 50)) cells of 0.108 x 0.27 um (a tap every
+2 x 25 um and an end cap at both ends of every row), and sized the core
+again with them on the row grid (sites of 0.054 um, rows of 0.27 um). For
+its build at ``TERMS`` = 3 the steps were:
 
 * A_core = (A_cells + A_taps + A_macros) / 0.52 = 73,917 um2
 * W = sqrt(A_core / 1.2) = 248.19 um, rounded to 4,596 sites
@@ -77,21 +90,12 @@ The core is then 1.2000 times as tall as wide, to four digits, and the die
 1.19974 times, within 0.03% of 1.2. The die's area is 76,494 um2. Both
 vertical margins are whole rows, because the M2 tracks repeat every row from
 the die's origin, and rounding the die's height to the row grid moves its
-ratio by at most 0.135 / 252.504, or 0.05%. The floorplan script stops if
-either margin falls under 2.16 um. The tap step places fewer cells than the
-estimate, because no taps stand under the macros, so the starting
-utilization comes out just under the target.
-
-``make check-floorplan`` holds the placed layout to both ratios: the core
-within 1% of 1.2 and the die within 0.1% of 1.2, with at least 2.16 um
-between core and die on the south and north sides. On the die of 252.504 x
-302.130 um that the core had with a margin of 2.16 um on every side, the
-check fails::
-
-    FAIL  die ratio: die 252.504 x 302.130 um, height / width 1.19654 (target 1.2 within 0.1%), margins 2.160 um south and 2.160 um north
+ratio by at most 0.135 / 252.504, or 0.05%. The tap step placed fewer cells
+than the estimate, because no taps stand under the macros, so release 1.0's
+starting utilization came out just under the target.
 
 ======================================  ================================
-Figure                                  Value
+Figure (release 1.0)                    Value
 ======================================  ================================
 Cell area, 16,301 scan flops included   13,927 um2
 Tap estimate                            7,700 cells, 225 um2
@@ -102,15 +106,32 @@ Taps and end caps placed                6,750 cells, 197 um2
 Starting utilization                    51.97%
 ======================================  ================================
 
+On this outline the netlist of release 2.0 (13,882 um2 of cells after the
+scan swap) starts at a utilization of 51.91%, taps included.
+
+``make check-floorplan`` holds the placed layout to the outline of the
+settings. The core and the die must equal ``core_box`` and ``die_box`` to
+within 0.001 um, the die must be 1.2 times as tall as wide within 0.1%, and
+at least 2.16 um must lie between core and die on the south and north sides.
+The item ``macro origins`` holds every macro to release 1.0's origin and
+orientation, and the target also fails unless ``flow/pins.tcl`` equals the
+pins that ``scripts/release_pins.py`` writes again from release 1.0's
+floorplan DEF. On a copy of the placed DEF with the die of 252.504 x
+302.130 um that the core had with a margin of 2.16 um on every side, the
+check fails::
+
+    FAIL  core: core 2.160 2.160 250.344 299.970 um, 248.184 x 297.810 um (release 1.0: 2.160 2.430 250.344 300.240), height / width 1.2000
+    FAIL  die: die 252.504 x 302.130 um (release 1.0: 0 0 252.504 302.940), height / width 1.19654 (target 1.2 within 0.1%), margins 2.160 um south and 2.160 um north
+
 The macros set two lower bounds on the outline. The slice row is 224.9 um
 wide (see Term slices), so W must be at least 224.9 um. That needs a core of
 about 60,700 um2, which 52% reaches with about 7,300 um2 of cells and taps. The
 height must hold the AXI strip (10.8 um), a slice (84 um), the two halos of
 the tone band (4 um) and the history column (166.6 um), 265.4 um in all. At
-the width bound the core is 269.9 um tall, so the width binds first. A
-netlist too small for either bound stops the floorplan script, which checks
-that every macro lies inside the core and that the history column clears the
-slices by two halos. The build clears both bounds.
+the width bound the core is 269.9 um tall, so the width binds first. The
+outline clears both bounds. The floorplan script stops when a macro lies
+outside the core, overlaps another or is turned other than R0, MX, MY or
+R180.
 
 Term slices
 -----------
@@ -178,8 +199,9 @@ AXI, clocks, resets,       128    south  M5     whole edge
 ``irq``, scan
 =========================  =====  =====  =====  ==================================
 
-The pin placer takes the sides and ranges from these constraints and chooses
-the order within them.
+Release 1.0's pin placer took the sides and ranges from these constraints
+and chose the order within them. Its places stand in ``flow/pins.tcl``, and
+every later floorplan takes them from there.
 
 Halos and blockages
 -------------------

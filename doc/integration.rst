@@ -32,6 +32,11 @@ edges) and M5 (north and south edges). The block routes signals on M1 to M7
 and its grid on M1 to M9, so the chip can route over it only on layers above
 M9.
 
+The outline and the pin places are those of release 1.0, so the block fits a
+chip floorplan drawn for release 1.0. Sign-off holds revision A's pins,
+their order and the outline to release 1.0's final layout, and revision B's
+to revision A's.
+
 Resets
 ------
 
@@ -85,7 +90,8 @@ the bumps on every second M9 pair, counted from the east edge, with the two
 rails alternating 25 um apart along a pair, so that each rail has a bump
 every 50 um along its strap. Each pad is 16 um. The block's sign-off feeds
 each bump as a row of points along the strap under the pad, as the floorplan
-document describes. The block's drop with this feed is 1.15%.
+document describes. The drop of release 2.0's layout with this feed is
+1.19% in revision A and 1.24% in revision B.
 The block's own static drop must stay within its share of the chip's 2%
 budget, since the drops of the package, the chip grid and the block add.
 
@@ -93,7 +99,7 @@ Hand-off views
 --------------
 
 Each revision has its own set of views, built from its routed layout. Build
-revision A with ``make views`` into ``build/eco_a/views/`` and revision B
+revision A with ``make views`` into ``build/flow/views/`` and revision B
 with ``make views-b`` into ``build/eco_b/views/``. The file names below are
 revision A's; revision B's start with ``reggiano_b``.
 
@@ -109,6 +115,18 @@ View                       Written by          Content
 ``reggiano_slow.lib``      make views          timing model at SS (0.63 V, 100 C), func mode
 ``reggiano_fast.lib``      make views          timing model at FF (0.77 V, 0 C), func mode
 =========================  ==================  =====================================================
+
+The GDS, netlist and parasitics views are links to the layout's own files,
+listed here with the routed DEF that sign-off and the project's checks read:
+
+=========================  ==================================  ==================================
+View                       Revision A                          Revision B (``make eco-b``)
+=========================  ==================================  ==================================
+GDS                        ``build/flow/final/reggiano.gds``   ``build/eco_b/reggiano_b.gds``
+Netlist                    ``build/flow/final/reggiano.v``     ``build/eco_b/reggiano_b.v``
+Parasitics                 ``build/flow/8_final.spef``         ``build/eco_b/reggiano_b.spef``
+Routed DEF                 ``build/flow/final/reggiano.def``   ``build/eco_b/reggiano_b.def``
+=========================  ==================================  ==================================
 
 The SDC views hold the clocks ``clk`` and ``aclk`` (a generated clock on the
 AXI clock gate's output, with the edges of its mode), the case analysis on

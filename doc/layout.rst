@@ -22,39 +22,28 @@ Placement and chains      ``place``           ``4_place.odb``, ``.def``
 Clock tree and repair     ``cts``             ``5_cts.odb``, ``.def``
 Global routing            ``global_route``    ``6_global_route.odb``, ``.def``
 Detailed routing          ``route``           ``7_route.odb``, ``.def``
-Hold repair on the wires  ``hold``            ``7_hold.odb``, ``.def``
+Repair on the wires       ``hold``            ``7_hold.odb``, ``.def``
+Spare cells               ``spares``          ``7_spares.odb``, ``.def``
 Fill and hand-off views   ``final``           ``final/reggiano.odb``, ``.def``,
                                               ``.v``
 GDS merge                 ``gds``             ``final/reggiano.gds``
 ========================  ==================  ==================================
 
-Releases 1.1 and 1.2
---------------------
+``make layout`` runs every stage to the GDS and times the final layout, and
+``make eco-b`` builds revision B on it (``eco/README.rst``).
 
-The layouts of releases 1.1 and 1.2 are not built by these stages from
-their own RTL. Revision A of release 1.1 is release 1.0's routed layout
-with the term switch added by a functional ECO, so that the floorplan, the
-clock tree, the grid and the closed timing of release 1.0 stay as they are.
-The base is built from committed files: ``make base`` takes the sources of
-release 1.0 (commit ``a76a68f``) from the repository's history with ``git
-archive`` into ``build/base/source``, runs release 1.0's own Makefile
-there, and stops unless the MD5 of the routed DEF
-(``build/base/source/build/flow/final/reggiano.def``) is release 1.0's,
-which the Makefile holds as ``BASE_DEF_MD5``. The term switch runs in
-``build/eco_a`` (``make term-switch``), and its routed DEF must have
-release 1.1's MD5 (``SWITCH_DEF_MD5``). Revision A of release 1.2 adds
-spare cells to that layout before fill, in ``build/rev_a`` (``make
-eco-a``). Both ECOs are described in ``eco/README.rst``.
-
-The stages above still run on the RTL of release 1.1, which release 1.2
-keeps, in ``build/flow``: ``make synth`` gives the netlist with which
-sign-off compares the ECO's layout
-(files.synth), and ``make ci`` places the new RTL to check its
-constraints, floorplan and scan. A layout built from there to GDS would
-be a new layout, not the release.
+Releases 1.1 to 1.3 were changes on release 1.0's routed layout, and release
+2.0 builds its layout with these stages from the RTL of release 1.3 on
+release 1.0's floorplan: the outline, the macros, the pins, the grid and the
+bump feed points are release 1.0's (floorplan document). ``make base``
+builds release 1.0 from the repository's history (commit ``a76a68f``,
+``git archive`` into ``build/base/source``, its own Makefile) and stops
+unless the MD5 of its routed DEF is release 1.0's (``BASE_DEF_MD5``). Its
+final layout is the start of revision A's frozen table, and its floorplan
+holds the pin places that ``flow/pins.tcl`` keeps.
 
 ``make check-floorplan`` holds the placed design to the floorplan and scan
-targets, ``make timing-by-unit`` lists the failing setup endpoints of the
+targets and ``flow/pins.tcl`` to release 1.0's floorplan, ``make timing-by-unit`` lists the failing setup endpoints of the
 placement by unit, and ``make image`` draws the placed layout into
 ``runs/layout.png``. Set ``FLOW_DIR`` to build a second layout beside the
 first.
@@ -80,6 +69,13 @@ synchronizer.
 The constraints are checked on the stitched design, and the later steps then
 time ``scan_en`` as the clocking document describes (Modes).
 
+Once the tree is built, each chain is stitched again with the same flops:
+the flops of one clock net stand next to each other, and the clock nets
+follow in the mean order of their flops along the strip. A QN to SI path
+between neighbours then sees no skew, which in release 1.3 cost 2,393 hold
+buffers on SI pins, and 318 in release 2.0. Repair buffers that fed only
+an SI pin are removed.
+
 Clock tree
 ----------
 
@@ -90,51 +86,72 @@ gate hang on it and are balanced in with the registers.
 Item                Plan
 ==================  =====================================================
 Root buffer         BUFx12_ASAP7_75t_R
-Tree buffers        BUFx4, BUFx8 and BUFx12, RVT
+Tree buffers        BUFx2, BUFx3, BUFx4, BUFx6f, BUFx8 and BUFx12, RVT
 Wire estimate       M5 resistance and capacitance
 Clock layers        M4 to M7
 Skew bound          30 ps
-Register clock      35 ps slew at the register clock pins, against the
-                    60 ps that sign-off allows at the typical corner
-SRAM clock pins     one BUFx12 beside each macro's clock pins, fed by the
-                    nearest ungated leaf net of the register tree
+Register clock      50 ps slew aim at the register clock pins
+SRAM clock pins     one BUFx16f beside each macro's clock pins, fed from
+                    two buffer levels above the nearest ungated leaf net
 ==================  =====================================================
 
 The SRAM clock pins are taken off the clock net before the tree is built, so
 that the builder puts no separate macro tree ahead of the registers. Each
 SRAM is then clocked through a buffer of its own, because a leaf buffer
 alone drove the 25 fF macro pin over the long wire with a slew of 200 ps.
-The SRAMs arrive about one buffer delay after the registers around them.
+Every SRAM input must hold 50 ps after its clock. A buffer fed from the
+leaf clocked the SRAM one buffer delay after the registers around it, and
+the write data then needed hold buffers (6,528 in a trial). Fed from two
+levels above the leaf, the SRAM clock leads, and the trial needed 3,222,
+most of them on scan inputs. The clocking document gives the slews.
 
 After the tree the constraints are read again, so that the port budgets
 count from the mean clock arrival at the registers. Setup is then repaired
-at the slow and fast corners together with a margin of 15 ps, and hold
-after it with a margin of 1 ps. Both are repaired again on the global
-routes. The setup margin covers the global route's estimate, which reads the
-SRAM write data up to 13 ps better than the routed wires. The clocking
-document derives both margins (Layout margins).
+at the slow and fast corners together with a margin of 15 ps. Power
+recovery follows and gives the slack of the met paths back as smaller and
+slower cells, without a margin, because global routing's repair restores
+it. Hold is repaired last with a margin of 1 ps. All three are repeated on
+the global routes, where the recovery keeps the 15 ps. The setup margin
+covers the global route's estimate, which reads the SRAM write data up to
+13 ps better than the routed wires. The clocking document derives both
+margins (Layout margins).
+
+Transitions and loads are repaired before routing to the constraints'
+limits (120 ps). The placement estimate read 12,195 nets over revision B's
+82.8 ps target against 3,283 over 120 ps, and repairing to 82.8 ps before
+routing cost about 700 um2 more than repairing on the routed wires, where
+1,470 pins were over it (run record 09).
 
 Repair on the routed wires
 --------------------------
 
-The repairs before routing work on estimated wires. The routed wires can
-take part of the hold margin, and a small buffer that setup repair left can
-drive a large cell over its transition limit. The routed layout is therefore
-extracted as sign-off extracts it (``scripts/extract_spef.tcl``, with the
-kit's extraction rules and the vias' resistance), and the ``hold`` stage
-times those wires. It repairs transitions and loads with a margin of 5%,
-then hold at both corners against the limit plus the hold margin, with every
-placed cell locked. It routes again only the nets whose pins changed, and
-prints the pins still over a limit. The final layout is extracted the same
-way, and ``make final`` times it in both modes at both corners. On the same
-wires the flow's timer and sign-off's agree within 1 ps (run record 05).
+The repairs before routing work on estimated wires. The routed layout is
+therefore extracted as sign-off extracts it (``scripts/extract_spef.tcl``,
+with the kit's extraction rules and the vias' resistance), and the
+``hold`` stage works on those wires in rounds. Each round repairs
+transitions and loads to revision B's target, 90 ps less 8% (82.8 ps),
+with a load margin of 5%, then hold at both corners against the limit plus
+the hold margin, with every placed cell locked. It routes again only the
+nets whose pins changed, extracts them, and starts the next round, until a
+round changes nothing (at most 3).
+
+A session with both corners loaded mixes them in the latency of a generated
+clock, so the rounds can pass an endpoint of ``aclk`` that one corner alone
+fails. The stage therefore times the layout in both modes at both corners,
+one corner a session, as ``make final`` and sign-off do, and puts a
+HB1xp67 (``hold_pad_N``) in front of every pin that misses hold, then
+routes and checks again. In release 2.0 that took one cell, on the scan
+input of ``u_axi_registers.u_axi_reset.reset_out``. The final layout is
+extracted the same way, and ``make final`` times it in both modes at both
+corners. On the same wires the flow's timer and sign-off's agree within
+1 ps (run record 05).
 
 Spare cells
 -----------
 
-Release 1.2 adds spare cells to the routed layout of both revisions before
-the base layers (the cells and everything beneath the first metal) are
-released. A later logic change of a few tens of gates can then be made in
+The spares stage adds spare cells to the routed layout before fill, so
+that both revisions carry them in their base layers (the cells and
+everything beneath the first metal). A later logic change of a few tens of gates can then be made in
 metal and vias alone, with the masks of the base layers kept. Every spare's
 name starts with ``spare_``, followed by its group number and its role
 (``spare_17_flop``, ``spare_17_nand_0``).
@@ -146,25 +163,25 @@ that a later change can also be repaired from spares alone. All are RVT:
 Cell                      Count   Inputs tied to
 ========================  ======  ============================================
 SDFHx1 (scan flop)        0 or 1  the tie-low net: CLK, D, SI and SE
-INVx1                     2       the tie-low net
+INVx1                     1       the tie-low net
 NAND2x1                   2       the tie-high net
 NOR2x1                    2       the tie-low net
 AND2x2                    1       the tie-high net
 AO22x1                    1       the tie-low net
 XOR2xp5                   1       the tie-low net
-BUFx4                     2       the tie-low net
+BUFx4                     1       the tie-low net
 HB1xp67 (hold delay)      1       the tie-low net
 TIELOx1, TIEHIx1          1 each
 ========================  ======  ============================================
 
 Every output is left open. The flop's clock is tied, so it draws no clock
-power, and it sits in no scan chain. A group without the flop is 1.14 um2
-and 78 sites wide in all, and the flop adds 0.36 um2 and 25 sites.
+power, and it sits in no scan chain. A group without the flop is 0.99 um2
+and 68 sites wide in all, and the flop adds 0.36 um2 and 25 sites.
 
 Placement
 ~~~~~~~~~
 
-``eco/spare_cells.tcl`` reads revision A of release 1.1 before fill, locks
+``flow/spares.tcl`` reads the layout after the routed repair, locks
 every cell, and finds the regions from the macros: the AXI band below the
 slices, each slice's channel between its spectrum and coupling banks, the
 strip east of the slices, the tone band between the slices and the history
@@ -186,9 +203,10 @@ north     20, 20            every one   72      72
 
 Spares use only free spans of at least 25 sites (1.35 um, the flop's
 width). Shorter gaps are left to the buffers of later repairs, and a span
-that a spare shortens below 25 sites is not used again. The slice channels
-are the fullest rows (49 to 57% of their row area is taken, and 34 to 65 of
-their 311 rows have no gap of 25 sites), so they get every second flop and
+that a spare shortens below 25 sites is not used again. In release 1.2's
+survey the slice channels were the fullest rows (49 to 57% of their row
+area taken, and 34 to 65 of their 311 rows without a gap of 25 sites), so
+they get every second flop and
 the closest pitch that their width allows. The AXI band and the tone band
 hold the registers of the AXI slave and of the tone path's stages, where
 register behaviour is decided, and get a closer pitch than the north.
@@ -210,14 +228,16 @@ The script compares the groups of each region with the counts of the plan
 and stops on any difference. It places each spare fixed and dont-touch,
 checks the placement, checks that no cell of the start moved, and routes
 the tie nets by an incremental global route and a detailed route. It
-writes ``build/rev_a/3_spares.odb`` before fill, which ``flow/final.tcl``
+writes ``build/flow/7_spares.odb`` before fill, which ``flow/final.tcl``
 then fills and which revision B's ECO starts from. Revision B's ECO holds
 every spare and its tie nets dont-touch, so that it neither moves, resizes
 nor uses one, and it stops when a spare has changed.
 
-The build adds 2,336 spare cells in 157 groups, 138 with a flop, 1.86% of
-the instances (fill and decap aside, budget 1 to 2%) and 228.8 um2, 1.41%
-of the standard-cell area (budget under 2%).
+The build adds 2,022 spare cells in 157 groups, 138 with a flop, 1.84% of
+the instances (fill and decap aside, budget 1 to 2%) and 206.0 um2, 1.33%
+of the standard-cell area (budget under 2%). Release 1.2's groups of 15
+cells (two inverters and two BUFx4) made 2,336 spares, 2.12% of release
+2.0's fewer instances, so each group now holds one of each.
 
 Coverage
 ~~~~~~~~
@@ -249,8 +269,8 @@ buffers and change B's base layers. On each revision:
 4. Check the result with sign-off's ``base_layers`` kind against that
    revision's released layout, and run ``make check-scan`` on it.
 
-Release 1.3 is such a change (``eco/lms_hold.tcl``, run record 08). It
-used 83 spares of 20 groups (19 in revision B): 51 gates and flops of the AXI
+Release 1.3 was such a change on release 1.2's layouts (``eco/lms_hold.tcl``
+at commit ``a99b950``, run record 08). It used 83 spares of 20 groups (19 in revision B): 51 gates and flops of the AXI
 band, channel 1 and the tone band around the AXI registers, and 32 BUFx4,
 most of them on the long branches through channel 1. The three flops had to
 join the ungated AXI leaf, and only three spare flops lay within 10 um of

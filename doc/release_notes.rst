@@ -1,6 +1,132 @@
 Release notes
 =============
 
+Reggiano-SIC 2.0
+----------------
+
+Release 2.0 is the design at commit ``7c93b7b``. Its function, RTL,
+specification, pins, constraints of both modes and targets are those of
+release 1.3. Every mask changes: the RTL of release 1.3, TERM_OFF and
+LMS_HOLD included, is synthesized and laid out anew on release 1.0's
+floorplan.
+
+The change
+~~~~~~~~~~
+
+Releases 1.1 to 1.3 were changes on release 1.0's routed layout, so they
+carried what release 1.0's flow left behind: 19,199 buffers kept from the
+timing-driven placement, 8,253 hold buffers, a clock tree of 1,217 buffers
+with 425.6 ps of insertion delay at SS, and the term switch and LMS_HOLD
+drawn from spares. Release 2.0 takes these back by cause, as run record 09
+gives them:
+
+* placement keeps the netlist, and transitions are repaired to 120 ps
+  before routing and to revision B's 82.8 ps target on the extracted wires,
+  where 1,470 pins needed it;
+* the SRAM clocks are taken two buffer levels above their nearest leaf, so
+  that the write data meets the SRAMs' 50 ps hold with few hold buffers;
+* the scan chains are stitched again after the tree, flops of one clock net
+  next to each other;
+* the tree aims at 50 ps with buffers from BUFx2 to BUFx12, and the SRAM
+  clock buffers are BUFx16f;
+* power recovery follows setup repair at the tree and at global routing;
+* hold is checked one mode and corner a session after the routed repair, as
+  sign-off times it;
+* spares are a stage of the flow before fill, 157 groups of 13 cells (one
+  inverter and one BUFx4 fewer than in release 1.2, to stay under 2% of the
+  instances).
+
+Revision B is ``eco/revision_b.tcl`` on revision A's database before fill,
+as before. Release 2.0 synthesizes the RTL itself, so the term switch and
+LMS_HOLD are gates of synthesis and no longer spares, and every spare of
+both revisions is free.
+
+Targets of the release
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 set two targets of its own, for both revisions, measured by
+sign-off with the locked workload. Both are missed, after 13 tries that run
+record 09 gives with the cause of each figure:
+
+======================  ======================  ======================  ======================
+Target                  Required                Revision A              Revision B
+======================  ======================  ======================  ======================
+Cell area               at most 14,800 um2      15,277 um2 (1.3:        15,282 um2 (1.3:
+                                                16,085, -5.0%)          16,091, -5.0%)
+Logic power at TT       10% under 1.3's         30.09 mW (1.3: 31.09,   30.09 mW (1.3: 31.11,
+                                                -3.2%)                  -3.3%)
+======================  ======================  ======================  ======================
+
+The best try (13, an aim of 60 ps for the tree) gave 15,200 um2 and
+29.74 mW in revision A, but its revision B left two clock gates within 3 ps
+of the 60 ps clock limit, so it was not adopted. The synthesized netlist
+alone takes 13,882 um2 after the scan swap, and the flops' clock power and
+the clock nets' switching, 18 mW of the 30, follow from the registers and
+clock gating of the RTL, which the release keeps. Every target of the
+requirements is met in both revisions.
+
+Rebuilding 1.0 to 1.3
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 builds only itself and release 1.0, whose final layout is the
+start of revision A's frozen table. To rebuild an earlier release, clone
+the repository with its history, check out its commit (``a99b950`` for
+release 1.3, with its release records, ``1f6edef`` for release 1.2,
+``20487ff`` for release 1.1, ``a76a68f`` for release 1.0), and run ``make
+ci`` and then ``make signoff``. Each of those builds stops at the first
+routed DEF that differs from its release.
+
+Sign-off
+~~~~~~~~
+
+Both revisions were built from a fresh clone of commit ``7c93b7b``, placed
+beside the lock, with an empty build folder, by ``make signoff
+SIGNOFF_FLAGS=--record``, which passed all 15 of its steps in 225
+minutes on 15 cores. The figures of the two sign-off runs stand in
+``runs/signoff.csv``.
+
+=====================  ============================  ============================
+Sign-off run           Revision A (``signoff-a``)    Revision B (``signoff-b``)
+=====================  ============================  ============================
+Verdict                SIGNOFF PASS                  SIGNOFF PASS
+Checks passed          29 (``frozen`` 7 of 7)        29 (``frozen`` 11 of 11)
+Not applicable         antenna, rebuilt, levels,     antenna, rebuilt, levels,
+                       faults, record                faults, record
+Duration               4,798 s                       4,638 s
+Setup, hold            +33.3 ps, +2.5 ps             +32.5 ps, +5.0 ps
+Worst data transition  82.8 ps of 120 ps             82.8 ps of 90 ps
+Power, logic power     127.17 mW, 30.09 mW           127.18 mW, 30.09 mW
+IR drop (VDD, VSS)     1.19%, 1.19%                  1.24%, 1.24%
+Cell area              15,277 um2                    15,282 um2
+=====================  ============================  ============================
+
+Revision A's ``frozen`` check compares it with release 1.0's final layout,
+which ``make base`` rebuilt with its released MD5: pins, pin order, outline
+and the layers V7, M8, V8 and M9 gave 0 changes, with an empty except list.
+Every cell and the wires on M1 to M7 are new, so the other kinds do not
+apply. Revision B's compares it with revision A: pins, pin order, outline,
+logic, clock tree, placement and the layers V7 to M9 gave 0 changes beyond
+the nine cells under except (five leaf and two SRAM clock buffers resized,
+two neighbours moved one site). ``equiv`` proved each netlist equal to the
+synthesis of the RTL (6 of 6 items), ``rtl`` passed 7 of 7 items (2,219 of
+50,836 compare points on random cycles), and ``gatesim`` passed all 24 runs
+of the bench on the synthesized and the final netlist. ``lock`` found the
+41 locked files unchanged. The project's checks (``make checks`` and
+``make checks-b``: four-state reset, scan shift of 8 chains with 16,310
+flops and the 138 tied spare flops left out, layout figures, clock slew,
+port skew), ``make check-floorplan``, revision B's ECO report, the spare
+survey, the spare report and its fault target
+passed. The routed DEFs of
+release 2.0 have MD5 ``7cc4b52ac94ae8cb5f3308f0696fa5c6`` (revision A) and
+``6906fed1161f9c16629765bbc6ca1581`` (revision B), the same as in the
+working build of the same commit.
+
+``.ci/run`` in a clean clone of ``7c93b7b`` with an empty HOME passed 7 of
+7 steps in 1,746 s, beside the flow of the sign-off run.
+
+The ``--release`` runs of release 2.0 were not run, for want of time after
+the clean run.
+
 Reggiano-SIC 1.3
 ----------------
 
@@ -47,7 +173,7 @@ Rebuilding 1.3, 1.2, 1.1 and 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Clone the repository with its history and check out ``19662b8`` or a later
-commit for release 1.3, ``1f6edef`` for release 1.2, ``20487ff`` for
+1.3 commit up to ``a99b950`` for release 1.3, ``1f6edef`` for release 1.2, ``20487ff`` for
 release 1.1 or ``a76a68f`` for release 1.0, and run ``make ci`` and then
 ``make signoff``. Release 1.3's build makes release 1.0 in ``build/base``,
 release 1.1's revision A in ``build/eco_a``, release 1.2's revisions in

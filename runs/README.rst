@@ -415,3 +415,48 @@ sign-off run.
      - pass
      - 16,085
      - ``doc/release_notes.rst`` (SIGNOFF PASS, 30 passed)
+   * - baseline-2.0
+     - 19662b8
+     - ``signoff run --only power`` of both revisions of release 1.3 with
+       release 2.0's locked limits, and the cell census
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 16,085 (B 16,091)
+     - ``09_release_2_0.rst`` (logic power 31.09 mW, B 31.11 mW)
+   * - layout-2.0-tries
+     - not committed
+     - tries 1 to 11 of run record 09, placement to the routed repair,
+       some with revision B and spares
+     - +21.5 to +31.9 (flow, routed); +18.4 to +24.9 (global route)
+     - 0
+     - -3.4 to +11.9 (flow)
+     - 0
+     - 0 router markers
+     - 15,071 to 16,348 before spares
+     - ``09_release_2_0.rst`` (try 3: logic power 30.79 mW by sign-off)
+   * - layout-2.0
+     - 7c93b7b
+     - try 12 of run record 09 in the working build, revision B and its
+       ECO report
+     - +31.9 (flow)
+     - 0
+     - +2.5 (flow)
+     - 0
+     - 0 router markers
+     - 15,277 (B 15,282)
+     - ``09_release_2_0.rst`` (B: 85 instances touched)
+   * - record-2.0-a, record-2.0-b
+     - 7c93b7b
+     - ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone beside the
+       lock (``signoff-a``, ``signoff-b``)
+     - +33.3 (sign-off; B +32.5)
+     - 0
+     - +2.5 (sign-off; B +5.0, 10 ps uncertainty)
+     - 0
+     - pass
+     - 15,277 (B 15,282)
+     - ``doc/release_notes.rst`` (SIGNOFF PASS in both, 29 passed each;
+       logic power 30.09 mW in both)
