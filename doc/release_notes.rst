@@ -124,8 +124,16 @@ working build of the same commit.
 ``.ci/run`` in a clean clone of ``7c93b7b`` with an empty HOME passed 7 of
 7 steps in 1,746 s, beside the flow of the sign-off run.
 
-The ``--release`` runs of release 2.0 were not run, for want of time after
-the clean run.
+The release run of revision A followed on the same build, after commit
+``1196856`` had added ``runs/signoff.csv`` and documents, with the lock
+beside the clone. ``make signoff-a SIGNOFF_FLAGS=--release`` took 4,562 s::
+
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  frozen       7 of 7 items passed, 789 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS reggiano: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Revision B's release run was not run, for want of time.
 
 Reggiano-SIC 1.3
 ----------------

@@ -261,5 +261,5 @@ Tries 1 to 11 and 13 were not signed off. Their power was measured only for
 tries 3 and 13, with sign-off's power check alone, and their timing is the
 flow's. No power estimate of the flow's own stood in for the rest: an
 estimate at TT with one toggle rate for every net gave unusable figures and
-was dropped. The ``--release`` runs of release 2.0 were not run in this
-record.
+was dropped. Revision A's ``--release`` run passed (release notes); revision B's was
+not run.

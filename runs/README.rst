@@ -460,3 +460,13 @@ sign-off run.
      - 15,277 (B 15,282)
      - ``doc/release_notes.rst`` (SIGNOFF PASS in both, 29 passed each;
        logic power 30.09 mW in both)
+   * - release-2.0-a
+     - 1196856
+     - sign-off with release bars on the build of record-2.0-a
+     - +33.3 (sign-off)
+     - 0
+     - +2.5 (sign-off)
+     - 0
+     - pass
+     - 15,277
+     - ``doc/release_notes.rst`` (SIGNOFF PASS, 30 passed)
