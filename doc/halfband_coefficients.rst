@@ -23,14 +23,14 @@ the exact sum v fits in 30 signed bits.
 
 The response, at the input rate of 160 Msps:
 
-==========================  ==========================
+==========================  ============================
 Band                        Figure
-==========================  ==========================
+==========================  ============================
 Passband, 0 to 30 MHz       ripple 0.0059 (0.051 dB)
 At 32 MHz                   -0.36 dB
-At 40 MHz                   -6.03 dB
+At 40 MHz                   -6.02 dB (gain exactly 0.5)
 Stopband, 50 to 80 MHz      peak -44.6 dB
-==========================  ==========================
+==========================  ============================
 
 Tones within 30 MHz of the centre (index 384 and below in magnitude) are
 protected from aliases by at least 44.6 dB. The tones between 30 and 39 MHz

@@ -106,7 +106,7 @@ revision A's; revision B's start with ``reggiano_b``.
 =========================  ==================  =====================================================
 View                       Written by          Content
 =========================  ==================  =====================================================
-``reggiano.gds``           make gds            layout, the kit's cells and the SRAMs' own GDS merged
+``reggiano.gds``           make gds            layout merged with the standard cells' GDS
 ``reggiano.lef``           make views          abstract: outline, pins, obstructions on M1 to M9
 ``reggiano.v``             make final          netlist of the routed layout, fill and decap left out
 ``reggiano.spef``          make final          parasitics, extracted as sign-off extracts them
@@ -115,6 +115,10 @@ View                       Written by          Content
 ``reggiano_slow.lib``      make views          timing model at SS (0.63 V, 100 C), func mode
 ``reggiano_fast.lib``      make views          timing model at FF (0.77 V, 0 C), func mode
 =========================  ==================  =====================================================
+
+The GDS merge reads only the standard-cell GDS, so every SRAM cell in
+``reggiano.gds`` holds its LEF abstract (pins and obstructions). Replace
+these cells with the SRAMs' own GDS at chip assembly.
 
 The GDS, netlist and parasitics views are links to the layout's own files,
 listed here with the routed DEF that sign-off and the project's checks read:
@@ -131,10 +135,11 @@ Routed DEF                 ``build/flow/final/reggiano.def``   ``build/eco_b/reg
 The SDC views hold the clocks ``clk`` and ``aclk`` (a generated clock on the
 AXI clock gate's output, with the edges of its mode), the case analysis on
 ``scan_en``, the port budgets with the reference pins that the block's tree
-gave them, the derates and the transition limits. The scan ports
-(``scan_in[7:0]``, ``scan_out[7:0]`` and ``scan_en``) are timed in both
-modes. The constraints in ``constraints/`` remain the source: the written
-views are the timer's reading of them on the routed layout.
+gave them, the derates and the transition limits. ``scan_en`` is held
+constant in each mode (0 in func, 1 in shift), so no path from it is timed.
+``scan_in[7:0]`` and ``scan_out[7:0]`` carry port budgets in both modes. The
+constraints in ``constraints/`` remain the source: the written views are the
+timer's reading of them on the routed layout.
 
 The Liberty views model the block's ports in func mode at one corner each.
 Each is written in a session that has only its own corner loaded, from

@@ -66,7 +66,9 @@ the next state of the registered response channels directly, because a
 registered copy would make BVALID and RVALID fall one cycle late or early.
 Every output comes from a register. The AXI signals, ``aresetn`` and ``irq``
 are timed on the AXI clock, and every other port on ``clk``. The clocking
-document gives the port budgets.
+document gives the port budgets. An AXI handshake is counted in the second
+of the two ``clk`` cycles in which its VALID and READY are both 1, the cycle
+that ends on the AXI clock edge that takes it.
 
 Tones
 -----
@@ -133,8 +135,10 @@ Offset   Name                 Kind  Default     Fields
                                                 [2] dropped start
 0x010    IRQ_ENABLE           RW    0           same bits
 0x014    OFFSET_FREQ          RW    0           phase step per 160 Msps sample, 2^-32 turn
-0x018    TERM_SHIFT           RW    0x000035AD  [5t+4:5t] expander shift of term t (13)
-0x01C    LMS_SHIFT            RW    0x00005294  [5t+4:5t] LMS shift of term t (20)
+0x018    TERM_SHIFT           RW    0x000035AD  [5t+4:5t] expander shift of term t (13),
+                                                for t = 0 to 2 whatever TERMS
+0x01C    LMS_SHIFT            RW    0x00005294  [5t+4:5t] LMS shift of term t (20),
+                                                for t = 0 to 2 whatever TERMS
 0x020    UNCANCELLED_COUNT    RO    0           [15:0] bursts passed uncancelled
 0x024    LOST_COUNT           RO    0           [15:0] bursts lost to reclaim or reused tag
 0x028    DROPPED_COUNT        RO    0           [15:0] symbol starts dropped
@@ -162,12 +166,16 @@ until no AXI entry is pending. A refused read returns 0.
 
 Only word-aligned addresses are listed, so an address with bits [1:0] other
 than 0 is answered with DECERR. Bits that the table does not name read 0 and
-ignore writes. IRQ_STATUS is cleared where a write with strobe 0 set has a 1.
+ignore writes. With TERMS = 2, the field of term 2 in TERM_SHIFT and LMS_SHIFT
+resets to its default and keeps what is written, but is not used. IRQ_STATUS
+is cleared where a write with strobe 0 set has a 1.
 
 The counters are in the core domain, count modulo 2^16 and return to zero with
 the core reset. An IRQ_STATUS bit is set when its counter changes, and ``irq``
-is 1 while any enabled bit is set. A change in the AXI clock cycle of a write
-that clears its bit leaves the bit set.
+is 1 while any enabled bit is set. Let h be the cycle of the later handshake
+of a write that clears a bit. A counter change whose tone or symbol start is
+on the ports in cycle h - 2 or later leaves the bit set, and one whose tone or
+start is on the ports in cycle h - 3 or earlier is cleared with the bit.
 
 Half state codes: 0 free, 1 filling, 2 filled, 3 reading.
 
@@ -194,6 +202,9 @@ and the decision holds until ``rx_last``. A write to CONTROL, OFFSET_FREQ,
 TERM_SHIFT or LMS_SHIFT applies to tones and transmit samples that reach the
 ports after BVALID rises. For a tone up to 16 cycles before that, and for a
 transmit sample up to 40 cycles before it, the old or the new value may apply.
+Within those 40 cycles each part (I and Q) and each term of a transmit sample
+takes the new value on its own, so after a TERM_SHIFT write the Q part of a
+sample can take the new shift while its I part still takes the old one.
 
 Term switch
 -----------
@@ -291,8 +302,9 @@ fall on one word or one lane. Entries queued in the same cycle go LMS first.
 
 A tone reads its coupling in the cycle after it is on ``rx_*``. That read sees
 every lane write queued at least 64 cycles before it. Whether it sees one
-queued later is free. A listen tone whose index repeats within 64 cycles
-therefore gets both steps, but the error of the second is undefined.
+queued later is free. Because a step is queued at the end of cycle c + 16 for
+a tone in cycle c, a listen tone whose index repeats less than 79 cycles later
+gets both steps, but the error of the second is undefined.
 
 For an AXI write this means that a tone that is on ``rx_*`` 64 cycles or more
 after BVALID rises is cancelled with the written value, and a tone that is on
@@ -330,9 +342,11 @@ must wait for the write response first. A read of COUPLING_DATA started after
 BVALID of a write to the same lane returns the written value, plus any LMS
 steps queued in between.
 
-Each coupling access takes the term and index that COUPLING_INDEX holds when
-the access starts. A write to COUPLING_INDEX that overlaps a COUPLING_DATA
-access has a free order with it, so wait for its response first.
+A coupling access starts in the cycle of its later handshake (address and
+data, for a write). Each coupling access takes the term and index that
+COUPLING_INDEX holds when the access starts. A write to COUPLING_INDEX that
+overlaps a COUPLING_DATA access has a free order with it, so wait for its
+response first.
 
 Spectrum halves and tags
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -342,7 +356,8 @@ The rules of a symbol start are applied in the cycle after ``rx_sym_valid`` is
 
 1. While a transform is running, the start is dropped and counted in
    DROPPED_COUNT. A transform runs from the cycle after its start is taken
-   until its half is filled.
+   until its half is filled. For a window in which no sample is present, the
+   transform runs its full length and its half then turns free.
 2. A filled half whose tag equals the new tag is freed, and its burst is
    counted in LOST_COUNT. A reused tag therefore never finds an old spectrum.
 3. The new symbol takes the lowest free half. If there is none, it reclaims
@@ -365,8 +380,8 @@ A burst of one tone (``rx_first`` and ``rx_last`` together) takes and frees
 its half in the same cycle. An ``rx_first`` that arrives while an earlier
 burst still holds a half ends that burst and frees its half before the
 lookup. When ``rx_first`` and ``rx_sym_valid`` are on the ports in the same
-cycle, the burst is taken first. Each counter changes in the cycle after its
-event.
+cycle, the burst is taken first. Each counter takes its new value in the
+third cycle after the tone or start that caused it is on the ports.
 
 History spans
 ~~~~~~~~~~~~~
@@ -388,10 +403,12 @@ longer than the 16-bit ``tx_time`` wrap never looks shorter than it is.
 
 A silence clear happens when 56,000 cycles (50 us) pass without an accepted
 sample, exactly in the cycle in which that count reaches 56,000, and clears
-both spans. A sample accepted in that cycle prevents the clear. The count
-runs only after a first sample has been accepted. After a silence clear, a
-window whose ``tx_time`` aliases the old run finds no sample present, so its
-burst passes uncancelled and the coupling is not changed.
+both spans. A start in the cycle of the clear (cycle p + 56,001 for a last
+sample on ``tx_*`` in cycle p) still finds the spans as they were before it.
+A sample accepted in that cycle prevents the clear. The count runs only after
+a first sample has been accepted. After a silence clear, a window whose
+``tx_time`` aliases the old run finds no sample present, so its burst passes
+uncancelled and the coupling is not changed.
 
 The spans are taken as they stand in the cycle in which ``rx_sym_valid`` is
 1, and serve the whole transform of that symbol.
@@ -413,12 +430,15 @@ during the sweep. In that time:
 - transmit samples and symbol starts are dropped without a count,
 - a coupling access completes with SLVERR, and so does one that is
   outstanding when the core reset begins,
+- a burst in progress when the core reset begins ends there, and its later
+  tones pass uncancelled and are not counted,
 - the three counters return to zero while ``rst_n`` is low.
 
 A counter that was not zero sets its IRQ_STATUS bit when the core reset
 clears it, because its value changes. The registers keep their values, so
 cancelling resumes for symbols that start after the sweep when
-``CONTROL.cancel_enable`` is 1. An access that starts in the first cycle
+``CONTROL.cancel_enable`` is 1. An access that starts in the last 8 cycles
+of the sweep may be served or refused, and one that starts in the first cycle
 after the sweep is served normally.
 
 AXI reset
@@ -430,11 +450,18 @@ the port, the AXI outputs follow it one AXI cycle late at both of its edges.
 While it is low the port accepts no transfer, and a transfer in flight is
 abandoned without a response.
 
+For tones and transmit samples, the return of CONTROL, OFFSET_FREQ,
+TERM_SHIFT and LMS_SHIFT to their defaults acts as a write whose BVALID rises
+in cycle r (see LMS hold). The rules of Symbols and bursts therefore give the
+LMS_SHIFT that the last steps before the reset use, and the values that
+transmit samples up to 40 cycles before r take.
+
 The AXI reset cancels the AXI entries in the bank queues, so an abandoned read
-is never answered. After the reset, every coupling access completes with
-SLVERR until the banks report no AXI entry pending (STATUS.coupling_pending
-= 0). Register accesses are served at once. The core keeps running through
-an AXI reset. A burst that is already cancelled stays cancelled to its
-``rx_last``, and its tones stop adapting the coupling when ``lms_enable``
-returns to 0. LMS steps already queued are not cancelled. Counter changes
-while the AXI reset is low do not set IRQ_STATUS.
+is never answered. A COUPLING_DATA write whose BVALID rises less than 64
+cycles before cycle a can be lost. After the reset, every coupling access
+completes with SLVERR until the banks report no AXI entry pending
+(STATUS.coupling_pending = 0). Register accesses are served at once. The
+core keeps running through an AXI reset. A burst that is already cancelled
+stays cancelled to its ``rx_last``, and its tones stop adapting the coupling
+when ``lms_enable`` returns to 0. LMS steps already queued are not cancelled.
+Counter changes while the AXI reset is low do not set IRQ_STATUS.

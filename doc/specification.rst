@@ -201,8 +201,9 @@ of any term was missing or saturated. At a symbol start, in this order:
 
 1. While a transform is running, the start is dropped and counted
    (``DROPPED_COUNT``). The transform runs from the cycle after its start is
-   taken until its half is marked filled. Starts come 15,232 cycles apart in
-   normal operation, and a transform takes under 4,500.
+   taken until its half is marked filled. For a window in which no sample is
+   present, it runs its full length and its half then turns free. Starts come
+   15,232 cycles apart in normal operation, and a transform takes under 4,500.
 2. A filled half whose tag equals the new tag is freed and its burst counted
    as lost (``LOST_COUNT``), so that a reused tag never finds an old spectrum.
 3. The new symbol takes the lowest free half. If there is none, it takes the
@@ -231,7 +232,8 @@ and not as lost. A burst of one tone (``rx_first`` and ``rx_last`` together)
 takes and frees its half in the same cycle. An ``rx_first`` that arrives while
 an earlier burst still holds a half ends that burst and frees its half before
 the lookup. When a burst event and a symbol start fall in the same cycle, the
-burst is taken first. Each counter changes in the cycle after its event.
+burst is taken first. Each counter takes its new value in the third cycle
+after the tone or start that caused it is on the ports.
 
 Tone path
 ---------
@@ -339,9 +341,11 @@ always wins. With tones at most one per 4 cycles, every slot of four holds a
 tone read, a merge read and a write, and leaves one for an AXI read.
 
 A tone's coupling read sees every lane write queued at least 64 cycles before
-it. Whether it sees one queued later is not specified, so a tone index that
-repeats within 64 cycles in a listen burst gets both steps but an undefined
-error for the second. Entries queued in the same cycle go LMS first.
+it. Whether it sees one queued later is not specified. A tone that is on
+``rx_*`` in cycle c reads its coupling in cycle c + 1 and queues its step at
+the end of cycle c + 16, so a tone index that repeats less than 79 cycles
+later in a listen burst gets both steps but an undefined error for the
+second. Entries queued in the same cycle go LMS first.
 
 Core reset
 ----------

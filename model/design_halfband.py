@@ -99,12 +99,16 @@ def quantize(side):
     return list(best[2])
 
 
-def full_response(coefficients, points=4096):
-    omega = np.linspace(0.0, np.pi, points)
+def response_at(coefficients, omega):
     taps = np.array(coefficients, dtype=float) / 2 ** SCALE_BITS
     center = (len(taps) - 1) / 2
     offsets = np.arange(len(taps)) - center
-    return omega, np.cos(np.outer(omega, offsets)) @ taps
+    return np.cos(np.outer(omega, offsets)) @ taps
+
+
+def full_response(coefficients, points=4096):
+    omega = np.linspace(0.0, np.pi, points)
+    return omega, response_at(coefficients, omega)
 
 
 def main():
@@ -146,15 +150,18 @@ def main():
     print("stopband %.1f to %.1f MHz, peak %.2f dB"
           % (SAMPLE_RATE_MHZ / 2 - PASSBAND_MHZ, SAMPLE_RATE_MHZ / 2,
              20 * np.log10(peak)))
-    print("gain at 0 Hz %.5f, at 40 MHz %.5f" % (response[0], response[len(response) // 2]))
+    # Evaluate single frequencies exactly, because the grid has no point at 40 MHz
+    gain = response_at(coefficients, np.array([0.0, np.pi / 2]))
+    print("gain at 0 Hz %.5f, at 40 MHz %.5f" % tuple(gain))
     print()
     for k, value in enumerate(coefficients):
         if value != 0:
             print("h[%2d] = %5d = %s" % (k, value, format_digits(value)))
     print()
-    for mhz in range(0, 81, 4):
-        index = int(round(mhz / (SAMPLE_RATE_MHZ / 2) * (len(omega) - 1)))
-        level = 20 * np.log10(max(abs(response[index]), 1e-12))
+    listed_mhz = np.arange(0, 81, 4)
+    listed = response_at(coefficients, listed_mhz / (SAMPLE_RATE_MHZ / 2) * np.pi)
+    for mhz, value in zip(listed_mhz, listed):
+        level = 20 * np.log10(max(abs(value), 1e-12))
         print("%3d MHz %8.2f dB" % (mhz, level))
 
     # Write the generated module
