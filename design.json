@@ -21,6 +21,7 @@
     "rtl/fft_twiddle_table.sv",
     "rtl/halfband_decimator.sv",
     "rtl/history_bank.sv",
+    "rtl/history_guard.sv",
     "rtl/history_spans.sv",
     "rtl/offset_oscillator.sv",
     "rtl/phase_generator.sv",
@@ -85,7 +86,7 @@
       "+case=tag_reuse",
       "+case=drop_busy",
       "+case=long_wrap",
-      "+case=offset_phase",
+      "+case=offset_phase,history_overwrite",
       "+case=term_off,lms_hold"
     ],
     "timescale": "1ns/1ps"

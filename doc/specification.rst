@@ -141,10 +141,12 @@ taken as they stand after the history writes up to the cycle in which
 ``rx_sym_valid`` is 1, and are used for the whole transform of that symbol.
 
 A symbol start must come after its whole window has been written, and no more
-than 1,700 80 Msps samples (21.25 us) after its window start, so that no
-window sample is overwritten before its transform reads it. In terms of the
+than 1,700 80 Msps samples (21.25 us) after its window start, so that the
+whole window is still in the history when the start is taken. In terms of the
 newest history index N written when ``rx_sym_valid`` is 1, the start needs
-w0 + 1023 <= N <= w0 + 1700. With transmit samples a lead of D us ahead of
+w0 + 1023 <= N <= w0 + 1700. History writes that come after the start never
+change the window of that transform, however far the transmit lead moves (see
+Transform). With transmit samples a lead of D us ahead of
 air time, that is a start between 12.8 - D and 21.25 - D us after the
 window's air time, for every D from 12.5 to 22 us. The tone burst follows at
 least 5,000 cycles after the start.
@@ -152,13 +154,27 @@ least 5,000 cycles after the start.
 Transform
 ---------
 
-``symbol_scheduler`` feeds the FFT with the window of term 0, then term 1,
-then term 2 (T windows of 1,024 samples, back to back). A sample enters as
+``symbol_scheduler`` feeds the FFT with the window of the last term first and
+term 0 last (term 2, then term 1, then term 0, T windows of 1,024 samples,
+back to back). A sample enters as
 in.i = hist.i >>> 3, in.q = hist.q >>> 3 (16 bits), or zero when missing.
-Window sample w is read at address w mod 2048 of each history bank. The
-history write of the front end always wins the macro, so the feed pauses
-for that cycle. After the last window the scheduler feeds zero samples until
-the FFT has delivered T frames, and frame t is written to spectrum bank t.
+Window sample w is read at address w mod 2048 of each history bank. A
+history write always wins the macro, so the feed pauses for that cycle.
+
+``history_guard`` keeps the window as it stood at the start. From the cycle
+of the start until term 0's feed, the last, has read an address of the
+window, a front-end write to that address is held back, and it is written to
+the history once that read is done. Held writes wait in pairs, an entry being the address and every term's word
+(128 bits for three terms), in the half of term 0's spectrum bank that the
+transform fills. That bank lies beside the history banks. The tone reads keep their slot in that bank, and the
+transform's own spectrum words reach it only after the held writes have
+drained. At the front end's rate of one history write in 14 cycles, at most
+237 writes are held in a transform of three terms, which is 119 of the half's
+128 words.
+Every held write has reached the history before the feed reads term 0's last
+window sample, so the transform still ends within 4,500 cycles. After the last window the scheduler feeds zero samples until
+the FFT has delivered T frames, and each frame is written to the spectrum
+bank of its term.
 
 ``fft1024`` is a radix-2^2 single-path delay feedback pipeline. Its result is
 defined by the following stage arithmetic, on a frame X of 1,024 values in

@@ -99,7 +99,7 @@ History and transform
      - Meaning
    * - wr_valid
      - in
-     - write d at d_index[10:0] (front end; always wins)
+     - write from ``history_guard`` (always wins)
    * - wr_addr[10:0], wr_data[38:0]
      - in
      -
@@ -124,6 +124,20 @@ History and transform
    * - scan_en
      - in
      - holds the chip enable off
+
+``history_guard`` takes the front end's history writes (``in_valid``,
+``in_addr[10:0]``, ``in_data[39*T-1:0]``) a cycle late and passes them to
+every history bank (``bank_wr_valid``, ``bank_wr_addr``, ``bank_wr_data``).
+A write that lands on a window address that term 0, the last window fed, has
+still to read is held back. ``guard_on``, ``guard_window_start[10:0]`` and
+``drain_limit[10:0]`` come from the scheduler: from the start to the end of
+the last window, window offsets at or above ``drain_limit`` are still to be
+read. Held writes go to term 0's spectrum bank in pairs
+(``stash_wr_valid``, ``stash_wr_addr[6:0]``, ``stash_wr_data[255:0]``,
+``stash_wr_grant``) and come back one entry a read (``stash_rd_valid``,
+``stash_rd_addr[6:0]``, ``stash_rd_grant``, and ``stash_rd_word[255:0]`` in
+the next cycle). They are written back ahead of the feed's reads once their
+offset is below ``drain_limit``, a cycle late.
 
 ``symbol_scheduler`` keeps the spans, the per-half state, the sweep counter and
 the event counters, and runs the transforms.
@@ -201,6 +215,9 @@ the event counters, and runs the transforms.
    * - uncancelled_count[15:0], lost_count[15:0], dropped_count[15:0]
      - out
      -
+   * - guard_on, guard_window_start[10:0], drain_limit[10:0], feed_done
+     - out
+     - to ``history_guard``
 
 The spans take in a history write or a silence clear over two cycles, so two
 such events must be at least two cycles apart. A history read granted in cycle
@@ -229,7 +246,10 @@ Tone path
 ``spectrum_bank`` (one per term) wraps a fakeram7_256x256: FFT side
 ``wr_valid`` (its term selected), ``wr_pos[9:0]``, ``wr_i``, ``wr_q``,
 ``wr_half``; tone side ``rd_valid``, ``rd_half``, ``rd_index[9:0]`` at edge 2,
-``rd_lane[31:0]`` registered at edge 3.
+``rd_lane[31:0]`` registered at edge 3; the history guard's ``stash_*`` ports,
+used in term 0's bank only, in the half ``wr_half``. The macro serves
+the tone read first, then the FFT side, then a stash read, then a stash
+write.
 
 ``coupling_bank`` (one per term) wraps a fakeram_256x128: tone read
 ``rd_valid``, ``rd_index[9:0]`` at edge 2, ``rd_lane[31:0]`` at edge 3; LMS

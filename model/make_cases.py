@@ -802,6 +802,72 @@ ahead of air time, and its symbol is cancelled with the learned coupling.
     return case
 
 
+def case_history_overwrite():
+    case = Case("history_overwrite", 1212, """
+Window as it stood at the start. Every coupling lane of term 0 is written to
+(16384, 0) and every lane of terms 1 and 2 to (30000, 0), then TERM_SHIFT
+13, 11, 8, LMS_SHIFT 10, 8, 6, OFFSET_FREQ 0 and CONTROL 3. A first packet of
+random samples (about 700 rms per part, tx_time 12,039 to 15,461, 12.95 us
+ahead of air time) ends 30 cycles before a start of tag 5 with window start
+6,040 and fractional time 0, so the newest index is w0 + 1,690. A second
+packet follows after 6.25 us of air time with a lead of 19.1 us and reaches
+tx_* 60 cycles after the start. Its first index (8,230) shares the address
+of window sample w0 + 142, and the samples after it overwrite window
+addresses while the transform runs. A burst of tag 5 with all 1,024 indices
+in shuffled order, one tone every 4 cycles from 5,000 cycles after the
+start, must be cancelled with the spectrum of the window as it stood at the
+start. The counters are read at the end.
+""")
+    indices = range(1024)
+    case.coupling_truth = np.zeros((TERMS, 1024), dtype=complex)
+    case.coupling_truth[0] = 16384
+    case.coupling_truth[1:] = 30000
+    cycle = SETTLED + 50
+    for term in range(TERMS):
+        value = int(case.coupling_truth[term, 0].real)
+        for index in indices:
+            cycle = case.write_lane(cycle, term, index, value, 0, spacing=QUIET_SPACING)
+    cycle = case.write(cycle, model.ADDRESS_TERM_SHIFT, pack_fields((13, 11, 8)))
+    cycle = case.write(cycle, model.ADDRESS_LMS_SHIFT, pack_fields((10, 8, 6)))
+    cycle = case.write(cycle, model.ADDRESS_OFFSET_FREQ, 0)
+    cycle = case.write(cycle, model.ADDRESS_CONTROL, 3)
+
+    # Place the start so that the first packet's last sample is 30 cycles before it
+    first_time, last_time = 12039, 15461
+    start = cycle + 400 + (last_time - first_time) * model.CYCLES_PER_SAMPLE + 30
+    first = case.transmit(start - 30 - (last_time - first_time) * model.CYCLES_PER_SAMPLE, first_time,
+                          last_time - first_time + 1, rms=700 * np.sqrt(2))
+    window_start = 6040
+    symbol = case.symbol(start, 5, window_start, 0, False)
+    second_time = 16460
+    second = case.transmit(start + 60, second_time, 3000, rms=700 * np.sqrt(2))
+    case.burst(start + 5000, 5, shuffled(case, indices), symbol)
+    cycle = case.read_counters(start + 5000 + 4 * len(indices) + 400)
+
+    def kept(case):
+        record = next(r for r in case.result.symbols if r.tag == 5)
+        assert record.present == 1024 and isinstance(record.half, int), "window not whole or start not taken"
+        addresses = set(((window_start + np.arange(model.WINDOW)) % model.HISTORY_DEPTH).tolist())
+        overwritten = [w for w in case.result.writes
+                       if record.cycle <= w[0] <= record.cycle + model.TRANSFORM_CYCLES
+                       and w[1] % model.HISTORY_DEPTH in addresses]
+        assert overwritten, "no window address is written during the transform"
+
+        # Compare with a run that leaves out the second packet
+        alone = [e for e in case.events if not (e.kind == model.KIND_TRANSMIT and e.cycle >= second.first_cycle)]
+        reference = model.ReggianoModel(TERMS, check_hazards=False).run(alone)
+        other = next(r for r in reference.symbols if r.tag == 5)
+        same = np.array_equal(record.spectrum_i, other.spectrum_i) and np.array_equal(record.spectrum_q, other.spectrum_q)
+        assert same, "spectrum depends on the second packet"
+        print(f"  {len(overwritten)} window addresses written during the transform, the first in cycle "
+              f"{overwritten[0][0]} with index {overwritten[0][1]}; spectrum as without the second packet")
+    case.checks.append(kept)
+    case.notes.append(f"first packet from cycle {first.first_cycle} to {first.last_cycle}, start at {start}, "
+                      f"second packet from {second.first_cycle}")
+    case.end(max(cycle, second.last_cycle) + 200)
+    return case
+
+
 class LaneProbe:
     """Coupling lanes read over AXI, kept by label for the case's own checks."""
 
@@ -1363,6 +1429,7 @@ BUILDERS = {
     "offset_phase": case_offset_phase,
     "term_off": case_term_off,
     "lms_hold": case_lms_hold,
+    "history_overwrite": case_history_overwrite,
 }
 
 

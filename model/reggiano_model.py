@@ -881,15 +881,29 @@ class ReggianoModel:
         self.write_position = stop
 
     # Symbol starts and transforms
-    def snapshot(self, cycle, window_start):
-        """Window and spans as they stand after every write before the cycle."""
-        spans = self.spans.copy()
+    def saved_history(self):
         history = HistoryBanks(self.terms)
         history.data_i = self.history.data_i.copy()
         history.data_q = self.history.data_q.copy()
         history.flag = self.history.flag.copy()
-        position = self.write_position
-        while position < len(self.writes) and self.writes[position][0] < cycle:
+        return history, self.spans.copy(), self.write_position
+
+    def window_timing_hazard(self, cycle, window_start, window, saved):
+        """True when some landing time of the writes near the start gives another window.
+
+        The writes land in order, so every possible outcome is the saved state plus a prefix of the writes that
+        follow it, up to the last one whose sample came before the start.
+        """
+        history, spans, position = saved
+        while True:
+            other = history.window(window_start, spans)
+            if not (np.array_equal(other[3], window[3]) and np.array_equal(other[0], window[0])
+                    and np.array_equal(other[1], window[1]) and other[2] == window[2]):
+                return True
+
+            # Samples on tx_* from the start's own cycle on never reach its window
+            if position >= len(self.writes) or self.writes[position][0] - FRONT_END_LATENCY >= cycle:
+                return False
             entry = self.writes[position]
             spans.write(entry[1], entry[2])
             address = entry[1] % HISTORY_DEPTH
@@ -897,7 +911,6 @@ class ReggianoModel:
             history.data_q[:, address] = entry[4]
             history.flag[:, address] = entry[5]
             position += 1
-        return history.window(window_start, spans)
 
     def symbol_start(self, number, event):
         cycle = self.now
@@ -909,23 +922,17 @@ class ReggianoModel:
         if self.check_hazards and self.near_reset_boundary(cycle):
             self.hazard(f"symbol at {cycle} near a core reset boundary")
         self.flush_front_end(cycle)
+        if self.check_hazards:
+            self.apply_writes(cycle - HISTORY_WRITE_SLACK)
+            saved = self.saved_history()
         self.apply_writes(cycle)
-        window_i, window_q, lms_ok, present = self.history.window(window_start, self.spans)
+        window = self.history.window(window_start, self.spans)
+        window_i, window_q, lms_ok, present = window
 
         # Check that the window does not depend on the front end's latency
         if self.check_hazards:
-            early = self.snapshot(cycle - HISTORY_WRITE_SLACK, window_start)
-            late = self.snapshot(cycle + HISTORY_WRITE_SLACK, window_start)
-            for other in (early, late):
-                if not (np.array_equal(other[3], present) and np.array_equal(other[0], window_i)
-                        and np.array_equal(other[1], window_q) and other[2] == lms_ok):
-                    self.hazard(f"symbol at {cycle}: window depends on history write timing")
-            addresses = set(((window_start + np.arange(WINDOW)) % HISTORY_DEPTH).tolist())
-            for entry in self.writes:
-                if cycle - HISTORY_WRITE_SLACK <= entry[0] <= cycle + TRANSFORM_SETTLED_CYCLES:
-                    if entry[1] % HISTORY_DEPTH in addresses:
-                        self.hazard(f"symbol at {cycle}: window address {entry[1]} written during its transform")
-                        break
+            if self.window_timing_hazard(cycle, window_start, window, saved):
+                self.hazard(f"symbol at {cycle}: window depends on history write timing")
             for clear in self.silence_clears:
                 if abs(clear - cycle) < HISTORY_WRITE_SLACK:
                     self.hazard(f"symbol at {cycle}: silence clear at {clear}")

@@ -250,6 +250,12 @@ def hazard_check():
     events.sort(key=lambda e: e.cycle)
     window = model.ReggianoModel(TERMS).run(events).hazards
 
+    # End the window about 150 cycles before the start, so that a slower front end lands its last writes after it
+    window_end = (newest - 22) >> 1
+    events = tx + [Event(start, model.KIND_SYMBOL, {"tag": 0, "time": (window_end - 1023) << 7, "listen": 0})]
+    events.sort(key=lambda e: e.cycle)
+    finished = model.ReggianoModel(TERMS).run(events).hazards
+
     # Write a lane by AXI while its own tone updates it
     events = register_events(100, 0) + transmit_events(rng, SETTLED, 1000, 4000)[0]
     events.append(Event(start - 2000, model.KIND_SYMBOL, {"tag": 1, "time": (window_start - 150) << 7, "listen": 1}))
@@ -260,7 +266,7 @@ def hazard_check():
                         {"address": model.ADDRESS_COUPLING_DATA, "data": 0x01000100, "strobes": 15}))
     events.sort(key=lambda e: e.cycle)
     lane = [h for h in model.ReggianoModel(TERMS).run(events).hazards if h.startswith("lane")]
-    return window, lane
+    return window, finished, lane
 
 
 def term_switch_check(off):
@@ -410,9 +416,10 @@ def main():
     _, broken = with_fault("sample-accumulator", offset_check, symbols)
     verdict("offset phase fails with a per-sample accumulator", broken < 3, f"next packet {broken:.1f} dB")
 
-    print("hazards: a start on a window still being written, a lane written during its update")
-    window, lane = hazard_check()
+    print("hazards: a start on a window still being written or just finished, a lane written during its update")
+    window, finished, lane = hazard_check()
     verdict("window hazard", len(window) > 0, window[0] if window else "none reported")
+    verdict("window finished just before the start", len(finished) > 0, finished[0] if finished else "none reported")
     verdict("lane hazard", len(lane) > 0, lane[0] if lane else "none reported")
 
     print("switch: one term off, every term off, and a model that ignores TERM_OFF")

@@ -194,6 +194,11 @@ module reggiano #(
   logic [TERMS-1:0]     hist_rd_data_valid;
   logic [39*TERMS-1:0]  hist_rd_data;
 
+  logic [39*TERMS-1:0]  hist_in_data;
+  logic                 hist_wr_valid;
+  logic [10:0]          hist_wr_addr;
+  logic [39*TERMS-1:0]  hist_wr_data;
+
   for (genvar term = 0; term < TERMS; term++) begin : g_history
 
     halfband_decimator u_decimator (
@@ -213,13 +218,15 @@ module reggiano #(
       .d_new_run  (d_new_run[term])
     );
 
+    assign hist_in_data[39*term +: 39] = {d_sat[term], d_i[19*term +: 19], d_q[19*term +: 19]};
+
     history_bank u_history (
       .clk           (clk),
       .core_rst_n    (core_rst_n),
       .scan_en       (scan_en),
-      .wr_valid      (d_valid[term]),
-      .wr_addr       (d_index[15*term +: 11]),
-      .wr_data       ({d_sat[term], d_i[19*term +: 19], d_q[19*term +: 19]}),
+      .wr_valid      (hist_wr_valid),
+      .wr_addr       (hist_wr_addr),
+      .wr_data       (hist_wr_data[39*term +: 39]),
       .sweep_active  (sweep_active),
       .sweep_addr    (sweep_addr),
       .rd_valid      (hist_rd_valid),
@@ -230,6 +237,45 @@ module reggiano #(
     );
 
   end
+
+  // History write guard
+  logic                 guard_on;
+  logic [10:0]          guard_window_start;
+  logic [10:0]          drain_limit;
+  logic                 feed_done;
+  logic                 stash_wr_valid;
+  logic [6:0]           stash_wr_addr;
+  logic [255:0]         stash_wr_data;
+  logic                 stash_wr_grant;
+  logic                 stash_rd_valid;
+  logic [6:0]           stash_rd_addr;
+  logic                 stash_rd_grant;
+  logic [255:0]         stash_rd_word;
+
+  history_guard #(
+    .TERMS (TERMS)
+  ) u_history_guard (
+    .clk                (clk),
+    .core_rst_n         (core_rst_n),
+    .in_valid           (d_valid[0]),
+    .in_addr            (d_index[10:0]),
+    .in_data            (hist_in_data),
+    .guard_on           (guard_on),
+    .guard_window_start (guard_window_start),
+    .drain_limit        (drain_limit),
+    .feed_done          (feed_done),
+    .bank_wr_valid      (hist_wr_valid),
+    .bank_wr_addr       (hist_wr_addr),
+    .bank_wr_data       (hist_wr_data),
+    .stash_wr_valid     (stash_wr_valid),
+    .stash_wr_addr      (stash_wr_addr),
+    .stash_wr_data      (stash_wr_data),
+    .stash_wr_grant     (stash_wr_grant),
+    .stash_rd_valid     (stash_rd_valid),
+    .stash_rd_addr      (stash_rd_addr),
+    .stash_rd_grant     (stash_rd_grant),
+    .stash_rd_word      (stash_rd_word)
+  );
 
   // Transform
   logic                 fft_start;
@@ -294,7 +340,11 @@ module reggiano #(
     .half_state         (half_state),
     .uncancelled_count  (uncancelled_count),
     .lost_count         (lost_count),
-    .dropped_count      (dropped_count)
+    .dropped_count      (dropped_count),
+    .guard_on           (guard_on),
+    .guard_window_start (guard_window_start),
+    .drain_limit        (drain_limit),
+    .feed_done          (feed_done)
   );
 
   fft1024 u_fft (
@@ -430,6 +480,14 @@ module reggiano #(
   );
 
   // Spectrum and coupling banks, one slice per term
+  // Term 0's spectrum bank also holds the history stash.
+  logic [2*TERMS-1:0]   stash_grants;
+  logic [256*TERMS-1:0] stash_words;
+
+  assign stash_wr_grant = stash_grants[0];
+  assign stash_rd_grant = stash_grants[1];
+  assign stash_rd_word = stash_words[255:0];
+
   for (genvar term = 0; term < TERMS; term++) begin : g_slice
 
     spectrum_bank u_spectrum (
@@ -445,7 +503,15 @@ module reggiano #(
       .rd_half    (tone_rd_half),
       .rd_index   (tone_rd_index),
       .term_off   (term_off[term]),
-      .rd_lane    (spectrum_lane[32*term +: 32])
+      .rd_lane    (spectrum_lane[32*term +: 32]),
+      .stash_wr_valid (term == 0 ? stash_wr_valid : 1'b0),
+      .stash_wr_addr  (stash_wr_addr),
+      .stash_wr_data  (stash_wr_data),
+      .stash_wr_grant (stash_grants[2*term]),
+      .stash_rd_valid (term == 0 ? stash_rd_valid : 1'b0),
+      .stash_rd_addr  (stash_rd_addr),
+      .stash_rd_grant (stash_grants[2*term+1]),
+      .stash_rd_word  (stash_words[256*term +: 256])
     );
 
     coupling_bank u_coupling (

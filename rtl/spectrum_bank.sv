@@ -13,7 +13,15 @@ module spectrum_bank (
   input  logic        rd_half,
   input  logic [9:0]  rd_index,
   input  logic        term_off,
-  output logic [31:0] rd_lane
+  output logic [31:0] rd_lane,
+  input  logic        stash_wr_valid,
+  input  logic [6:0]  stash_wr_addr,
+  input  logic [255:0] stash_wr_data,
+  output logic        stash_wr_grant,
+  input  logic        stash_rd_valid,
+  input  logic [6:0]  stash_rd_addr,
+  output logic        stash_rd_grant,
+  output logic [255:0] stash_rd_word
 );
 
   logic [31:0]  collector [0:6];
@@ -28,6 +36,7 @@ module spectrum_bank (
   logic         read_done;
   logic [2:0]   read_lane;
   logic         lane_enable;
+  logic         stash_access;
 
   // Collect eight outputs in bit-reversed lanes
   assign lane = {wr_pos[0], wr_pos[1], wr_pos[2]};
@@ -61,19 +70,28 @@ module spectrum_bank (
     end
   end
 
-  // Give the tone read its fixed slot
+  // Give the tone read its fixed slot, then the transform, then the history stash
+  // The stash holds deferred history writes in the half being filled, which
+  // the transform's own words reach only after the stash has drained.
   assign write_now = full_valid && !rd_valid;
-  assign macro_address = rd_valid ? {rd_half, rd_index[6:0]} : full_address;
+  assign stash_rd_grant = stash_rd_valid && !rd_valid && !full_valid;
+  assign stash_wr_grant = stash_wr_valid && !stash_rd_valid && !rd_valid && !full_valid;
+  assign stash_access = stash_rd_grant || stash_wr_grant;
+  assign macro_address = rd_valid ? {rd_half, rd_index[6:0]}
+                       : (full_valid ? full_address
+                       : {wr_half, stash_rd_valid ? stash_rd_addr : stash_wr_addr});
 
   sram_256x256 u_sram (
     .clk          (clk),
-    .chip_enable  (rd_valid || full_valid),
-    .write_enable (!rd_valid),
+    .chip_enable  (rd_valid || full_valid || stash_access),
+    .write_enable (!rd_valid && !stash_rd_grant),
     .address      (macro_address),
-    .write_data   (full_word),
+    .write_data   (full_valid ? full_word : stash_wr_data),
     .read_data    (read_word),
     .scan_en      (scan_en)
   );
+
+  assign stash_rd_word = read_word;
 
   // Select the tone lane beside the macro (edge 3)
   always_ff @(posedge clk) begin

@@ -41,7 +41,11 @@ module symbol_scheduler #(
   output logic [3:0]           half_state,
   output logic [15:0]          uncancelled_count,
   output logic [15:0]          lost_count,
-  output logic [15:0]          dropped_count
+  output logic [15:0]          dropped_count,
+  output logic                 guard_on,
+  output logic [10:0]          guard_window_start,
+  output logic [10:0]          drain_limit,
+  output logic                 feed_done
 );
 
   localparam logic [1:0] FREE = 2'd0;
@@ -113,7 +117,6 @@ module symbol_scheduler #(
   logic        feed_start;
   logic        feed_pending;
   logic        feed_busy;
-  logic        feed_done;
   logic        window_clean;
   logic        window_empty;
   logic        chosen_half;
@@ -170,7 +173,10 @@ module symbol_scheduler #(
     .fft_in_q           (fft_in_q),
     .fft_out_valid      (fft_out_valid),
     .fft_out_pos        (fft_out_pos),
-    .spec_wr_term_sel   (spec_wr_term_sel)
+    .spec_wr_term_sel   (spec_wr_term_sel),
+    .guard_on           (guard_on),
+    .guard_window_start (guard_window_start),
+    .drain_limit        (drain_limit)
   );
 
   // Half state

@@ -28,7 +28,10 @@ module window_feed #(
   output logic [15:0]          fft_in_q,
   input  logic                 fft_out_valid,
   input  logic [9:0]           fft_out_pos,
-  output logic [TERMS-1:0]     spec_wr_term_sel
+  output logic [TERMS-1:0]     spec_wr_term_sel,
+  output logic                 guard_on,
+  output logic [10:0]          guard_window_start,
+  output logic [10:0]          drain_limit
 );
 
   localparam logic [1:0] IDLE = 2'd0;
@@ -77,8 +80,15 @@ module window_feed #(
   assign hist_rd_addr = window_index[10:0];
   assign issue_flush = (state == FLUSH) & ~last_frame_end;
   assign frame_end = fft_out_valid & (fft_out_pos == 10'd1023);
-  assign last_frame_end = frame_end & spec_wr_term_sel[TERMS-1];
+  assign last_frame_end = frame_end & spec_wr_term_sel[0];
   assign done = (state == SETTLE) & (settle_count == 4'd15);
+
+  // Tell the history guard which window addresses are still to be read
+  assign guard_on = start | (state == READ);
+  assign guard_window_start = start ? window_start[10:0] : snap_window_start[10:0];
+  assign drain_limit = start ? 11'd0
+                     : ((state != READ) ? 11'd1024
+                     : ((term == '0) ? {1'b0, position} : 11'd0));
 
   // Sequence the terms, the flush and the settling wait
   always_ff @(posedge clk) begin
@@ -93,7 +103,7 @@ module window_feed #(
         IDLE: begin
           if (start) begin
             state <= READ;
-            term <= '0;
+            term <= 2'(TERMS - 1);
             position <= '0;
             window_index <= window_start;
           end
@@ -104,10 +114,10 @@ module window_feed #(
             window_index <= window_index + 15'd1;
             if (position == 10'd1023) begin
               window_index <= snap_window_start;
-              if (term == 2'(TERMS - 1)) begin
+              if (term == '0) begin
                 state <= FLUSH;
               end else begin
-                term <= term + 2'd1;
+                term <= term - 2'd1;
               end
             end
           end
@@ -223,14 +233,16 @@ module window_feed #(
     end
   end
 
-  // Steer each output frame to its term bank
+  // Steer each output frame to its term bank, the last term first
+  // Term 0 goes last, so that the history guard can hold writes in its bank,
+  // which lies beside the history banks, until term 0's frame comes.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       spec_wr_term_sel <= '0;
     end else if (start) begin
-      spec_wr_term_sel <= TERMS'(1);
+      spec_wr_term_sel <= TERMS'(1) << (TERMS - 1);
     end else if (frame_end) begin
-      spec_wr_term_sel <= spec_wr_term_sel << 1;
+      spec_wr_term_sel <= spec_wr_term_sel >> 1;
     end
   end
 

@@ -7,7 +7,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 build=$(realpath -m "${BUILD:-$root/build/bench}")
 cases=("$@")
 if [ ${#cases[@]} -eq 0 ]; then
-  cases=(workload core_reset axi_reset r1_lanes r3_silence r4_skip r5_sifs tag_reuse drop_busy long_wrap offset_phase term_off lms_hold)
+  cases=(workload core_reset axi_reset r1_lanes r3_silence r4_skip r5_sifs tag_reuse drop_busy long_wrap offset_phase term_off lms_hold history_overwrite)
 fi
 
 # Collect the design files

@@ -330,7 +330,7 @@ module symbol_scheduler_tb #(
     expected_input.delete();
     window_clean = 1;
     window_present = 0;
-    for (int t = 0; t < TERMS; t++) begin
+    for (int t = TERMS - 1; t >= 0; t--) begin
       for (int j = 0; j < WINDOW; j++) begin
         int w;
         logic [38:0] word;
@@ -409,7 +409,7 @@ module symbol_scheduler_tb #(
         check(model_busy != 0 && start_seen != 0, "transform input outside a transform");
         if (feed_count < TERMS * WINDOW) begin
           check({fft_in_i, fft_in_q} == expected_input[feed_count],
-                $sformatf("term %0d sample %0d is %08x, expected %08x", feed_count / WINDOW, feed_count % WINDOW,
+                $sformatf("term %0d sample %0d is %08x, expected %08x", TERMS - 1 - feed_count / WINDOW, feed_count % WINDOW,
                           {fft_in_i, fft_in_q}, expected_input[feed_count]));
         end else begin
           check({fft_in_i, fft_in_q} == 32'd0, "flush sample is not zero");
@@ -420,7 +420,7 @@ module symbol_scheduler_tb #(
       // Spectrum bank selection
       if (fft_out_valid) begin
         logic [TERMS-1:0] expected_select;
-        expected_select = (model_busy != 0 && frames_seen < TERMS) ? TERMS'(1 << frames_seen) : '0;
+        expected_select = (model_busy != 0 && frames_seen < TERMS) ? TERMS'(1 << (TERMS - 1 - frames_seen)) : '0;
         check(spec_wr_term_sel == expected_select,
               $sformatf("spec_wr_term_sel %b, expected %b", spec_wr_term_sel, expected_select));
         if (expected_select != '0) begin

@@ -43,7 +43,15 @@ module spectrum_bank_tb;
     .rd_half    (rd_half),
     .rd_index   (rd_index),
     .term_off   (term_off),
-    .rd_lane    (rd_lane)
+    .rd_lane    (rd_lane),
+    .stash_wr_valid (1'b0),
+    .stash_wr_addr  ('0),
+    .stash_wr_data  ('0),
+    .stash_wr_grant (),
+    .stash_rd_valid (1'b0),
+    .stash_rd_addr  ('0),
+    .stash_rd_grant (),
+    .stash_rd_word  ()
   );
 
   initial begin
