@@ -816,7 +816,18 @@ of window sample w0 + 142, and the samples after it overwrite window
 addresses while the transform runs. A burst of tag 5 with all 1,024 indices
 in shuffled order, one tone every 4 cycles from 5,000 cycles after the
 start, must be cancelled with the spectrum of the window as it stood at the
-start. The counters are read at the end.
+start, and the counters are read after it.
+
+Held writes in the history. A start of tag 6, 14,789 cycles after the first
+and while the second packet continues, takes window start 8,230 and
+fractional time 0. Its window holds the 314 samples written to the first
+window's addresses during the first transform, and its last sample reaches
+tx_* 400 cycles before the start. A burst of tag 6 with all 1,024 indices in
+shuffled order, one tone every 4 cycles from 5,000 cycles after the start,
+must be cancelled with the spectrum of that window as the second packet
+wrote it. The generator checks that losing any one of the held writes, or
+writing its neighbour's word in its place, changes tones of this burst. The
+counters are read again at the end.
 """)
     indices = range(1024)
     case.coupling_truth = np.zeros((TERMS, 1024), dtype=complex)
@@ -842,15 +853,29 @@ start. The counters are read at the end.
     second_time = 16460
     second = case.transmit(start + 60, second_time, 3000, rms=700 * np.sqrt(2))
     case.burst(start + 5000, 5, shuffled(case, indices), symbol)
-    cycle = case.read_counters(start + 5000 + 4 * len(indices) + 400)
+    case.read_counters(start + 5000 + 4 * len(indices) + 400)
+
+    # Start again once the second packet has written a whole window from its first index
+    held_start = 8230
+    restart = second.cycle_of(2 * (held_start + model.WINDOW - 1) + 1) + 400
+    again = case.symbol(restart, 6, held_start, 0, False)
+
+    # Shuffle from a generator of its own, so the first burst's noise stays as it was
+    tone_order = np.random.default_rng(1213).permutation(model.WINDOW).tolist()
+    case.burst(restart + 5000, 6, tone_order, again)
+    cycle = case.read_counters(restart + 5000 + 4 * len(indices) + 400)
+
+    def held_writes(case):
+        record = next(r for r in case.result.symbols if r.tag == 5)
+        addresses = set(((window_start + np.arange(model.WINDOW)) % model.HISTORY_DEPTH).tolist())
+        return record, [n for n, w in enumerate(case.result.writes)
+                        if record.cycle <= w[0] <= record.cycle + model.TRANSFORM_CYCLES
+                        and w[1] % model.HISTORY_DEPTH in addresses]
 
     def kept(case):
-        record = next(r for r in case.result.symbols if r.tag == 5)
+        record, held = held_writes(case)
         assert record.present == 1024 and isinstance(record.half, int), "window not whole or start not taken"
-        addresses = set(((window_start + np.arange(model.WINDOW)) % model.HISTORY_DEPTH).tolist())
-        overwritten = [w for w in case.result.writes
-                       if record.cycle <= w[0] <= record.cycle + model.TRANSFORM_CYCLES
-                       and w[1] % model.HISTORY_DEPTH in addresses]
+        overwritten = [case.result.writes[n] for n in held]
         assert overwritten, "no window address is written during the transform"
 
         # Compare with a run that leaves out the second packet
@@ -861,9 +886,70 @@ start. The counters are read at the end.
         assert same, "spectrum depends on the second packet"
         print(f"  {len(overwritten)} window addresses written during the transform, the first in cycle "
               f"{overwritten[0][0]} with index {overwritten[0][1]}; spectrum as without the second packet")
-    case.checks.append(kept)
+
+    def restored(case):
+        record = next(r for r in case.result.symbols if r.tag == 6)
+        assert record.present == 1024 and isinstance(record.half, int), "second window not whole or start not taken"
+        assert record.cycle - start >= model.TRANSFORM_SETTLED_CYCLES, "second start before the first transform ends"
+        writes = case.result.writes
+        _, held = held_writes(case)
+        positions = [writes[n][1] - held_start for n in held]
+        assert min(positions) >= 0 and max(positions) < model.WINDOW, "held writes outside the second window"
+
+        # Rebuild the second window from the writes and find the word each held write replaced
+        latest = {}
+        replaced = {}
+        for n, entry in enumerate(writes):
+            if entry[0] >= record.cycle:
+                break
+            address = entry[1] % model.HISTORY_DEPTH
+            replaced[n] = latest.get(address)
+            latest[address] = n
+        window = [latest[(held_start + w) % model.HISTORY_DEPTH] for w in range(model.WINDOW)]
+        assert [writes[n][1] for n in window] == list(range(held_start, held_start + model.WINDOW)), \
+            "second window not written by the second packet alone"
+        assert all(replaced[n] is not None for n in held), "held write to an address never written before"
+        frame_i = np.stack([writes[n][3] for n in window], axis=1)
+        frame_q = np.stack([writes[n][4] for n in window], axis=1)
+        spectrum_i, spectrum_q = model.fft1024(frame_i >> 3, frame_q >> 3)
+        assert np.array_equal(spectrum_i, record.spectrum_i) and np.array_equal(spectrum_q, record.spectrum_q), \
+            "second window not rebuilt"
+
+        # Lose each held write, then write its neighbour's word in its place
+        variants_i = []
+        variants_q = []
+        for number, n in enumerate(held):
+            neighbour = held[number + 1] if number + 1 < len(held) else held[number - 1]
+            for word in (replaced[n], neighbour):
+                changed_i = frame_i.copy()
+                changed_q = frame_q.copy()
+                changed_i[:, positions[number]] = writes[word][3]
+                changed_q[:, positions[number]] = writes[word][4]
+                variants_i.append(changed_i)
+                variants_q.append(changed_q)
+        bins_i, bins_q = model.fft1024(np.array(variants_i) >> 3, np.array(variants_q) >> 3)
+
+        # Cancel every tone of the burst with each variant
+        burst = next(b for b in case.result.bursts if b.tag == 6)
+        tones = np.array(burst.tones, dtype=np.int64)
+        tone_index = tones[:, 0]
+        phases = np.array([model.phase_generator(int(k), record.frac) for k in tone_index])
+        coupling = [(int(case.coupling_truth[t, 0].real), int(case.coupling_truth[t, 0].imag)) for t in range(TERMS)]
+
+        def outputs(values_i, values_q):
+            lanes = [(values_i[..., t, tone_index], values_q[..., t, tone_index]) for t in range(TERMS)]
+            return model.cancel_tone(tones[:, 1], tones[:, 2], lanes, coupling, phases[:, 0], phases[:, 1])
+
+        out_i, out_q = outputs(record.spectrum_i, record.spectrum_q)
+        assert np.array_equal(out_i, tones[:, 3]) and np.array_equal(out_q, tones[:, 4]), "tones not rebuilt"
+        other_i, other_q = outputs(bins_i, bins_q)
+        changed = np.sum((other_i != out_i) | (other_q != out_q), axis=1)
+        assert changed.min() > 0, f"{np.sum(changed == 0)} changes to held writes leave the tones alone"
+        print(f"  second window holds the {len(held)} held writes at offsets {min(positions)} to {max(positions)}; "
+              f"losing one or writing its neighbour changes {changed.min()} to {changed.max()} tones")
+    case.checks += [kept, restored]
     case.notes.append(f"first packet from cycle {first.first_cycle} to {first.last_cycle}, start at {start}, "
-                      f"second packet from {second.first_cycle}")
+                      f"second packet from {second.first_cycle} to {second.last_cycle}, second start at {restart}")
     case.end(max(cycle, second.last_cycle) + 200)
     return case
 
