@@ -174,17 +174,18 @@ that the port budgets count from.
 
 The tree's sink slew is set from both revisions' clock limits, 80 ps in A
 and 60 ps in B, and from the slew that the routed wires give. Revision B's
-ECO resizes the drivers of clock pins over 54 ps (its limit less 10%), and
-it can grow a driver only where its neighbours leave room. Release 1.0
+ECO resizes the drivers of clock pins over 54 ps (its limit less 10%) in
+place, first to a faster threshold voltage of the same size and then to a
+larger size where the data cells beside the driver can give way. Release 1.0
 aimed at 35 ps with BUFx4 to BUFx12, and its routed register clock pins
 came out at 15 to 37 ps at SS, well under either limit, at 10.3 mW of clock
-buffer power. Release 2.0 aims at 50 ps with BUFx2 to BUFx12. The tree
-builder then reports 40.7 ps at the registers, and the routed pins reach
-53.5 ps at SS and 43.2 ps at FF, under revision B's 54 ps by the
-single-corner timing. Revision B's own session still grows five BUFx3 leaf
-drivers and two SRAM clock buffers (run record 09). An aim of 60 ps cut the
-tree from 984 to 631 buffers but grew the rest of the layout through setup
-repair, and 40 ps cost 227 buffers more, so neither stands.
+buffer power. Since release 2.0 the tree aims at 50 ps with BUFx2 to BUFx12. In release
+2.1 the routed register clock pins reach 55.5 ps at SS and 45.0 ps at FF,
+and revision B's session takes nine drivers of the upper tree and of the
+SRAMs to a faster threshold voltage, two of them also to a larger size
+(run record 10). An aim of 60 ps cut the tree from 984 to 631 buffers in
+release 2.0 but grew the rest of the layout through setup repair, and
+40 ps cost 227 buffers more, so neither stands.
 
 The SRAM clock buffers are fed from two buffer levels above the nearest
 ungated leaf, so that each SRAM is clocked ahead of the registers that

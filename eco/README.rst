@@ -94,12 +94,14 @@ with ``scan_en`` left free as in revision A's layout steps, and takes
 revision A's parasitics from the sign-off extraction (``build/eco_b/start.spef``).
 It then makes these edits, in this order:
 
-1. Clock drivers whose net has a pin above 54 ps are resized to the next
-   larger buffer or clock gate of the same threshold voltage that fits.
-   Each keeps its origin, unless it stands against a tap, in which case it
-   grows toward its other side and keeps the edge at the tap. A size that
-   would overlap a tap or another clock cell is skipped. Up to four rounds
-   are run, because a larger buffer loads its own driver.
+1. Clock drivers whose net has a pin above 54 ps are resized in place: each
+   keeps its origin and grows east. The data cells in the way are pushed
+   east, each against the next, until a gap takes up the overlap. A size is
+   refused when that chain meets a tap, a clock cell, a spare, a fixed or
+   multi-row cell or the end of the row, or when a data cell would end more
+   than 2 um from its place in revision A. The driver takes the first
+   stronger cell that fits, and keeps its cell when none fits. Up to four
+   rounds are run, because a larger buffer loads its own driver.
 2. Every clock cell is marked dont-touch, and every other placed cell is
    locked, so that the repairs add cells but move and resize none. Every
    spare and its tie nets are dont-touch, and the script stops at the end
@@ -108,9 +110,9 @@ It then makes these edits, in this order:
 4. Hold is repaired at both corners against 14 ps of uncertainty. The
    ports count from the same clocks in both modes, so the functional
    constraints cover the shift paths too.
-5. The new cells, and the data cells that overlap a resized clock driver,
-   are legalized within 1 um in x and in y. Every clock cell stays where
-   it is.
+5. The new cells are legalized within 1 um in x and in y, with every clock
+   cell, spare and pushed data cell held. The script stops if a clock cell
+   has left its origin.
 6. The wires of every net whose pins changed are removed, and the nets are
    routed again by an incremental global route and a detailed route.
 7. The empty sites are filled, the supplies are joined and checked, and the
@@ -118,9 +120,12 @@ It then makes these edits, in this order:
 
 The clock buffers are taken in this order of size: BUFx2, BUFx3, BUFx4,
 BUFx6f, BUFx8, BUFx10, BUFx12, BUFx12f, BUFx16f and BUFx24, and the clock
-gates from ICGx1 to ICGx5. The ladder includes BUFx2, BUFx3 and BUFx6f
-because release 2.0's tree uses them. A driver whose size is missing from
-the ladder cannot grow, and its net keeps its slew.
+gates from ICGx1 to ICGx5, each in its own threshold voltage. After the
+larger sizes comes the same size at a faster threshold voltage (RVT, then
+LVT, then SLVT), which has the same footprint. That serves a driver that
+abuts a tap at the end of its row, such as an SRAM clock buffer, where no
+larger size fits in place. A driver whose size is missing from the ladder
+cannot grow, and its net keeps its slew.
 
 The extra 4 ps of hold uncertainty cover the difference between the ECO's
 own timing and sign-off's. A hold margin just under zero keeps the hold
@@ -143,13 +148,18 @@ layouts cell by cell and prints:
 * the instances added, removed, resized and moved, their share of all
   instances (fill and decap left out), and the largest move.
 
-A move is measured as the sum of the x and y displacement. The report
-exits with 1 when setup or hold misses, a pin is over its limit, more than
-3% of the instances are touched, a cell has moved more than 2 um or a cell
-was removed, and with 2 when an input cannot be read. The list of touched
+A move is measured as the sum of the x and y displacement. The clock cells
+are the drivers of the DEF's clock nets, and the report counts those that
+left their origin. It exits with 1 when setup or hold misses, a pin is over
+its limit, more than 3% of the instances are touched, a cell has moved more
+than 2 um, a clock cell has moved at all or a cell was removed, and with 2
+when an input cannot be read (a DEF without nets, or a clock net whose
+driver cannot be told). The list of touched
 instances is written to ``build/eco_b/touched_cells.txt``.
 
-A small fixture in ``tests/cases/eco_report_fixture/`` must fail::
+A small fixture in ``tests/cases/eco_report_fixture/``, where a clock
+buffer grows and moves 0.432 um and a data cell moves 2.97 um, must fail on
+both::
 
   python3 scripts/eco_report.py --start-def tests/cases/eco_report_fixture/start.def \
     --final-def tests/cases/eco_report_fixture/final.def \
@@ -164,5 +174,5 @@ clock slew check, ``make check-clock-slew REVISION=B``.
 Results
 -------
 
-Run record 09 gives revision B's result on the layout of release 2.0, and
+Run record 10 gives revision B's result on the layout of release 2.1, and
 the release notes give the sign-off of both revisions.

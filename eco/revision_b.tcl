@@ -56,23 +56,40 @@ puts "eco: [dict size $spare_cells] spare cells held"
 
 global_route -start_incremental
 
-# List the larger drive strengths of a clock buffer or clock gate
+# List the stronger cells of a clock buffer or clock gate
+# The same size at a lower threshold voltage comes first, because it has the
+# same footprint and pins, so the driver's wires stay as they are. Larger sizes
+# follow, and a rerouted clock net can come out slower than before on the
+# lower layers, which is why they come second.
 set clock_ladders {
   {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
   {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
 }
-proc larger_clock_cells {master_name} {
-  global clock_ladders
-  if {![regexp {^([A-Za-z0-9]+)(_ASAP7_75t_[A-Z]+)$} $master_name -> size suffix]} {
+set clock_flavors {R L SL}
+proc stronger_clock_cells {master_name} {
+  global clock_ladders clock_flavors
+  if {![regexp {^([A-Za-z0-9]+)_ASAP7_75t_(R|L|SL)$} $master_name -> size flavor]} {
     return {}
   }
+  set names {}
   foreach ladder $clock_ladders {
     set index [lsearch -exact $ladder $size]
-    if {$index >= 0} {
-      return [lmap larger [lrange $ladder [expr {$index + 1}] end] { [ord::get_db] findMaster $larger$suffix }]
+    if {$index < 0} continue
+    foreach faster [lrange $clock_flavors [expr {[lsearch -exact $clock_flavors $flavor] + 1}] end] {
+      lappend names ${size}_ASAP7_75t_$faster
+    }
+    foreach larger [lrange $ladder [expr {$index + 1}] end] {
+      lappend names ${larger}_ASAP7_75t_$flavor
     }
   }
-  return {}
+  set masters {}
+  foreach name $names {
+    set master [[ord::get_db] findMaster $name]
+    if {$master ne "NULL"} {
+      lappend masters $master
+    }
+  }
+  return $masters
 }
 
 # Find the clock cells, which drive the clock nets
@@ -88,36 +105,90 @@ foreach net [$block getNets] {
   }
 }
 
-# Index the taps and clock cells by row, since neither may give way to a resized clock driver
-set held_rows [dict create]
+# Index the placed cells by row
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set row_spans [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set row_cells [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} continue
-  if {![$inst isFixed] && ![dict exists $clock_names [$inst getName]]} continue
   set box [$inst getBBox]
-  dict lappend held_rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_height} {
+    dict lappend row_cells $y $inst
+  }
 }
 
-# Tell whether a cell overlaps a tap or another clock cell in its row
-proc overlaps_held {inst} {
-  global held_rows
+# Tell whether a cell must keep its place
+proc holds_place {inst} {
+  global clock_names spare_cells row_height
   set box [$inst getBBox]
-  if {![dict exists $held_rows [$box yMin]]} {
-    return 0
-  }
-  foreach span [dict get $held_rows [$box yMin]] {
-    lassign $span x_min x_max other
-    if {$other ne $inst && $x_min < [$box xMax] && $x_max > [$box xMin]} {
-      return 1
+  return [expr {[$inst isFixed] || [dict exists $clock_names [$inst getName]] \
+    || [dict exists $spare_cells [$inst getName]] || [$box yMax] - [$box yMin] > $row_height}]
+}
+
+# Find the moves of the data cells that make room for a grown clock driver
+# The driver keeps its origin and grows east, so the data cells in the way are
+# pushed east in a chain until a gap takes up the overlap. There is no room when
+# the chain meets a tap, clock cell, spare or fixed cell or the row's end, or
+# would move a data cell more than 2 um from its start.
+set move_limit [expr {2 * [$block getDbUnitsPerMicron]}]
+proc room_for {driver} {
+  global row_cells row_spans start_cells move_limit
+  set box [$driver getBBox]
+  set y [$box yMin]
+  set line {}
+  foreach inst [dict get $row_cells $y] {
+    set cell_box [$inst getBBox]
+    if {$inst ne $driver && [$cell_box xMin] >= [$box xMin]} {
+      lappend line [list [$cell_box xMin] [$cell_box xMax] $inst]
     }
   }
-  return 0
+  set edge [$box xMax]
+  set row_end $edge
+  foreach span [dict get $row_spans $y] {
+    lassign $span span_min span_max
+    if {$span_min <= [$box xMin] && [$box xMin] < $span_max} {
+      set row_end $span_max
+    }
+  }
+  if {$edge > $row_end} {
+    return [list blocked "the end of its row"]
+  }
+  set moves {}
+  foreach entry [lsort -integer -index 0 $line] {
+    lassign $entry x_min x_max inst
+    if {$x_min >= $edge} break
+    set name [$inst getName]
+    if {[holds_place $inst] || ![dict exists $start_cells $name]} {
+      return [list blocked "$name ([[$inst getMaster] getName])"]
+    }
+    lassign [$inst getLocation] x inst_y
+    set new_x [expr {$x + $edge - $x_min}]
+    lassign [dict get $start_cells $name] - start_x start_y
+    if {abs($new_x - $start_x) + abs($inst_y - $start_y) > $move_limit} {
+      return [list blocked "$name, which would move more than 2 um"]
+    }
+    set edge [expr {$edge + $x_max - $x_min}]
+    if {$edge > $row_end} {
+      return [list blocked "the end of its row"]
+    }
+    lappend moves [list $inst $new_x $inst_y]
+  }
+  return [list room $moves]
 }
 
 # Resize clock drivers in place until every clock pin has its margin
-# The tree keeps its buffers, places and sinks, because revision B freezes its topology.
+# The tree keeps its buffers, places and sinks, because revision B freezes its
+# topology. A driver takes the first stronger cell that the data cells beside
+# it can make room for, and keeps its cell when none can.
 set clock_slew_limit 60.0
 set clock_slew_margin 6.0
 set clock_resized [dict create]
+set clock_kept [dict create]
+set gave_way [dict create]
 for {set round 1} {$round <= 4} {incr round} {
   set resized 0
   foreach net [$block getNets] {
@@ -132,38 +203,62 @@ for {set round 1} {$round <= 4} {incr round} {
       set worst_ps [expr {max($worst_ps, [get_property $pin slew_max])}]
     }
     if {$driver eq "" || $worst_ps <= $clock_slew_limit - $clock_slew_margin} continue
+    set name [$driver getName]
+    if {[dict exists $clock_kept $name]} continue
 
-    # Take the first larger size that leaves the taps and clock cells clear
-    # A driver against a tap grows toward its other side, keeping that edge where it was.
+    # Try each stronger cell at the driver's own origin
     set master [$driver getMaster]
     lassign [$driver getLocation] x y
     set fitted ""
-    foreach larger [larger_clock_cells [$master getName]] {
-      $driver swapMaster $larger
-      if {![overlaps_held $driver]} {
-        set fitted $larger
-        break
-      }
-      $driver setLocation [expr {$x - [$larger getWidth] + [$master getWidth]}] $y
-      if {![overlaps_held $driver]} {
-        set fitted $larger
-        puts "eco: [$driver getName] grows to the other side"
-        break
-      }
+    set blocker ""
+    foreach stronger [stronger_clock_cells [$master getName]] {
+      $driver swapMaster $stronger
       $driver setLocation $x $y
+      lassign [room_for $driver] result detail
+      if {$result eq "room"} {
+        set fitted $stronger
+        break
+      }
+      if {$blocker eq ""} {
+        set blocker "[$stronger getName] meets $detail"
+      }
     }
     if {$fitted eq ""} {
       $driver swapMaster $master
-      puts [format "eco: %s cannot grow in place, %.1f ps on its net" [$driver getName] $worst_ps]
+      $driver setLocation $x $y
+      dict set clock_kept $name [$master getName]
+      if {$blocker eq ""} {
+        set blocker "its ladder has no stronger cell"
+      }
+      puts [format "eco: %s keeps %s in place, since %s, %.1f ps on its net" $name [$master getName] $blocker $worst_ps]
       continue
     }
-    dict set clock_resized [$driver getName] [$fitted getName]
+
+    # Push the data cells in the way east
+    foreach move $detail {
+      lassign $move inst new_x new_y
+      lassign [dict get $start_cells [$inst getName]] - start_x start_y
+      $inst setLocation $new_x $new_y
+      dict set gave_way [$inst getName] $inst
+      puts [format "eco: %s moves %.3f um east for %s" [$inst getName] \
+        [expr {double($new_x - $start_x) / [$block getDbUnitsPerMicron]}] $name]
+    }
+    if {$blocker eq ""} {
+      puts [format "eco: %s resized from %s to %s in place, %.1f ps on its net" $name [$master getName] [$fitted getName] $worst_ps]
+    } else {
+      puts [format "eco: %s resized from %s to %s in place, since %s, %.1f ps on its net" $name [$master getName] [$fitted getName] $blocker $worst_ps]
+    }
+    set first [expr {[dict exists $clock_resized $name] ? [lindex [dict get $clock_resized $name] 0] : [$master getName]}]
+    dict set clock_resized $name [list $first [$fitted getName]]
     incr resized
   }
   puts "eco: clock round $round resized $resized drivers"
   if {$resized == 0} break
 }
-puts "eco: [dict size $clock_resized] clock drivers resized"
+puts "eco: [dict size $clock_resized] clock drivers resized in place, [dict size $gave_way] data cells moved aside, [dict size $clock_kept] drivers kept their cell"
+dict for {name sizes} $clock_resized {
+  puts "eco: clock driver $name [lindex $sizes 0] -> [lindex $sizes 1]"
+}
 
 # Hold the clock tree and every placed cell, so that the repairs add buffers and move nothing
 foreach inst $clock_cells {
@@ -180,6 +275,19 @@ puts "eco: [llength $clock_cells] clock cells and [llength $placed_cells] placed
 
 # Repair data transitions with a margin for the sign-off extraction
 repair_design -slew_margin 8
+
+# Recover setup with cells of the same footprint
+# A stronger clock driver speeds its branch, and the paths that it captures lose
+# that time. A swap of threshold voltage on them moves no cell and keeps every wire.
+set eco_setup_margin 10
+foreach inst $placed_cells {
+  $inst setPlacementStatus PLACED
+}
+repair_timing -setup -setup_margin $eco_setup_margin -match_cell_footprint -skip_cell_moves \
+  -skip_placing_again -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -skip_remap
+foreach inst $placed_cells {
+  $inst setPlacementStatus LOCKED
+}
 
 # Repair hold at both corners against 4 ps more than the limit
 # The margin covers the gap to the sign-off timer, and a hold margin just under
@@ -208,10 +316,11 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $changed cells added or resized"
 
-# Legalize the new cells, holding every clock cell where it stands
-# The neighbours of a resized clock driver give way instead, because the clock tree keeps its places.
+# Legalize the new cells, holding the clock cells, the spares and the data cells that gave way
+# The cells that gave way are legal already, and holding them keeps their moves as listed above.
+set spare_insts [lmap name [dict keys $spare_cells] { $block findInst $name }]
 set held {}
-foreach inst $clock_cells {
+foreach inst [concat $clock_cells [dict values $gave_way] $spare_insts] {
   lappend held [list $inst [$inst getPlacementStatus]]
   $inst setPlacementStatus LOCKED
 }
@@ -222,7 +331,21 @@ foreach pair $held {
 }
 check_placement -verbose
 
+# Check that every clock cell kept its origin
+foreach inst $clock_cells {
+  lassign [dict get $start_cells [$inst getName]] - x y
+  if {[$inst getLocation] ne [list $x $y]} {
+    error "eco: clock cell [$inst getName] moved from $x $y to [$inst getLocation]"
+  }
+}
+puts "eco: [llength $clock_cells] clock cells at their start origins"
+
 # Find the nets whose pins were added, resized or moved
+# A cell swapped for another threshold voltage keeps its pins, so its nets keep their wires.
+proc footprint {master_name} {
+  regsub {_ASAP7_75t_[A-Z]+$} $master_name {} size
+  return $size
+}
 set rerouted 0
 set dirty_nets [dict create]
 set moved 0
@@ -231,7 +354,7 @@ foreach inst [$block getInsts] {
   if {[dict exists $start_cells $name]} {
     lassign [dict get $start_cells $name] master x y
     lassign [$inst getLocation] new_x new_y
-    if {$master eq [[$inst getMaster] getName] && $x == $new_x && $y == $new_y} continue
+    if {$x == $new_x && $y == $new_y && [footprint $master] eq [footprint [[$inst getMaster] getName]]} continue
     if {$x != $new_x || $y != $new_y} {
       incr moved
     }

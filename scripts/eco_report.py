@@ -10,9 +10,41 @@ MODES = ("func", "shift")
 CORNERS = (("slow", "SS"), ("fast", "FF"))
 FILL_PREFIXES = ("FILLER", "DECAP")
 
+# Output pins of the ASAP7 standard cells
+OUTPUT_PINS = {"Y", "GCLK", "Q", "QN", "CON", "SN", "H", "L"}
+
+
+def read_clock_drivers(text, path):
+    """Return the cells that drive a clock net of the DEF."""
+    section = re.search(r"^NETS\s+\d+\s*;(.*?)^END NETS", text, re.S | re.M)
+    if not section:
+        raise ValueError(f"{path} has no NETS section")
+    drivers = set()
+    clock_nets = 0
+    unknown = []
+    for entry in section.group(1).split(";"):
+        if not re.search(r"\+\s+USE\s+CLOCK\b", entry):
+            continue
+        clock_nets += 1
+        name = re.match(r"\s*-\s+(\S+)", entry).group(1)
+        head = re.split(r"\s\+\s", entry, maxsplit=1)[0]
+        pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+        cells = {inst for inst, pin in pins if inst != "PIN" and pin in OUTPUT_PINS}
+        if len(cells) == 1:
+            drivers |= cells
+        elif cells or not any(inst == "PIN" for inst, _ in pins):
+            unknown.append(name)
+
+    # A clock net whose driver cannot be told would hide a moved clock cell
+    if clock_nets == 0:
+        raise ValueError(f"{path} has no clock nets")
+    if unknown:
+        raise ValueError(f"{path} has {len(unknown)} clock nets without a single driver, such as {unknown[0]}")
+    return drivers
+
 
 def read_cells(path):
-    """Return the DEF's units and a dict of instance name to (master, x, y)."""
+    """Return the DEF's units, a dict of instance name to (master, x, y) and the clock drivers."""
     text = Path(path).read_text()
     units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text)
     section = re.search(r"^COMPONENTS\s+\d+\s*;(.*?)^END COMPONENTS", text, re.S | re.M)
@@ -29,7 +61,7 @@ def read_cells(path):
         place = re.search(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
         x, y = (int(place.group(1)), int(place.group(2))) if place else (None, None)
         cells[name] = (master, x, y)
-    return int(units.group(1)), cells
+    return int(units.group(1)), cells, read_clock_drivers(text, path)
 
 
 def read_figures(path):
@@ -90,8 +122,8 @@ def main():
     # Read the cells of both layouts
     print(f"eco report: reading {args.start_def} and {args.final_def}")
     try:
-        start_units, start = read_cells(args.start_def)
-        final_units, final = read_cells(args.final_def)
+        start_units, start, start_clock = read_cells(args.start_def)
+        final_units, final, final_clock = read_cells(args.final_def)
     except (OSError, ValueError) as error:
         print(f"eco report: FAIL {error}")
         return 2
@@ -122,6 +154,10 @@ def main():
                 largest_name = name
     touched = set(added) | set(removed) | set(resized) | {name for name, _ in moved}
     share = 100.0 * len(touched) / len(start)
+
+    # Find the clock buffers and clock gates that left their origin
+    clock_cells = (start_clock | final_clock) & set(start) & set(final)
+    clock_moved = [(name, distance) for name, distance in moved if name in clock_cells]
 
     # Print the timing table
     failures = []
@@ -163,6 +199,12 @@ def main():
     print(f"figure eco_cells_moved {len(moved)}")
     print(f"figure eco_cells_touched {len(touched)} ({share:.2f}% of all, at most {args.max_share:g}%)")
     print(f"figure eco_largest_move_um {largest_move:.3f} at {largest_name} (at most {args.max_move:g})")
+    print(f"figure eco_clock_cells_moved {len(clock_moved)} of {len(clock_cells)}")
+    for name, distance in moved:
+        if name in clock_cells:
+            print(f"eco report: clock cell {name} ({final[name][0]}) moved {distance:.3f} um")
+        elif distance > args.max_move:
+            print(f"eco report: {name} ({final[name][0]}) moved {distance:.3f} um")
     if patch:
         added_cells, added_flops, expected = patch
         print(f"figure eco_patch_cells {added_cells} ({added_flops} flops, expected {expected})")
@@ -173,6 +215,8 @@ def main():
         failures.append(f"{share:.2f}% of the instances are touched")
     if largest_move > args.max_move:
         failures.append(f"{largest_name} moved {largest_move:.3f} um")
+    if clock_moved:
+        failures.append(f"{len(clock_moved)} of {len(clock_cells)} clock cells left their origin, such as {clock_moved[0][0]} by {clock_moved[0][1]:.3f} um")
     if removed:
         failures.append(f"{len(removed)} instances removed, such as {removed[0]}")
 

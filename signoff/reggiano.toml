@@ -61,4 +61,4 @@ start = "$start_def"
 keep = ["pins", "pin_order", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
 except = []
-reason = "release 2.0 lays out the same function anew on release 1.0's floorplan, and keeps its pins, pin order, outline and the grid's top layers"
+reason = "releases from 2.0 on lay the design out anew on release 1.0's floorplan, and keep its pins, pin order, outline and the grid's top layers"
