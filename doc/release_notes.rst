@@ -107,7 +107,8 @@ Every cell and the wires on M1 to M7 are new, so the other kinds do not
 apply. Revision B's compares it with revision A: pins, pin order, outline,
 logic, clock tree, placement and the layers V7 to M9 gave 0 changes beyond
 the nine cells under except (five leaf and two SRAM clock buffers resized,
-two neighbours moved one site). ``equiv`` proved each netlist equal to the
+two neighbours moved one site, and the two SRAM clock buffers moved
+0.432 um, which release 2.1 corrects). ``equiv`` proved each netlist equal to the
 synthesis of the RTL (6 of 6 items), ``rtl`` passed 7 of 7 items (2,219 of
 50,836 compare points on random cycles), and ``gatesim`` passed all 24 runs
 of the bench on the synthesized and the final netlist. ``lock`` found the

@@ -228,8 +228,8 @@ of any term was missing or saturated. At a symbol start, in this order:
    one burst holds a half, this last case does not arise.
 4. The chosen half becomes filling, and the transform starts in the next cycle.
    The half becomes filled 17 cycles after the cycle in which the FFT
-   delivers the last output of the last term, which leaves the spectrum bank
-   time to write its last word.
+   delivers the last output of term 0, the last term fed, which leaves the
+   spectrum bank time to write its last word.
 
 The start rules are applied in the cycle after ``rx_sym_valid`` is 1. A
 window in which no sample is present (in every term alike, since one set of

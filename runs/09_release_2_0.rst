@@ -180,8 +180,11 @@ Decisions:
 
 Revision B on the committed layout (``make eco-report``) resized five leaf
 buffers from BUFx3 to BUFx4 and two SRAM clock buffers from BUFx16f to
-BUFx24, moved two neighbours by one site, and added 76 hold buffers: 85
-instances (0.08%), the largest move 0.432 um, 5 um2 of area.
+BUFx24, and added 76 hold buffers: 85 instances (0.08%), 5 um2 of area. It
+moved the two SRAM clock buffers (``sram_clock_buffer_11`` and
+``sram_clock_buffer_12``) west by 0.432 um each, the width they gained,
+because each abuts a tap, and two neighbours by one site. The clock buffers
+were not to move; run record 10 gives the correction.
 
 ::
 

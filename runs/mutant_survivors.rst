@@ -90,3 +90,29 @@ swapped, and reads of TERM_OFF returning 0. The bench case ``term_off``
 fails on each, and on the one-cycle-late copy at exactly the first tone
 that the switch should have changed.
 
+
+Release 2.1
+-----------
+
+The draw on the RTL with the history guard, in the sign-off run of revision
+A at commit ``0e8e541`` before the case below was extended, caught 28 of 30
+mutants and 18 of 20 control mutants, and left four survivors:
+
+* ``offset_oscillator.sv:100``, ``held_i[5]`` inverted, the equivalent
+  mutant above;
+* ``tone_equalizer.sv:154`` (a lost reset of ``cancel_pipe``) and
+  ``tone_equalizer.sv:160`` (the reset write of ``index_pipe`` firing in
+  normal operation), the two equivalent ``tone_equalizer`` mutants above,
+  one line further down since LMS_HOLD;
+* ``history_guard.sv:112``, ``loading_half`` stuck at 1. Every entry read
+  back from the stash is then the second of its word, so half of the held
+  writes are lost and the other half written twice. The case
+  ``history_overwrite`` checked only the window of the transform during
+  which the writes were held, so it passed. It now starts a second symbol
+  whose window holds all 314 held writes, and its burst fails on this
+  mutant at its first tone.
+
+The feed now reads term 0 last, so the argument of the ``spectrum_bank.sv``
+row above (lane 3 written and read in consecutive cycles during the flush)
+holds for ``g_slice[0]``, not for ``g_slice[2]``. That mutant was not drawn
+again, and no run checks it in ``g_slice[2]``.
