@@ -73,9 +73,10 @@ Port timing
    * - ``rst_n``, ``aresetn``, ``aclk_en``, ``irq``
      - south
      - 50% of its clock's period
-   * - ``scan_*``
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - south
-     - 50% of 10 ns, in shift mode
+     - 50% of the clock's period in func mode, and 50% of 10 ns in shift
+       mode
 
 Delays count from the mean arrival of the block's clock at its registers.
 Every port is driven by a BUFx2 cell and loaded with 10 fF in the block's
