@@ -180,7 +180,7 @@ larger size where the data cells beside the driver can give way. Release 1.0
 aimed at 35 ps with BUFx4 to BUFx12, and its routed register clock pins
 came out at 15 to 37 ps at SS, well under either limit, at 10.3 mW of clock
 buffer power. Since release 2.0 the tree aims at 50 ps with BUFx2 to BUFx12. In release
-2.1 the routed register clock pins reach 55.5 ps at SS and 45.0 ps at FF,
+2.1 the routed register clock pins reach 55.4 ps at SS and 45.0 ps at FF,
 and revision B's session takes nine drivers of the upper tree and of the
 SRAMs to a faster threshold voltage, two of them also to a larger size
 (run record 10). An aim of 60 ps cut the tree from 984 to 631 buffers in
@@ -234,8 +234,8 @@ Margin in ``flow/settings.tcl``              15            1
 Target of repair                             42            6
 ===========================================  ============  ============
 
-These margins hold for release 2.0, whose routed layout read 31.9 ps of
-setup at SS by the flow against 26.2 ps on the global routes, and whose
+These margins hold for release 2.1, whose routed layout read 13.8 ps of
+setup at SS by the flow against 22.5 ps on the global routes, and whose
 routed repair works on the extracted wires as before. The estimate of global
 routing read the SRAM write-data pins up to 13 ps better than the routed
 wires in run record 05, and setup was not repaired after detailed

@@ -106,8 +106,8 @@ Taps and end caps placed                6,750 cells, 197 um2
 Starting utilization                    51.97%
 ======================================  ================================
 
-On this outline the netlist of release 2.0 (13,882 um2 of cells after the
-scan swap) starts at a utilization of 51.91%, taps included.
+On this outline the netlist of release 2.1 (14,285.8 um2 of cells after
+the scan swap) starts at a utilization of 52.45%, taps included.
 
 ``make check-floorplan`` holds the placed layout to the outline of the
 settings. The core and the die must equal ``core_box`` and ``die_box`` to

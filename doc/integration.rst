@@ -91,8 +91,8 @@ the bumps on every second M9 pair, counted from the east edge, with the two
 rails alternating 25 um apart along a pair, so that each rail has a bump
 every 50 um along its strap. Each pad is 16 um. The block's sign-off feeds
 each bump as a row of points along the strap under the pad, as the floorplan
-document describes. The drop of release 2.0's layout with this feed is
-1.19% in revision A and 1.24% in revision B.
+document describes. The drop of release 2.1's layout with this feed is
+1.28% in revision A and 1.29% in revision B.
 The block's own static drop must stay within its share of the chip's 2%
 budget, since the drops of the package, the chip grid and the block add.
 

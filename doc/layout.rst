@@ -141,7 +141,8 @@ fails. The stage therefore times the layout in both modes at both corners,
 one corner a session, as ``make final`` and sign-off do, and puts a
 HB1xp67 (``hold_pad_N``) in front of every pin that misses hold, then
 routes and checks again. In release 2.0 that took one cell, on the scan
-input of ``u_axi_registers.u_axi_reset.reset_out``. The final layout is
+input of ``u_axi_registers.u_axi_reset.reset_out``, and in release 2.1
+none. The final layout is
 extracted the same way, and ``make final`` times it in both modes at both
 corners. On the same wires the flow's timer and sign-off's agree within
 1 ps (run record 05).

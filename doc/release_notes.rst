@@ -1,6 +1,93 @@
 Release notes
 =============
 
+Reggiano-SIC 2.1
+----------------
+
+Release 2.1 is the design at commit ``c7fcf3f``. Its interface, registers,
+pins, floorplan, constraints and targets are those of release 2.0, and it
+mends two faults of release 2.0 (run record 10).
+
+* A transform now works on its window as it stood at the start, for every
+  input that the documents allow. From the start until the last window has
+  read an address, a front-end history write to that address is held back in
+  the fill half of term 0's spectrum bank, and written once the read is done.
+  The feed reads term 2 first and term 0 last. The transform still ends
+  within 4,500 cycles, the tone latency is still 12 and one tone per 4
+  cycles. The specification's History and Transform sections give the rule.
+* Revision B's ECO resizes every clock driver at its origin: first to a
+  faster threshold voltage of the same size, then to a larger size where the
+  data cells beside it can give way. It repairs the setup that a faster
+  clock branch costs by resizing cells. ``make eco-report`` fails when a
+  clock cell has left its origin.
+
+Every mask changes, so both revisions are laid out anew with release 2.0's
+flow on release 1.0's floorplan. The documents also correct four false
+statements and state thirteen rules of the interface that were left to the
+reader.
+
+Targets of the release
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0's targets for cell area and logic power stand, and are missed
+by more, because the guard adds 576 flops and its multiplexers:
+
+======================  ======================  ======================  ======================
+Target                  Required                Revision A              Revision B
+======================  ======================  ======================  ======================
+Cell area               at most 14,800 um2      16,022.5 um2 (2.0:      16,023.5 um2 (2.0:
+                                                15,277)                 15,282)
+Logic power at TT       at most 27.98 mW        30.90 mW (2.0: 30.09)   30.92 mW (2.0: 30.09)
+                        (B 28.00 mW)
+======================  ======================  ======================  ======================
+
+Every target of the requirements is met in both revisions.
+
+Sign-off
+~~~~~~~~
+
+Both revisions were built by ``make signoff SIGNOFF_FLAGS=--record`` in a
+fresh clone beside the lock, with an empty build folder. The clone was taken
+at commit ``0e8e541`` and moved to ``c7fcf3f`` during its layout step; the
+two differ only in revision B's except list and documents. All 15 steps
+passed in 155 minutes on 15 cores, and ``runs/signoff.csv`` holds the
+figures of the two sign-off runs.
+
+=====================  ============================  ============================
+Sign-off run           Revision A (``signoff-a``)    Revision B (``signoff-b``)
+=====================  ============================  ============================
+Verdict                SIGNOFF PASS                  SIGNOFF PASS
+Checks passed          29 (``frozen`` 7 of 7)        29 (``frozen`` 11 of 11)
+Not applicable         antenna, rebuilt, levels,     antenna, rebuilt, levels,
+                       faults, record                faults, record
+Duration               3,218 s                       3,081 s
+Setup, hold            +14.1 ps, +6.7 ps             +14.1 ps, +5.3 ps
+Worst data transition  82.9 ps of 120 ps             82.9 ps of 90 ps
+Power, logic power     128.06 mW, 30.90 mW           128.07 mW, 30.92 mW
+IR drop (VDD, VSS)     1.28%, 1.13%                  1.29%, 1.14%
+Cell area              16,022.5 um2                  16,023.5 um2
+=====================  ============================  ============================
+
+Revision A's ``frozen`` check compares it with release 1.0's final layout,
+which ``make base`` rebuilt with its released MD5: pins, pin order, outline
+and the layers V7, M8, V8 and M9 gave 0 changes. Revision B's compares it
+with revision A: pins, pin order, outline, logic, clock tree, placement and
+V7 to M9 gave 0 changes beyond the nine clock drivers resized in place and
+the five moved data cells under except. ``equiv`` proved each netlist equal
+to the synthesis of the RTL (6 of 6 items), ``rtl`` passed 7 of 7 items
+(2,216 of 52,426 compare points on random cycles), ``gatesim`` passed all
+24 runs, and ``mutants`` caught 29 of 30 and 18 of 20 control mutants.
+``lock`` found the 41 locked files unchanged. The project's checks (``make
+checks`` and ``make checks-b``), ``make check-floorplan``, revision B's ECO
+report, the spare survey, the spare report and its fault target passed.
+The routed DEFs have MD5 ``2d573d801b342c8cd2f0d596b466da24`` (revision A)
+and ``2e0d76a6e582b9227ac200287d9dfcb7`` (revision B), the same as in the
+working build.
+
+``.ci/run`` in a clean clone of ``0e8e541`` with an empty HOME passed 7 of
+7 steps in 1,586 s.
+
+
 Reggiano-SIC 2.0
 ----------------
 

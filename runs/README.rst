@@ -470,3 +470,37 @@ sign-off run.
      - pass
      - 15,277
      - ``doc/release_notes.rst`` (SIGNOFF PASS, 30 passed)
+   * - layout-2.1
+     - 0e8e541
+     - the RTL with the history guard through the flow of release 2.0 in
+       the working build, and revision B's ECO report
+     - +13.8 (flow)
+     - 0
+     - +6.7 (flow)
+     - 0
+     - 0 router markers
+     - 16,022.5
+     - ``10_release_2_1.rst`` (B: 32 instances touched)
+   * - eco-2.1-tries
+     - not committed
+     - revision B's ECO with larger sizes first, then with a faster
+       threshold voltage first, on the layout of layout-2.1
+     - +5.7 and -2.4 (flow)
+     - 0 and -0.0045
+     - -7.3 and +5.3 (flow, FF)
+     - 0
+     - 0 router markers
+     - not read
+     - ``10_release_2_1.rst`` (both ECO reports FAIL)
+   * - record-2.1-a, record-2.1-b
+     - c7fcf3f
+     - ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone beside the
+       lock (``signoff-a``, ``signoff-b``)
+     - +14.1 (sign-off; B +14.1)
+     - 0
+     - +6.7 (sign-off; B +5.3, 10 ps uncertainty)
+     - 0
+     - pass
+     - 16,022.5 (B 16,023.5)
+     - ``doc/release_notes.rst`` (SIGNOFF PASS in both, 29 passed each;
+       logic power 30.90 and 30.92 mW)

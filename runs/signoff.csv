@@ -1,31 +1,31 @@
 name,figure,value
 reggiano,bench_tone_cycles,4
-reggiano,cell_area_um2,15276.9
+reggiano,cell_area_um2,16022.5
 reggiano,core_area_um2,73911.7
 reggiano,die_area_um2,76493.6
 reggiano,die_aspect,1.19974
 reggiano,excepted_endpoints,0
 reggiano,exceptions,2
-reggiano,hold_slack_ns,0.002514
-reggiano,logic_power_mw,30.0857
+reggiano,hold_slack_ns,0.006687
+reggiano,logic_power_mw,30.903
 reggiano,period_ns,0.892857
-reggiano,power_mw,127.171
-reggiano,setup_slack_ns,0.033339
-reggiano,synth_cells,88317
-reggiano,timed_endpoints,72059
-reggiano,wire_length_um,608116
+reggiano,power_mw,128.06
+reggiano,setup_slack_ns,0.014138
+reggiano,synth_cells,91408
+reggiano,timed_endpoints,74349
+reggiano,wire_length_um,749483
 reggiano_b,bench_tone_cycles,4
-reggiano_b,cell_area_um2,15281.6
+reggiano_b,cell_area_um2,16023.5
 reggiano_b,core_area_um2,73911.7
 reggiano_b,die_area_um2,76493.6
 reggiano_b,die_aspect,1.19974
 reggiano_b,excepted_endpoints,0
 reggiano_b,exceptions,2
-reggiano_b,hold_slack_ns,0.00504
-reggiano_b,logic_power_mw,30.0945
+reggiano_b,hold_slack_ns,0.005316
+reggiano_b,logic_power_mw,30.9171
 reggiano_b,period_ns,0.892857
-reggiano_b,power_mw,127.18
-reggiano_b,setup_slack_ns,0.032533
-reggiano_b,synth_cells,88317
-reggiano_b,timed_endpoints,72059
-reggiano_b,wire_length_um,608195
+reggiano_b,power_mw,128.075
+reggiano_b,setup_slack_ns,0.014138
+reggiano_b,synth_cells,91408
+reggiano_b,timed_endpoints,74349
+reggiano_b,wire_length_um,749507
