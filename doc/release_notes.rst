@@ -87,6 +87,18 @@ working build.
 ``.ci/run`` in a clean clone of ``0e8e541`` with an empty HOME passed 7 of
 7 steps in 1,586 s.
 
+The release run of revision B followed on the same build, with the
+``runs/signoff.csv`` of that run (committed unchanged in ``e97b3eb``) and
+the lock beside the clone. ``signoff run signoff/reggiano_b.toml --release``
+(``make signoff-b SIGNOFF_FLAGS=--release`` with its own output folder) took
+3,136 s::
+
+    PASS  lock         2 of 2 items passed, 1 s
+    PASS  frozen       11 of 11 items passed, 660 s
+    PASS  mutants      2 of 2 items passed, 2558 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS reggiano_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 
 Reggiano-SIC 2.0
 ----------------

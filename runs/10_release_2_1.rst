@@ -161,7 +161,8 @@ at SS.
 What was not run or not checked
 -------------------------------
 
-* No release run (``--release``) is part of this record.
+* Revision B's release run passed on the same build (release notes);
+  revision A's is not part of this record.
 * The guard's stash is bounded by argument (one history write in 14 cycles,
   so at most 237 held writes in 119 of 128 words) and checked by its
   assertions in the unit test, which builds with ``--assert``.

@@ -504,3 +504,13 @@ sign-off run.
      - 16,022.5 (B 16,023.5)
      - ``doc/release_notes.rst`` (SIGNOFF PASS in both, 29 passed each;
        logic power 30.90 and 30.92 mW)
+   * - release-2.1-b
+     - c7fcf3f with the signoff.csv of e97b3eb
+     - sign-off with release bars on the build of record-2.1-b
+     - +14.1 (sign-off)
+     - 0
+     - +5.3 (sign-off)
+     - 0
+     - pass
+     - 16,023.5
+     - ``doc/release_notes.rst`` (SIGNOFF PASS, 30 passed)
