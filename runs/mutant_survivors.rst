@@ -116,3 +116,11 @@ The feed now reads term 0 last, so the argument of the ``spectrum_bank.sv``
 row above (lane 3 written and read in consecutive cycles during the flush)
 holds for ``g_slice[0]``, not for ``g_slice[2]``. That mutant was not drawn
 again, and no run checks it in ``g_slice[2]``.
+
+Ten faults were also planted by hand in copies of the guard and the stash
+port, with the guard's assertions switched off, and run against the unit
+test ``tests/unit/history``. Nine fail it. The tenth, a stash read that does
+not yield to the transform's own spectrum words, passes: the stash is
+empty before term 0's frame is written, so the two never meet. That rests
+on the drain argument of the specification and on the test's runs, not on
+a proof.
