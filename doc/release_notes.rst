@@ -99,6 +99,15 @@ the lock beside the clone. ``signoff run signoff/reggiano_b.toml --release``
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS reggiano_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
+The release run of revision A followed on the same build at commit
+``e97b3eb``. ``signoff run signoff/reggiano.toml --release`` took 2,897 s::
+
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  frozen       7 of 7 items passed, 591 s
+    PASS  mutants      2 of 2 items passed, 685 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS reggiano: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 
 Reggiano-SIC 2.0
 ----------------

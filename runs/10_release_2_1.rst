@@ -161,8 +161,8 @@ at SS.
 What was not run or not checked
 -------------------------------
 
-* Revision B's release run passed on the same build (release notes);
-  revision A's is not part of this record.
+* The release runs of both revisions passed on the same build (release
+  notes).
 * The guard's stash is bounded by argument (one history write in 14 cycles,
   so at most 237 held writes in 119 of 128 words) and checked by its
   assertions in the unit test, which builds with ``--assert``.

@@ -514,3 +514,13 @@ sign-off run.
      - pass
      - 16,023.5
      - ``doc/release_notes.rst`` (SIGNOFF PASS, 30 passed)
+   * - release-2.1-a
+     - e97b3eb
+     - sign-off with release bars on the build of record-2.1-a
+     - +14.1 (sign-off)
+     - 0
+     - +6.7 (sign-off)
+     - 0
+     - pass
+     - 16,022.5
+     - ``doc/release_notes.rst`` (SIGNOFF PASS, 30 passed)
