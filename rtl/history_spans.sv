@@ -25,8 +25,8 @@ module history_spans (
   logic [14:0] newest_length;
   logic [14:0] previous_age;
 
-  // The update takes two cycles, which is safe because history writes come
-  // 14 cycles apart.
+  // The update takes two cycles, which is safe because history writes come at
+  // least 7 cycles apart.
 
   // Form the unclamped spans of a write or silence clear
   always_ff @(posedge clk) begin

@@ -243,6 +243,7 @@ module reggiano #(
   logic [10:0]          guard_window_start;
   logic [10:0]          drain_limit;
   logic                 feed_done;
+  logic                 guard_empty;
   logic                 stash_wr_valid;
   logic [6:0]           stash_wr_addr;
   logic [255:0]         stash_wr_data;
@@ -260,10 +261,12 @@ module reggiano #(
     .in_valid           (d_valid[0]),
     .in_addr            (d_index[10:0]),
     .in_data            (hist_in_data),
+    .in_new_run         (d_new_run[0]),
     .guard_on           (guard_on),
     .guard_window_start (guard_window_start),
     .drain_limit        (drain_limit),
     .feed_done          (feed_done),
+    .empty              (guard_empty),
     .bank_wr_valid      (hist_wr_valid),
     .bank_wr_addr       (hist_wr_addr),
     .bank_wr_data       (hist_wr_data),
@@ -344,7 +347,8 @@ module reggiano #(
     .guard_on           (guard_on),
     .guard_window_start (guard_window_start),
     .drain_limit        (drain_limit),
-    .feed_done          (feed_done)
+    .feed_done          (feed_done),
+    .guard_empty        (guard_empty)
   );
 
   fft1024 u_fft (

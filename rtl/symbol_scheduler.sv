@@ -45,7 +45,8 @@ module symbol_scheduler #(
   output logic                 guard_on,
   output logic [10:0]          guard_window_start,
   output logic [10:0]          drain_limit,
-  output logic                 feed_done
+  output logic                 feed_done,
+  input  logic                 guard_empty
 );
 
   localparam logic [1:0] FREE = 2'd0;
@@ -176,7 +177,8 @@ module symbol_scheduler #(
     .spec_wr_term_sel   (spec_wr_term_sel),
     .guard_on           (guard_on),
     .guard_window_start (guard_window_start),
-    .drain_limit        (drain_limit)
+    .drain_limit        (drain_limit),
+    .guard_empty        (guard_empty)
   );
 
   // Half state

@@ -31,7 +31,8 @@ module window_feed #(
   output logic [TERMS-1:0]     spec_wr_term_sel,
   output logic                 guard_on,
   output logic [10:0]          guard_window_start,
-  output logic [10:0]          drain_limit
+  output logic [10:0]          drain_limit,
+  input  logic                 guard_empty
 );
 
   localparam logic [1:0] IDLE = 2'd0;
@@ -78,10 +79,14 @@ module window_feed #(
   assign busy = (state != IDLE);
   assign hist_rd_valid = (state == READ);
   assign hist_rd_addr = window_index[10:0];
-  assign issue_flush = (state == FLUSH) & ~last_frame_end;
   assign frame_end = fft_out_valid & (fft_out_pos == 10'd1023);
   assign last_frame_end = frame_end & spec_wr_term_sel[0];
   assign done = (state == SETTLE) & (settle_count == 4'd15);
+
+  // Flush once the history guard is empty
+  // Term 0's frame is written over the guard's stash, so the flush, which
+  // brings that frame out, waits until every held write has left the stash.
+  assign issue_flush = (state == FLUSH) & ~last_frame_end & guard_empty;
 
   // Tell the history guard which window addresses are still to be read
   assign guard_on = start | (state == READ);

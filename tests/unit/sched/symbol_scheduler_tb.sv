@@ -108,7 +108,8 @@ module symbol_scheduler_tb #(
     .half_state         (half_state),
     .uncancelled_count  (uncancelled_count),
     .lost_count         (lost_count),
-    .dropped_count      (dropped_count)
+    .dropped_count      (dropped_count),
+    .guard_empty        (1'b1)
   );
 
   for (genvar t = 0; t < TERMS; t++) begin : gen_bank
