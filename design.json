@@ -86,7 +86,7 @@
       "+case=tag_reuse",
       "+case=drop_busy",
       "+case=long_wrap",
-      "+case=offset_phase,history_overwrite",
+      "+case=offset_phase,history_overwrite,history_rate",
       "+case=term_off,lms_hold"
     ],
     "timescale": "1ns/1ps"

@@ -830,18 +830,7 @@ writing its neighbour's word in its place, changes tones of this burst. The
 counters are read again at the end.
 """)
     indices = range(1024)
-    case.coupling_truth = np.zeros((TERMS, 1024), dtype=complex)
-    case.coupling_truth[0] = 16384
-    case.coupling_truth[1:] = 30000
-    cycle = SETTLED + 50
-    for term in range(TERMS):
-        value = int(case.coupling_truth[term, 0].real)
-        for index in indices:
-            cycle = case.write_lane(cycle, term, index, value, 0, spacing=QUIET_SPACING)
-    cycle = case.write(cycle, model.ADDRESS_TERM_SHIFT, pack_fields((13, 11, 8)))
-    cycle = case.write(cycle, model.ADDRESS_LMS_SHIFT, pack_fields((10, 8, 6)))
-    cycle = case.write(cycle, model.ADDRESS_OFFSET_FREQ, 0)
-    cycle = case.write(cycle, model.ADDRESS_CONTROL, 3)
+    cycle = flat_coupling_setup(case)
 
     # Place the start so that the first packet's last sample is 30 cycles before it
     first_time, last_time = 12039, 15461
@@ -867,10 +856,7 @@ counters are read again at the end.
 
     def held_writes(case):
         record = next(r for r in case.result.symbols if r.tag == 5)
-        addresses = set(((window_start + np.arange(model.WINDOW)) % model.HISTORY_DEPTH).tolist())
-        return record, [n for n, w in enumerate(case.result.writes)
-                        if record.cycle <= w[0] <= record.cycle + model.TRANSFORM_CYCLES
-                        and w[1] % model.HISTORY_DEPTH in addresses]
+        return record, writes_during_transform(case, record)
 
     def kept(case):
         record, held = held_writes(case)
@@ -891,60 +877,8 @@ counters are read again at the end.
         record = next(r for r in case.result.symbols if r.tag == 6)
         assert record.present == 1024 and isinstance(record.half, int), "second window not whole or start not taken"
         assert record.cycle - start >= model.TRANSFORM_SETTLED_CYCLES, "second start before the first transform ends"
-        writes = case.result.writes
         _, held = held_writes(case)
-        positions = [writes[n][1] - held_start for n in held]
-        assert min(positions) >= 0 and max(positions) < model.WINDOW, "held writes outside the second window"
-
-        # Rebuild the second window from the writes and find the word each held write replaced
-        latest = {}
-        replaced = {}
-        for n, entry in enumerate(writes):
-            if entry[0] >= record.cycle:
-                break
-            address = entry[1] % model.HISTORY_DEPTH
-            replaced[n] = latest.get(address)
-            latest[address] = n
-        window = [latest[(held_start + w) % model.HISTORY_DEPTH] for w in range(model.WINDOW)]
-        assert [writes[n][1] for n in window] == list(range(held_start, held_start + model.WINDOW)), \
-            "second window not written by the second packet alone"
-        assert all(replaced[n] is not None for n in held), "held write to an address never written before"
-        frame_i = np.stack([writes[n][3] for n in window], axis=1)
-        frame_q = np.stack([writes[n][4] for n in window], axis=1)
-        spectrum_i, spectrum_q = model.fft1024(frame_i >> 3, frame_q >> 3)
-        assert np.array_equal(spectrum_i, record.spectrum_i) and np.array_equal(spectrum_q, record.spectrum_q), \
-            "second window not rebuilt"
-
-        # Lose each held write, then write its neighbour's word in its place
-        variants_i = []
-        variants_q = []
-        for number, n in enumerate(held):
-            neighbour = held[number + 1] if number + 1 < len(held) else held[number - 1]
-            for word in (replaced[n], neighbour):
-                changed_i = frame_i.copy()
-                changed_q = frame_q.copy()
-                changed_i[:, positions[number]] = writes[word][3]
-                changed_q[:, positions[number]] = writes[word][4]
-                variants_i.append(changed_i)
-                variants_q.append(changed_q)
-        bins_i, bins_q = model.fft1024(np.array(variants_i) >> 3, np.array(variants_q) >> 3)
-
-        # Cancel every tone of the burst with each variant
-        burst = next(b for b in case.result.bursts if b.tag == 6)
-        tones = np.array(burst.tones, dtype=np.int64)
-        tone_index = tones[:, 0]
-        phases = np.array([model.phase_generator(int(k), record.frac) for k in tone_index])
-        coupling = [(int(case.coupling_truth[t, 0].real), int(case.coupling_truth[t, 0].imag)) for t in range(TERMS)]
-
-        def outputs(values_i, values_q):
-            lanes = [(values_i[..., t, tone_index], values_q[..., t, tone_index]) for t in range(TERMS)]
-            return model.cancel_tone(tones[:, 1], tones[:, 2], lanes, coupling, phases[:, 0], phases[:, 1])
-
-        out_i, out_q = outputs(record.spectrum_i, record.spectrum_q)
-        assert np.array_equal(out_i, tones[:, 3]) and np.array_equal(out_q, tones[:, 4]), "tones not rebuilt"
-        other_i, other_q = outputs(bins_i, bins_q)
-        changed = np.sum((other_i != out_i) | (other_q != out_q), axis=1)
-        assert changed.min() > 0, f"{np.sum(changed == 0)} changes to held writes leave the tones alone"
+        positions, changed = held_write_changes(case, record, held)
         print(f"  second window holds the {len(held)} held writes at offsets {min(positions)} to {max(positions)}; "
               f"losing one or writing its neighbour changes {changed.min()} to {changed.max()} tones")
     case.checks += [kept, restored]
@@ -952,6 +886,225 @@ counters are read again at the end.
                       f"second packet from {second.first_cycle} to {second.last_cycle}, second start at {restart}")
     case.end(max(cycle, second.last_cycle) + 200)
     return case
+
+
+# Transmit lead over air time, in cycles
+CYCLES_PER_US = 1120
+LEAD_LOW = round(12.5 * CYCLES_PER_US)
+LEAD_HIGH = round(22 * CYCLES_PER_US)
+LEAD_CHANGE = round(9.5 * CYCLES_PER_US)
+FIRST_LEAD = 14100
+
+# Single samples of odd time after the start of the write-rate case
+RATE_SAMPLES = 472
+
+
+def case_history_rate():
+    case = Case("history_rate", 1414, """
+Front end at its highest write rate. Every coupling lane of term 0 is
+written to (16384, 0) and every lane of terms 1 and 2 to (30000, 0), then
+TERM_SHIFT 13, 11, 8, LMS_SHIFT 10, 8, 6, OFFSET_FREQ 0 and CONTROL 3. A
+first packet of random samples (about 700 rms per part, tx_time 14,520 to
+18,001, 12.59 us ahead of air time) ends 30 cycles before a start of tag 5
+with window start 7,300 and fractional time 0, so the newest index is
+w0 + 1,700, the latest that a start allows. From the cycle after the start,
+472 single samples follow 7 cycles apart with tx_time 2(w0 + 2,048 + k) + 1
+for k = 0 to 471 (18,697 to 19,639). Each has an odd time and starts a run
+of its own, so each writes one history word, and index w0 + 2,048 + k shares
+the address of window sample w0 + k. The front end thus writes the history
+once every 7 cycles, while the lead of the single samples grows from 16.91
+to 19.86 us. A continuous packet of 2,800 samples carries on from tx_time
+19,640 at that lead, and its first index (9,820) shares the address of
+window sample w0 + 472. In the 4,500 cycles after the start, 555 writes land
+on window addresses, 471 of them 7 cycles after the one before. A burst of
+tag 5 with all 1,024 indices in shuffled order, one tone every 4 cycles from
+5,000 cycles after the start, must be cancelled with the spectrum of the
+window as it stood at the start, and the counters are read after it.
+
+Held writes in the history. A start of tag 6, 18,034 cycles after the first,
+takes window start 9,820 and fractional time 0, and the last sample of its
+window reaches tx_* 400 cycles before the start. Its window holds the 83
+samples that the continuous packet wrote to the first window's addresses
+during the first transform, at offsets 0 to 82. A burst of tag 6 with all
+1,024 indices in shuffled order, one tone every 4 cycles from 5,000 cycles
+after the start, must be cancelled with the spectrum of that window as the
+continuous packet wrote it. The generator checks that losing any one of
+those writes, or writing its neighbour's word in its place, changes tones of
+this burst. The counters are read again at the end.
+""")
+    rms = 700 * np.sqrt(2)
+    cycle = flat_coupling_setup(case)
+
+    # Place the start so that the first packet's last sample, index w0 + 1,700, is 30 cycles before it
+    window_start = 7300
+    first_time = 2 * (window_start - 40)
+    last_time = 2 * (window_start + 1700) + 1
+    span = (last_time - first_time) * model.CYCLES_PER_SAMPLE
+    start = cycle + 400 + span + 30
+    first = case.transmit(start - 30 - span, first_time, last_time - first_time + 1, rms=rms)
+    symbol = case.symbol(start, 5, window_start, 0, False)
+
+    # Send single samples of odd time, each a run of its own, on the addresses of window samples w0 + k
+    single_i, single_q = case.ofdm(RATE_SAMPLES, rms)
+    singles = []
+    for k in range(RATE_SAMPLES):
+        time = 2 * (window_start + model.HISTORY_DEPTH + k) + 1
+        singles.append(case.add(start + 1 + model.CYCLES_PER_SAMPLE * k, model.KIND_TRANSMIT,
+                                i=int(single_i[k]), q=int(single_q[k]), time=time))
+
+    # Carry on from the last single sample with a continuous packet at the same lead
+    rest = case.transmit(singles[-1].cycle + model.CYCLES_PER_SAMPLE, singles[-1].fields["time"] + 1, 2800, rms=rms)
+    assert rest.first_time + rest.count <= 1 << 16, "tx_time wraps"
+    case.burst(start + 5000, 5, shuffled(case, range(model.WINDOW)), symbol)
+    case.read_counters(start + 5000 + 4 * model.WINDOW + 400)
+
+    # Start again once the continuous packet has written a whole window from its first index
+    held_start = rest.first_time >> 1
+    restart = rest.cycle_of(2 * (held_start + model.WINDOW - 1) + 1) + 400
+    newest = rest.time_at(restart - 1) >> 1
+    assert held_start + model.WINDOW - 1 <= newest <= held_start + 1700, "second start outside its window's range"
+    again = case.symbol(restart, 6, held_start, 0, False)
+    case.burst(restart + 5000, 6, shuffled(case, range(model.WINDOW)), again)
+    cycle = case.read_counters(restart + 5000 + 4 * model.WINDOW + 400)
+
+    # Measure each lead from the first packet's, in cycles from tx_* to air time
+    air_offset = FIRST_LEAD + (start - 30) - model.CYCLES_PER_SAMPLE * last_time
+
+    def leads(events):
+        return [model.CYCLES_PER_SAMPLE * e.fields["time"] + air_offset - e.cycle for e in events]
+
+    def lead_range(case):
+        samples = [e for e in case.events if e.kind == model.KIND_TRANSMIT]
+        packets = {"first packet": [e for e in samples if e.cycle < start], "single samples": singles,
+                   "continuous packet": [e for e in samples if e.cycle >= rest.first_cycle]}
+        every = [value for events in packets.values() for value in leads(events)]
+        assert LEAD_LOW <= min(every) and max(every) <= LEAD_HIGH, "lead outside 12.5 to 22 us"
+        assert max(every) - min(every) <= LEAD_CHANGE, "lead changes by more than 9.5 us"
+        text = []
+        for name, events in packets.items():
+            low, high = min(leads(events)) / CYCLES_PER_US, max(leads(events)) / CYCLES_PER_US
+            text.append(f"{name} {low:.2f} us" if low == high else f"{name} {low:.2f} to {high:.2f} us")
+        print("  lead: " + ", ".join(text))
+
+    def rate(case):
+        record = next(r for r in case.result.symbols if r.tag == 5)
+        assert record.present == 1024 and isinstance(record.half, int), "window not whole or start not taken"
+        writes = case.result.writes
+        held = writes_during_transform(case, record)
+        cycles = [writes[n][0] for n in held]
+        fast = sum(b - a == model.CYCLES_PER_SAMPLE for a, b in zip(cycles, cycles[1:]))
+        assert fast >= 400, f"only {fast} window writes come 7 cycles after the one before"
+
+        # Compare with a run that leaves out every sample after the start
+        alone = [e for e in case.events if not (e.kind == model.KIND_TRANSMIT and e.cycle > start)]
+        reference = model.ReggianoModel(TERMS, check_hazards=False).run(alone)
+        other = next(r for r in reference.symbols if r.tag == 5)
+        same = np.array_equal(record.spectrum_i, other.spectrum_i) and np.array_equal(record.spectrum_q, other.spectrum_q)
+        assert same, "spectrum depends on the samples after the start"
+        print(f"  {len(held)} window addresses written during the transform, from cycle {cycles[0]} to {cycles[-1]}, "
+              f"{fast} of them 7 cycles after the one before; spectrum as without the samples after the start")
+
+    def restored(case):
+        record = next(r for r in case.result.symbols if r.tag == 6)
+        assert record.present == 1024 and isinstance(record.half, int), "second window not whole or start not taken"
+        assert record.cycle - start >= model.TRANSFORM_SETTLED_CYCLES, "second start before the first transform ends"
+        writes = case.result.writes
+        first_record = next(r for r in case.result.symbols if r.tag == 5)
+        held = [n for n in writes_during_transform(case, first_record) if writes[n][1] >= held_start]
+        assert held, "no write of the continuous packet during the first transform"
+        positions, changed = held_write_changes(case, record, held)
+        print(f"  second window holds the {len(held)} writes of the continuous packet made during the first "
+              f"transform, at offsets {min(positions)} to {max(positions)}; losing one or writing its neighbour "
+              f"changes {changed.min()} to {changed.max()} tones")
+    case.checks += [lead_range, rate, restored]
+    case.notes.append(f"first packet from cycle {first.first_cycle} to {first.last_cycle}, start at {start}, "
+                      f"single samples from {singles[0].cycle} to {singles[-1].cycle}, continuous packet from "
+                      f"{rest.first_cycle} to {rest.last_cycle}, second start at {restart}")
+    case.end(max(cycle, rest.last_cycle) + 200)
+    return case
+
+
+def flat_coupling_setup(case):
+    """Writes every coupling lane, (16384, 0) for term 0 and (30000, 0) for the others, then the other registers."""
+    case.coupling_truth = np.zeros((TERMS, 1024), dtype=complex)
+    case.coupling_truth[0] = 16384
+    case.coupling_truth[1:] = 30000
+    cycle = SETTLED + 50
+    for term in range(TERMS):
+        value = int(case.coupling_truth[term, 0].real)
+        for index in range(1024):
+            cycle = case.write_lane(cycle, term, index, value, 0, spacing=QUIET_SPACING)
+    cycle = case.write(cycle, model.ADDRESS_TERM_SHIFT, pack_fields((13, 11, 8)))
+    cycle = case.write(cycle, model.ADDRESS_LMS_SHIFT, pack_fields((10, 8, 6)))
+    cycle = case.write(cycle, model.ADDRESS_OFFSET_FREQ, 0)
+    return case.write(cycle, model.ADDRESS_CONTROL, 3)
+
+
+def writes_during_transform(case, record):
+    """History writes that land on the record's window addresses while its transform may run."""
+    addresses = set(((record.window_start + np.arange(model.WINDOW)) % model.HISTORY_DEPTH).tolist())
+    return [n for n, w in enumerate(case.result.writes)
+            if record.cycle <= w[0] <= record.cycle + model.TRANSFORM_CYCLES
+            and w[1] % model.HISTORY_DEPTH in addresses]
+
+
+def held_write_changes(case, record, held):
+    """Offsets of the held writes in the record's window, and how many tones of its burst change without each."""
+    writes = case.result.writes
+    window_start = record.window_start
+    positions = [writes[n][1] - window_start for n in held]
+    assert min(positions) >= 0 and max(positions) < model.WINDOW, "held writes outside the second window"
+
+    # Rebuild the second window from the writes and find the word each held write replaced
+    latest = {}
+    replaced = {}
+    for n, entry in enumerate(writes):
+        if entry[0] >= record.cycle:
+            break
+        address = entry[1] % model.HISTORY_DEPTH
+        replaced[n] = latest.get(address)
+        latest[address] = n
+    window = [latest[(window_start + w) % model.HISTORY_DEPTH] for w in range(model.WINDOW)]
+    assert [writes[n][1] for n in window] == list(range(window_start, window_start + model.WINDOW)), \
+        "second window not written by one packet alone"
+    assert all(replaced[n] is not None for n in held), "held write to an address never written before"
+    frame_i = np.stack([writes[n][3] for n in window], axis=1)
+    frame_q = np.stack([writes[n][4] for n in window], axis=1)
+    spectrum_i, spectrum_q = model.fft1024(frame_i >> 3, frame_q >> 3)
+    assert np.array_equal(spectrum_i, record.spectrum_i) and np.array_equal(spectrum_q, record.spectrum_q), \
+        "second window not rebuilt"
+
+    # Lose each held write, then write its neighbour's word in its place
+    variants_i = []
+    variants_q = []
+    for number, n in enumerate(held):
+        neighbour = held[number + 1] if number + 1 < len(held) else held[number - 1]
+        for word in (replaced[n], neighbour):
+            changed_i = frame_i.copy()
+            changed_q = frame_q.copy()
+            changed_i[:, positions[number]] = writes[word][3]
+            changed_q[:, positions[number]] = writes[word][4]
+            variants_i.append(changed_i)
+            variants_q.append(changed_q)
+    bins_i, bins_q = model.fft1024(np.array(variants_i) >> 3, np.array(variants_q) >> 3)
+
+    # Cancel every tone of the burst with each variant
+    burst = next(b for b in case.result.bursts if b.tag == record.tag)
+    tones = np.array(burst.tones, dtype=np.int64)
+    tone_index = tones[:, 0]
+    phases = np.array([model.phase_generator(int(k), record.frac) for k in tone_index])
+    coupling = [(int(case.coupling_truth[t, 0].real), int(case.coupling_truth[t, 0].imag)) for t in range(TERMS)]
+
+    def outputs(values_i, values_q):
+        lanes = [(values_i[..., t, tone_index], values_q[..., t, tone_index]) for t in range(TERMS)]
+        return model.cancel_tone(tones[:, 1], tones[:, 2], lanes, coupling, phases[:, 0], phases[:, 1])
+
+    out_i, out_q = outputs(record.spectrum_i, record.spectrum_q)
+    assert np.array_equal(out_i, tones[:, 3]) and np.array_equal(out_q, tones[:, 4]), "tones not rebuilt"
+    other_i, other_q = outputs(bins_i, bins_q)
+    changed = np.sum((other_i != out_i) | (other_q != out_q), axis=1)
+    assert changed.min() > 0, f"{np.sum(changed == 0)} changes to held writes leave the tones alone"
+    return positions, changed
 
 
 class LaneProbe:
@@ -1516,6 +1669,7 @@ BUILDERS = {
     "term_off": case_term_off,
     "lms_hold": case_lms_hold,
     "history_overwrite": case_history_overwrite,
+    "history_rate": case_history_rate,
 }
 
 

@@ -7,7 +7,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 build=$(realpath -m "${BUILD:-$root/build/bench}")
 cases=("$@")
 if [ ${#cases[@]} -eq 0 ]; then
-  cases=(workload core_reset axi_reset r1_lanes r3_silence r4_skip r5_sifs tag_reuse drop_busy long_wrap offset_phase term_off lms_hold history_overwrite)
+  cases=(workload core_reset axi_reset r1_lanes r3_silence r4_skip r5_sifs tag_reuse drop_busy long_wrap offset_phase term_off lms_hold history_overwrite history_rate)
 fi
 
 # Collect the design files
@@ -16,11 +16,11 @@ if [ -z "${RTL:-}" ]; then
   RTL="$RTL $(cd "$root" && ls rtl/sram/*.sv tests/models/*.v 2>/dev/null | tr '\n' ' ')"
 fi
 
-# Build once
+# Build once, with the design's immediate assertions enabled
 mkdir -p "$build"
 echo "building in $build"
 start=$(date +%s)
-(cd "$root" && verilator --binary --timing -j "${JOBS:-4}" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+(cd "$root" && verilator --binary --timing --assert -j "${JOBS:-4}" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   --top-module reggiano_tb -Irtl --Mdir "$build/obj_dir" -o reggiano_tb \
   $RTL tests/bench/reggiano_tb.sv) > "$build/build.log" 2>&1
 if [ $? -ne 0 ]; then
