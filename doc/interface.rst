@@ -184,7 +184,7 @@ Symbols and bursts
 
 Each symbol start gives the block a window to transform into one of two
 spectrum halves. The start takes a half, which becomes filling, and the
-transform fills it within 4,500 cycles. A tone burst runs from ``rx_first``
+transform fills it within 4,700 cycles. A tone burst runs from ``rx_first``
 to ``rx_last``. At its first tone it looks for the filled half whose tag
 equals ``rx_tag`` and reads it for every tone, and ``rx_last`` frees the half
 again. The burst is cancelled when it finds its half and

@@ -12,9 +12,9 @@ mends two faults of release 2.0 (run record 10).
   input that the documents allow. From the start until the last window has
   read an address, a front-end history write to that address is held back in
   the fill half of term 0's spectrum bank, and written once the read is done.
-  The feed reads term 2 first and term 0 last. The transform still ends
-  within 4,500 cycles, the tone latency is still 12 and one tone per 4
-  cycles. The specification's History and Transform sections give the rule.
+  The feed reads term 2 first and term 0 last. The transform ends within
+  4,660 cycles at one history write in 7 cycles, the tone latency is still
+  12 and one tone per 4 cycles. The specification's History and Transform sections give the rule.
 * Revision B's ECO resizes every clock driver at its origin: first to a
   faster threshold voltage of the same size, then to a larger size where the
   data cells beside it can give way. It repairs the setup that a faster

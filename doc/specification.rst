@@ -163,18 +163,34 @@ history write always wins the macro, so the feed pauses for that cycle.
 
 ``history_guard`` keeps the window as it stood at the start. From the cycle
 of the start until term 0's feed, the last, has read an address of the
-window, a front-end write to that address is held back, and it is written to
-the history once that read is done. Held writes wait in pairs, an entry being the address and every term's word
-(128 bits for three terms), in the half of term 0's spectrum bank that the
-transform fills. That bank lies beside the history banks. The tone reads keep their slot in that bank, and the
-transform's own spectrum words reach it only after the held writes have
-drained. At the front end's rate of one history write in 14 cycles, at most
-237 writes are held in a transform of three terms, which is 119 of the half's
-128 words.
-Every held write has reached the history before the feed reads term 0's last
-window sample, so the transform still ends within 4,500 cycles. After the last window the scheduler feeds zero samples until
-the FFT has delivered T frames, and each frame is written to the spectrum
-bank of its term.
+window, a front-end write to that address is held back. A write is also held
+while the guard holds an earlier one, so that the history takes every write
+in the front end's order. Held writes queue in pairs, an entry being the
+address and every term's word (128 bits for three terms), in the half of
+term 0's spectrum bank that the transform fills. That bank lies beside the
+history banks, and the tone reads keep their slot in it. The oldest held
+write is written to the history once its address is outside the window or
+term 0's feed has read it.
+
+Samples of odd time alone write one history word every 7 cycles, but only
+the newest two runs can hold a present sample. When a run starts, the held
+writes of the run before the previous one are dropped, because no later
+window finds them present, and a later write to one of their indices is
+queued behind them. The newest two runs write at most one word in 14 cycles
+between them, plus one at the start of each, so at most 238 writes are held
+at once in a transform of three terms (159 with two terms), of the half's
+256 entries.
+
+After term 0's last window read the scheduler waits until every held write
+has left the queue, and then feeds zero samples until the FFT has delivered
+T frames. Each frame is written to the spectrum bank of its term. At one
+history write in 7 cycles the 3,072 reads of three terms take at most 3,585
+cycles. The queue is long only when the newest two runs wrote most of the
+held words, at one in 14 cycles, and then the reads end within 3,310 cycles
+and the queue empties at three entries in 4 cycles. The reads and the
+emptying take at most 3,630 cycles together, and the flush and the wait
+for the last frame take 1,070, so the transform ends within 4,700 cycles of
+the start.
 
 ``fft1024`` is a radix-2^2 single-path delay feedback pipeline. Its result is
 defined by the following stage arithmetic, on a frame X of 1,024 values in
@@ -219,7 +235,7 @@ of any term was missing or saturated. At a symbol start, in this order:
    (``DROPPED_COUNT``). The transform runs from the cycle after its start is
    taken until its half is marked filled. For a window in which no sample is
    present, it runs its full length and its half then turns free. Starts come
-   15,232 cycles apart in normal operation, and a transform takes under 4,500.
+   15,232 cycles apart in normal operation, and a transform takes under 4,700.
 2. A filled half whose tag equals the new tag is freed and its burst counted
    as lost (``LOST_COUNT``), so that a reused tag never finds an old spectrum.
 3. The new symbol takes the lowest free half. If there is none, it takes the

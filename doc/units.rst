@@ -126,18 +126,23 @@ History and transform
      - holds the chip enable off
 
 ``history_guard`` takes the front end's history writes (``in_valid``,
-``in_addr[10:0]``, ``in_data[39*T-1:0]``) a cycle late and passes them to
-every history bank (``bank_wr_valid``, ``bank_wr_addr``, ``bank_wr_data``).
-A write that lands on a window address that term 0, the last window fed, has
-still to read is held back. ``guard_on``, ``guard_window_start[10:0]`` and
-``drain_limit[10:0]`` come from the scheduler: from the start to the end of
-the last window, window offsets at or above ``drain_limit`` are still to be
-read. Held writes go to term 0's spectrum bank in pairs
-(``stash_wr_valid``, ``stash_wr_addr[6:0]``, ``stash_wr_data[255:0]``,
-``stash_wr_grant``) and come back one entry a read (``stash_rd_valid``,
+``in_addr[10:0]``, ``in_data[39*T-1:0]``, and ``in_new_run`` for the first
+write of a run) a cycle late and passes them to every history bank
+(``bank_wr_valid``, ``bank_wr_addr``, ``bank_wr_data``). A write is held back
+while the guard holds an earlier one, or when it lands on a window address
+that term 0, the last window fed, has still to read. ``guard_on``,
+``guard_window_start[10:0]`` and ``drain_limit[10:0]`` come from the
+scheduler: from the start to the end of the last window, window offsets at
+or above ``drain_limit`` are still to be read. Held writes go to term 0's
+spectrum bank in pairs (``stash_wr_valid``, ``stash_wr_addr[6:0]``,
+``stash_wr_data[255:0]``, ``stash_wr_grant``), entry n in half n[0] of word
+n[7:1], and come back one entry a read (``stash_rd_valid``,
 ``stash_rd_addr[6:0]``, ``stash_rd_grant``, and ``stash_rd_word[255:0]`` in
-the next cycle). They are written back ahead of the feed's reads once their
-offset is below ``drain_limit``, a cycle late.
+the next cycle). The oldest is written back once its offset is 1,024 or more
+or below ``drain_limit``, a cycle late. Two counts follow the unread entries
+of the newest and the previous run, and a write with ``in_new_run`` skips the
+read pointer past the previous run's entries. ``empty`` tells the scheduler
+that nothing is held, and the flush waits for it.
 
 ``symbol_scheduler`` keeps the spans, the per-half state, the sweep counter and
 the event counters, and runs the transforms.
@@ -218,6 +223,9 @@ the event counters, and runs the transforms.
    * - guard_on, guard_window_start[10:0], drain_limit[10:0], feed_done
      - out
      - to ``history_guard``
+   * - guard_empty
+     - in
+     - from ``history_guard``, holds the flush
 
 The spans take in a history write or a silence clear over two cycles, so two
 such events must be at least two cycles apart. A history read granted in cycle
