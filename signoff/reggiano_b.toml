@@ -69,13 +69,12 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 # layers kind that the grid's own layers (M8, M9 and the cuts V7 and V8, which carry no signal) are unchanged.
 # The power grid on M1 to M7 shares its layers with signal wires, which the ECO reroutes, so no kind covers it.
 # Under except stand the clock drivers that the ECO resized and the cells that it moved, as
-# build/eco_b/touched_cells.txt lists them: nine clock drivers resized in place, three data cells moved
-# aside for them, and two data cells that the legalizer moved after a resize for setup. Data cells
-# that are only resized change none of the kinds kept.
+# build/eco_b/touched_cells.txt lists them: ten clock drivers resized in place, and no cell moved.
+# Data cells that are only resized change none of the kinds kept.
 # The spares need no entry, because revision A holds them too and the ECO leaves them as they are.
 [frozen]
 start = "$start_def"
 keep = ["pins", "pin_order", "outline", "logic", "clock_tree", "placement"]
 layers = ["V7", "M8", "V8", "M9"]
-except = ["clkbuf_0__018523_", "clkbuf_0_clk", "clkbuf_3_1_0_clk", "clkbuf_4_6_0_clk", "clkbuf_6_56__f_clk", "clkbuf_leaf_0_clk", "sram_clock_buffer_0", "sram_clock_buffer_11", "sram_clock_buffer_12", "_113063_", "_147402_", "_159154_", "u_tone_equalizer.g_term[2].u_coupling_multiplier.y_low[0]$_SDFF_PP0_", "u_tone_equalizer.u_back_rotation.g_two_parts.iq_low[5]$_SDFF_PP0_"]
+except = ["clkbuf_3_0_0_clk", "clkbuf_7_23_0_clk", "clkbuf_leaf_84_clk", "clkbuf_leaf_299_clk", "clkbuf_leaf_388_clk", "clkbuf_leaf_463_clk", "clkbuf_leaf_466_clk", "sram_clock_buffer_0", "sram_clock_buffer_11", "sram_clock_buffer_12"]
 reason = "revision B adds hold and transition buffers and resizes clock drivers on revision A's layout, which keeps its floorplan, macros, power grid, pins, logic and clock tree"
