@@ -16,13 +16,13 @@ module history_guard_tb #(
   localparam int SETTLE = 16;
   localparam int FEED_SAMPLES = TERMS * WINDOW;
 
-  // Scale the limit of 4,900 cycles for three terms
+  // Scale the specification's limit of 4,700 cycles for three terms
   // The flush of LATENCY samples and the settling wait do not depend on the
   // number of terms, while the window reads, the pauses for history writes and
   // the drain of what was held meanwhile grow with them. Only that part is
-  // scaled, so two terms get 1,060 + 3,840 * 2 / 3 = 3,620 cycles.
+  // scaled, so two terms get 1,060 + 3,640 * 2 / 3 = 3,486 cycles.
   localparam int FIXED_CYCLES = LATENCY + SETTLE;
-  localparam int DONE_LIMIT = FIXED_CYCLES + (4900 - FIXED_CYCLES) * TERMS / 3;
+  localparam int DONE_LIMIT = FIXED_CYCLES + (4700 - FIXED_CYCLES) * TERMS / 3;
 
   // Stimulus kinds, and the segments that a mixed transform draws from
   localparam int STEADY = 0;
