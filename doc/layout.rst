@@ -128,7 +128,17 @@ Repair on the routed wires
 The repairs before routing work on estimated wires. The routed layout is
 therefore extracted as sign-off extracts it (``scripts/extract_spef.tcl``,
 with the kit's extraction rules and the vias' resistance), and the
-``hold`` stage works on those wires in rounds. Each round repairs
+``hold`` stage works on those wires. It first brings late port registers
+toward the mean clock arrival of all registers, from which the port budgets
+count. For each port register more than 20 ps after the mean at the slow
+corner, the nearest clock buffer above it takes the next faster threshold
+voltage of its size, which keeps its footprint, pins and wires, until none
+is late (at most four passes). The aim lies 10 ps under the 30 ps bound,
+because revision B's faster clock drivers lower the mean. In release 2.2
+five buffers took a faster threshold voltage, and the latest port register
+came from 42.9 to 19.3 ps after the mean.
+
+The stage then works in rounds. Each round repairs
 transitions and loads to revision B's target, 90 ps less 8% (82.8 ps),
 with a load margin of 5%, then hold at both corners against the limit plus
 the hold margin, with every placed cell locked. It routes again only the

@@ -15,6 +15,93 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set spef $results/7_route.spef
 
+# Bring late port registers toward the mean clock arrival
+# The port budgets count from the mean arrival over every register, so a port
+# register on a late branch of the tree loses its lateness from its budget.
+# The nearest clock buffer above it that has a faster threshold voltage of the
+# same size takes it, which keeps its footprint, pins and wires. Revision B's
+# faster clock drivers lower the mean by about 6 ps, hence an aim well under
+# the 30 ps bound. Late arrivals at the slow corner stand for the midway ones.
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+set port_skew_aim 20.0
+set clock_pins [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set inst [$pin instance]
+  if {[string match fake* [get_property $inst ref_name]]} continue
+  if {[lsearch -exact [lmap clock [get_property $pin clocks] {get_name $clock}] clk] < 0} continue
+  dict set clock_pins [get_full_name $inst] $pin
+}
+set data_inputs {}
+foreach port [get_ports * -filter "direction == input"] {
+  if {[get_full_name $port] ni {clk aclk_en scan_en} && ![string match scan_in* [get_full_name $port]]} {
+    lappend data_inputs $port
+  }
+}
+set data_outputs {}
+foreach port [get_ports * -filter "direction == output"] {
+  if {![string match scan_out* [get_full_name $port]]} {
+    lappend data_outputs $port
+  }
+}
+set port_registers [dict create]
+foreach pin [get_fanout -from $data_inputs -endpoints_only -flat] {
+  set name [get_full_name [$pin instance]]
+  if {[dict exists $clock_pins $name]} {
+    dict set port_registers $name 1
+  }
+}
+foreach pin [get_fanin -to $data_outputs -startpoints_only -flat] {
+  if {[$pin instance] eq "NULL"} continue
+  set name [get_full_name [$pin instance]]
+  if {[dict exists $clock_pins $name]} {
+    dict set port_registers $name 1
+  }
+}
+set faster_flavor {R L L SL}
+set swapped_buffers [dict create]
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set total 0.0
+  dict for {name pin} $clock_pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  set mean [expr {$total / [dict size $clock_pins]}]
+
+  # Find the buffer to speed up for each late port register
+  set chosen [dict create]
+  set worst 0.0
+  dict for {name -} $port_registers {
+    set late [expr {[get_property [dict get $clock_pins $name] arrival_max_rise] - $mean}]
+    set worst [expr {max($worst, $late)}]
+    if {$late <= $port_skew_aim} continue
+    set net [[[$block findInst $name] findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set buffer [$driver getInst]
+      if {[regexp {^(BUFx[0-9a-z]+)_ASAP7_75t_(R|L)$} [[$buffer getMaster] getName] -> size flavor]} {
+        dict set chosen [$buffer getName] ${size}_ASAP7_75t_[dict get $faster_flavor $flavor]
+        break
+      }
+      set net "NULL"
+      foreach iterm [$buffer getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+          set net [$iterm getNet]
+        }
+      }
+    }
+  }
+  puts [format "flow: port skew pass %d, latest port register %.1f ps after the mean of %.1f ps" $pass $worst $mean]
+  if {[dict size $chosen] == 0} break
+  dict for {name master} $chosen {
+    [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+    dict set swapped_buffers $name $master
+    puts "flow: clock buffer $name takes $master"
+  }
+}
+puts "flow: [dict size $swapped_buffers] clock buffers sped up for the port registers"
+
 for {set round 1} {$round <= $routed_rounds} {incr round} {
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
