@@ -124,3 +124,26 @@ not yield to the transform's own spectrum words, passes: the stash is
 empty before term 0's frame is written, so the two never meet. That rests
 on the drain argument of the specification and on the test's runs, not on
 a proof.
+
+
+Release 2.2
+-----------
+
+The draw on the RTL of release 2.2, in the sign-off run of revision A at
+commit ``987a153``, caught 29 of 30 mutants and 18 of 20 control mutants.
+It proved one mutant of each draw equivalent (a constant bit of a
+decimator's carry-save adder, and a core reset of ``term_sum_q``) and left
+the three survivors that the table above argues equivalent:
+``offset_oscillator.sv:100`` (``held_i[5]`` inverted), and
+``tone_equalizer.sv:154`` and ``tone_equalizer.sv:160`` (the resets of
+``cancel_pipe`` and ``index_pipe``). It drew no mutant in the history
+guard.
+
+Five faults were planted by hand in copies of the new guard and the feed
+and run against the unit test ``tests/unit/history`` with three seeds each:
+the held writes of a run dropped one run too early, no run ever dropped,
+``>`` in place of ``>=`` against ``drain_limit``, a held write written one
+address before term 0 has read it, and a flush that does not wait for the
+guard to be empty. The test fails on each. A read of the stash that does
+not yield to the transform's own spectrum words can no longer meet them,
+because the flush that brings term 0's frame waits for an empty guard.
