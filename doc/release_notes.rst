@@ -1,6 +1,98 @@
 Release notes
 =============
 
+Reggiano-SIC 2.2
+----------------
+
+Release 2.2 is the design at commit ``faf877e``. Its interface, registers,
+pins, floorplan, constraints and targets are those of release 2.1, and it
+mends a fault of release 2.1's history guard (run record 11).
+
+* The guard keeps up with the front end's highest rate, one history write in
+  7 cycles, which samples of odd time alone give. It holds every write while
+  it holds an earlier one, so the history takes the writes in the front
+  end's order, and when a run starts it drops the held writes of the run
+  before the previous one, which no later window finds present. At most 238
+  writes wait at once with three terms, of the stash's 256 entries. The feed
+  holds its flush until the stash is empty, so the transform ends within
+  4,700 cycles. The tone latency is still 12 and one tone per 4 cycles. The
+  specification's Transform section gives the rule and the bounds.
+* The bench case ``history_rate`` writes a window address every 7 cycles
+  during a transform, and stops on the stash-full assertion with the RTL of
+  release 2.1.
+* The routed repair brings port registers more than 20 ps after the mean
+  clock arrival closer to it, by a faster threshold voltage for the clock
+  buffer above them. The new tree had left one 40 ps late.
+
+Every mask changes, so both revisions are laid out anew with the flow of
+release 2.1 on release 1.0's floorplan.
+
+Targets of the release
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0's targets for cell area and logic power stand, and are missed
+by more, because the guard adds 598 flops and its multiplexers:
+
+======================  ======================  ======================  ======================
+Target                  Required                Revision A              Revision B
+======================  ======================  ======================  ======================
+Cell area               at most 14,800 um2      16,084.0 um2 (2.1:      16,084.5 um2 (2.1:
+                                                16,022.5)               16,023.5)
+Logic power at TT       at most 27.98 mW        31.28 mW (2.1: 30.90)   31.29 mW (2.1: 30.92)
+                        (B 28.00 mW)
+======================  ======================  ======================  ======================
+
+Every other target of the requirements is met in both revisions.
+
+Sign-off
+~~~~~~~~
+
+Both revisions were built by ``make signoff SIGNOFF_FLAGS=--record`` in a
+fresh clone beside the lock, with an empty build folder, at commit
+``987a153``. Revision B failed its sign-off run on port skew, and the
+project's checks failed port skew in both revisions (run record 11). The
+clone then moved to ``faf877e``, which changes the routed repair, and a
+second ``make signoff SIGNOFF_FLAGS=--record`` redid the layout from that
+stage on and ran every later step anew. All 15 steps passed in 184
+minutes on 15 cores, and ``runs/signoff.csv`` holds the figures of the two
+sign-off runs.
+
+=====================  ============================  ============================
+Sign-off run           Revision A (``signoff-a``)    Revision B (``signoff-b``)
+=====================  ============================  ============================
+Verdict                SIGNOFF PASS                  SIGNOFF PASS
+Checks passed          29 (``frozen`` 7 of 7)        29 (``frozen`` 11 of 11)
+Not applicable         antenna, rebuilt, levels,     antenna, rebuilt, levels,
+                       faults, record                faults, record
+Duration               4,224 s                       4,202 s
+Setup, hold            +20.6 ps, +7.7 ps             +18.7 ps, +4.9 ps
+Worst data transition  98.7 ps of 120 ps             82.9 ps of 90 ps
+Power, logic power     128.43 mW, 31.28 mW           128.44 mW, 31.29 mW
+IR drop (VDD, VSS)     1.36%, 1.12%                  1.37%, 1.14%
+Port skew (clk, SS)    26.7 ps of 44.6 ps            33.0 ps of 44.6 ps
+Cell area              16,084.0 um2                  16,084.5 um2
+=====================  ============================  ============================
+
+Revision A's ``frozen`` check compares it with release 1.0's final layout,
+which ``make base`` rebuilt with its released MD5: pins, pin order, outline
+and the layers V7, M8, V8 and M9 gave 0 changes. Revision B's compares it
+with revision A: pins, pin order, outline, logic, clock tree, placement and
+V7 to M9 gave 0 changes beyond the ten clock drivers resized in place under
+except. ``equiv`` proved each netlist equal to the synthesis of the RTL,
+``rtl`` passed 7 of 7 items (the next states of 2,218 of 16,862 registers on random cycles), ``gatesim`` passed all runs, and ``mutants``
+caught 29 of 30 and 18 of 20 control mutants, the survivors being the three
+equivalent ones of ``runs/mutant_survivors.rst``. ``lock`` found the 41
+locked files unchanged. The project's checks (``make checks`` and ``make
+checks-b``), ``make check-floorplan``, revision B's ECO report, the spare
+survey, the spare report and its fault target passed. The routed DEFs have
+MD5 ``b3e0000abbbb0c3a827b980ab4cba2bd`` (revision A) and
+``ded0de99653c6d58494ade83a5305aef`` (revision B), the same as in the
+working build.
+
+The release runs (``--release``) of release 2.2 were not run. ``.ci/run``
+was not run on release 2.2 before this record.
+
+
 Reggiano-SIC 2.1
 ----------------
 

@@ -524,3 +524,28 @@ sign-off run.
      - pass
      - 16,022.5
      - ``doc/release_notes.rst`` (SIGNOFF PASS, 30 passed)
+   * - record-2.2-first
+     - 987a153
+     - ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone beside the
+       lock
+     - +20.6 (sign-off; B +18.7)
+     - 0
+     - +7.7 (sign-off; B +4.9, 10 ps uncertainty)
+     - 0
+     - pass
+     - 16,084.0
+     - ``11_release_2_2.rst`` (A PASS; B FAIL on port skew, 46.6 ps of
+       44.6; make checks FAIL on port skew in both)
+   * - record-2.2-a, record-2.2-b
+     - faf877e
+     - the same clone and build folder, layout redone from the routed
+       repair, ``make signoff SIGNOFF_FLAGS=--record`` (``signoff-a``,
+       ``signoff-b``)
+     - +20.6 (sign-off; B +18.7)
+     - 0
+     - +7.7 (sign-off; B +4.9, 10 ps uncertainty)
+     - 0
+     - pass
+     - 16,084.0 (B 16,084.5)
+     - ``11_release_2_2.rst`` (SIGNOFF PASS in both, 29 passed each;
+       15 of 15 steps)
