@@ -54,8 +54,8 @@ $(FLOW_DIR)/6_global_route.inputs: $(FLOW_DIR)/5_cts.odb flow/global_route.tcl $
 	$(call inputs_record,Platform Layers Scan Timing_repair Routing)
 $(FLOW_DIR)/7_route.inputs: $(FLOW_DIR)/6_global_route.odb flow/route.tcl $(LAYOUT_INPUTS) FORCE
 	$(call inputs_record,Platform Layers Routing)
-$(FLOW_DIR)/7_hold.inputs: $(FLOW_DIR)/7_route.odb $(FLOW_DIR)/7_route.spef flow/hold.tcl scripts/extract_spef.tcl $(LAYOUT_INPUTS) FORCE
-	$(call inputs_record,Platform Layers Scan Timing_repair Routing)
+$(FLOW_DIR)/7_hold.inputs: $(FLOW_DIR)/7_route.odb $(FLOW_DIR)/7_route.spef flow/hold.tcl flow/clock_cells.tcl scripts/extract_spef.tcl $(LAYOUT_INPUTS) FORCE
+	$(call inputs_record,Platform Layers Scan Timing_repair Routed_clock_repair Routing)
 $(FLOW_DIR)/7_spares.inputs: $(FLOW_DIR)/7_hold.odb flow/spares.tcl $(LAYOUT_INPUTS) FORCE
 	$(call inputs_record,Platform Layers Floorplan Routing Spares)
 $(FLOW_DIR)/8_final.inputs: $(FLOW_DIR)/7_spares.odb flow/final.tcl $(LAYOUT_INPUTS) FORCE
@@ -250,7 +250,7 @@ $(ECO_DIR)/start.spef: $(FLOW_DIR)/8_final.spef
 	@mkdir -p $(ECO_DIR)
 	@ln -sfr $< $@
 
-$(ECO_DIR)/reggiano_b.odb: $(FLOW_DIR)/8_final.odb $(ECO_DIR)/start.spef eco/revision_b.tcl constraints/func_b.sdc constraints/func.sdc flow/common.tcl flow/settings.tcl
+$(ECO_DIR)/reggiano_b.odb: $(FLOW_DIR)/8_final.odb $(ECO_DIR)/start.spef eco/revision_b.tcl flow/clock_cells.tcl constraints/func_b.sdc constraints/func.sdc flow/common.tcl flow/settings.tcl
 	@echo "eco: revision B on $(ECO_START)"
 	@RESULTS_DIR=$(ECO_DIR) ECO_START=$(ECO_START) ECO_SPEF=$(ECO_DIR)/start.spef \
 	  $(LAYOUT) -threads $(THREADS) -exit eco/revision_b.tcl > $(ECO_DIR)/revision_b.log 2>&1 || { tail -20 $(ECO_DIR)/revision_b.log; exit 1; }

@@ -14,6 +14,17 @@ read_constraints
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set spef $results/7_route.spef
+source flow/clock_cells.tcl
+
+# Worst transition over the pins of a net, driver and loads
+proc clock_net_slew {net} {
+  set worst_ps 0.0
+  foreach iterm [$net getITerms] {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set worst_ps [expr {max($worst_ps, [get_property $pin slew_max])}]
+  }
+  return $worst_ps
+}
 
 # Bring late port registers toward the mean clock arrival
 # The port budgets count from the mean arrival over every register, so a port
@@ -122,6 +133,39 @@ for {set round 1} {$round <= $routed_rounds} {incr round} {
   }
 
   global_route -start_incremental
+
+  # Resize the drivers of clock nets over the clock target
+  # The transition repair below leaves clock nets alone. An SRAM clock buffer
+  # hangs on a tree net above its nearest leaf, whose driver the tree builder
+  # sized without that buffer's wire, so every pin of the tree is timed here,
+  # buffers' inputs included. A driver takes the first stronger cell with which
+  # its net meets the target on this round's wires, or the last on its ladder;
+  # the placement below makes room for it and the router rewires its nets.
+  set clock_target [expr {$routed_clock_max_transition * (1.0 - $routed_slew_margin / 100.0)}]
+  set clock_resized 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set output [$net getFirstOutput]
+    if {$output eq "NULL"} continue
+    set driver [$output getInst]
+    set before_ps [clock_net_slew $net]
+    if {$before_ps <= $clock_target} continue
+    set master [$driver getMaster]
+    set after_ps $before_ps
+    foreach stronger [stronger_clock_cells [$master getName]] {
+      $driver swapMaster $stronger
+      set after_ps [clock_net_slew $net]
+      if {$after_ps <= $clock_target} break
+    }
+    if {[$driver getMaster] eq $master} {
+      puts [format "flow: clock driver %s (%s) has no stronger cell, %.1f ps on its net" [$driver getName] [$master getName] $before_ps]
+      continue
+    }
+    puts [format "flow: clock driver %s from %s to %s, %.1f to %.1f ps on its net (target %.1f ps)" \
+      [$driver getName] [$master getName] [[$driver getMaster] getName] $before_ps $after_ps $clock_target]
+    incr clock_resized
+  }
+  puts "flow: $clock_resized clock drivers resized"
 
   # Repair transitions and loads to revision B's target
   set cells_before [llength [$block getInsts]]

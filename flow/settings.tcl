@@ -96,6 +96,11 @@ set routed_slew_margin 8
 set routed_rounds 3
 set hold_pad_cell HB1xp67_ASAP7_75t_R
 
+# Routed clock repair
+# On the extracted wires the routed stage also resizes the drivers of clock nets to revision A's
+# clock-path limit of 80 ps less the same 8%, or 73.6 ps, at every pin of the tree, buffers' inputs included.
+set routed_clock_max_transition 80
+
 # Routing
 set layer_adjustment 0.25
 
