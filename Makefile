@@ -70,7 +70,7 @@ $(FLOW_DIR)/%.spef: $(FLOW_DIR)/%.odb scripts/extract_spef.tcl
 # Timing of the final layout in each mode, one corner a session
 timing_mode = $(firstword $(subst _, ,$(1)))
 timing_corner = $(lastword $(subst _, ,$(1)))
-$(FLOW_DIR)/timing/%.txt: $(FLOW_DIR)/8_final.spef scripts/layout_timing.tcl constraints/func.sdc constraints/shift.sdc
+$(FLOW_DIR)/timing/%.txt: $(FLOW_DIR)/8_final.spef scripts/layout_timing.tcl scripts/clock_network.tcl constraints/func.sdc constraints/shift.sdc
 	@mkdir -p $(@D)
 	@TIMING_CORNER=$(call timing_corner,$*) TIMING_NETLIST=$(FLOW_DIR)/final/reggiano.v TIMING_SPEF=$< \
 	  TIMING_SDC=constraints/$(call timing_mode,$*).sdc TIMING_FIGURES=$@ TIMING_SLACK=$(@D)/$*_slack.txt \
@@ -207,9 +207,9 @@ SCAN_DEF ?= $(FINAL_DEF)
 FINAL_SPEF_SLOW ?= $(FINAL_SPEF)
 FINAL_SPEF_FAST ?= $(FINAL_SPEF)
 
-.PHONY: checks check-fourstate check-scan check-figures check-clock-slew check-port-skew
+.PHONY: checks check-fourstate check-scan check-figures check-clock-slew check-clock-slew-fault check-port-skew
 
-checks: check-fourstate check-scan check-figures check-clock-slew check-port-skew
+checks: check-fourstate check-scan check-figures check-clock-slew check-clock-slew-fault check-port-skew
 
 check-fourstate:
 	bash tools/fourstate.sh
@@ -226,6 +226,18 @@ check-figures: $(START_DEF) $(FINAL_DEF)
 check-clock-slew: $(FINAL_NETLIST)
 	REVISION=$(REVISION) TIMING_CORNER=slow TIMING_NETLIST=$(FINAL_NETLIST) TIMING_SPEF=$(FINAL_SPEF_SLOW) sta -exit -no_init scripts/check_clock_slew.tcl
 	REVISION=$(REVISION) TIMING_CORNER=fast TIMING_NETLIST=$(FINAL_NETLIST) TIMING_SPEF=$(FINAL_SPEF_FAST) sta -exit -no_init scripts/check_clock_slew.tcl
+
+# Show that the clock slew check fails on a copy whose first SRAM clock buffer hangs on a weakened driver,
+# a pin inside the tree rather than at a register or macro
+check-clock-slew-fault: $(FINAL_NETLIST)
+	@mkdir -p $(CHECKS_DIR)/clock_slew_fault
+	python3 scripts/clock_slew_fault.py $(FINAL_NETLIST) sram_clock_buffer_0 BUFx2_ASAP7_75t_R $(CHECKS_DIR)/clock_slew_fault/reggiano.v
+	@REVISION=$(REVISION) TIMING_CORNER=slow TIMING_NETLIST=$(CHECKS_DIR)/clock_slew_fault/reggiano.v TIMING_SPEF=$(FINAL_SPEF_SLOW) \
+	  sta -exit -no_init scripts/check_clock_slew.tcl > $(CHECKS_DIR)/clock_slew_fault/check.log 2>&1; status=$$?; \
+	  if [ $$status -ne 1 ] || ! grep -q '^clock slew: FAIL at the slow corner' $(CHECKS_DIR)/clock_slew_fault/check.log; then \
+	    tail -5 $(CHECKS_DIR)/clock_slew_fault/check.log; echo "clock slew: FAIL, the check did not fail on the weakened copy (exit $$status)"; exit 1; fi
+	@grep -E '^clock slew: .* ps$$|pins over' $(CHECKS_DIR)/clock_slew_fault/check.log | head -4
+	@echo "clock slew: the check fails on the weakened copy, as it must"
 
 check-port-skew: $(FINAL_NETLIST)
 	TIMING_CORNER=slow TIMING_NETLIST=$(FINAL_NETLIST) TIMING_SPEF=$(FINAL_SPEF_SLOW) sta -exit -no_init scripts/check_port_skew.tcl
@@ -268,13 +280,13 @@ $(ECO_DIR)/reggiano_b.gds: $(ECO_DIR)/reggiano_b.odb scripts/merge_gds.py
 # Time each revision in each mode, one corner a session
 eco_mode = $(firstword $(subst _, ,$(1)))
 eco_corner = $(lastword $(subst _, ,$(1)))
-$(ECO_DIR)/timing/before/%.txt: $(ECO_START_NETLIST) $(ECO_DIR)/start.spef scripts/layout_timing.tcl constraints/func_b.sdc constraints/shift_b.sdc
+$(ECO_DIR)/timing/before/%.txt: $(ECO_START_NETLIST) $(ECO_DIR)/start.spef scripts/layout_timing.tcl scripts/clock_network.tcl constraints/func_b.sdc constraints/shift_b.sdc
 	@mkdir -p $(@D)
 	@TIMING_CORNER=$(call eco_corner,$*) TIMING_NETLIST=$(ECO_START_NETLIST) TIMING_SPEF=$(ECO_DIR)/start.spef \
 	  TIMING_SDC=constraints/$(call eco_mode,$*)_b.sdc TIMING_FIGURES=$@ \
 	  $(LAYOUT) -threads 2 -exit scripts/layout_timing.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
 	@echo "eco: revision A timed in $(call eco_mode,$*) mode at the $(call eco_corner,$*) corner"
-$(ECO_DIR)/timing/after/%.txt: $(ECO_DIR)/reggiano_b.spef scripts/layout_timing.tcl constraints/func_b.sdc constraints/shift_b.sdc
+$(ECO_DIR)/timing/after/%.txt: $(ECO_DIR)/reggiano_b.spef scripts/layout_timing.tcl scripts/clock_network.tcl constraints/func_b.sdc constraints/shift_b.sdc
 	@mkdir -p $(@D)
 	@TIMING_CORNER=$(call eco_corner,$*) TIMING_NETLIST=$(ECO_DIR)/reggiano_b.v TIMING_SPEF=$(ECO_DIR)/reggiano_b.spef \
 	  TIMING_SDC=constraints/$(call eco_mode,$*)_b.sdc TIMING_FIGURES=$@ \

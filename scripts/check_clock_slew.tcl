@@ -1,4 +1,4 @@
-# Clock-pin transition at one corner
+# Transition at every pin of the clock network, at one corner
 
 source scripts/read_timing.tcl
 set limits {A 80.0 B 60.0}
@@ -9,19 +9,13 @@ if {![dict exists $limits $revision]} {
 }
 set limit_ps [dict get $limits $revision]
 
-# Collect the clock pins of registers, clock gates and macros
-set clock_pins {}
-foreach pin [all_registers -clock_pins] {
-  dict set clock_pins [get_full_name $pin] $pin
+# Collect every pin of the clock network, from the clock ports to the register and macro clock pins
+source scripts/clock_network.tcl
+if {[catch {clock_network_pins} clock_pins]} {
+  puts "clock slew: FAIL $clock_pins"
+  exit 2
 }
-foreach cell [get_cells * -filter "ref_name =~ fake*"] {
-  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
-    if {[get_property $pin is_clock]} {
-      dict set clock_pins [get_full_name $pin] $pin
-    }
-  }
-}
-puts "clock slew: [dict size $clock_pins] clock pins"
+puts "clock slew: [dict size $clock_pins] pins on the clock network"
 if {[dict size $clock_pins] == 0} {
   puts "clock slew: FAIL no clock pins found"
   exit 2
@@ -39,6 +33,9 @@ dict for {name pin} $clock_pins {
   }
   if {$slew_ps > $limit_ps} {
     incr over
+    if {$over <= 10} {
+      puts [format "clock slew: %s %.1f ps" $name $slew_ps]
+    }
   }
 }
 puts [format "figure clock_slew_%s_ps %.1f at %s (revision %s limit %.0f)" $corner $worst_ps $worst_pin $revision $limit_ps]

@@ -83,18 +83,16 @@ while {[gets $file line] >= 0} {
 }
 close $file
 
-# Count the clock pins of registers, clock gates and macros over the clock limit
+# Count the pins of the clock network over the clock limit, buffers' pins included
+source scripts/clock_network.tcl
 set clock_slew_limit 60.0
 set clock_over 0
 set clock_worst 0.0
-set clock_pins [all_registers -clock_pins]
-foreach cell [get_cells * -filter "ref_name =~ fake*"] {
-  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
-    if {[get_property $pin is_clock]} {
-      lappend clock_pins $pin
-    }
-  }
+if {[catch {clock_network_pins} clock_network]} {
+  puts "timing: FAIL $clock_network"
+  exit 2
 }
+set clock_pins [dict values $clock_network]
 foreach pin $clock_pins {
   set slew_ps [get_property $pin slew_max]
   set clock_worst [expr {max($clock_worst, $slew_ps)}]
