@@ -13,20 +13,23 @@ Running the checks
 Run every check with ``make checks``, or one target alone. The layout inputs
 are make variables, so you can point a target at another run.
 
-==================  ==================================  ===========================  ====================
-Target              Reads                               Figure                       Limit
-==================  ==================================  ===========================  ====================
-check-fourstate     RTL of ``design.json``              unknown control outputs      none
-check-scan          ``SCAN_DEF`` (placed, stitched)     each chain's length          every bit intact
-check-figures       ``START_DEF``, ``FINAL_DEF``        starting utilization         52% within 1 point
-\                                                       SLVT share of cells          at most 25%
-\                                                       hold-buffer area             under 10%
-\                                                       final utilization            reported
-check-clock-slew    ``FINAL_NETLIST``, ``FINAL_SPEF``   clock-pin transition at      80 ps (A), 60 ps (B)
-                                                        the slow and fast corners
-check-port-skew     ``FINAL_NETLIST``, ``FINAL_SPEF``   port-register skew and       30 ps
-                                                        insertion, both corners
-==================  ==================================  ===========================  ====================
+======================  ==================================  ===========================  ====================
+Target                  Reads                               Figure                       Limit
+======================  ==================================  ===========================  ====================
+check-fourstate         RTL of ``design.json``              unknown control outputs      none
+check-scan              ``SCAN_DEF`` (placed, stitched)     each chain's length          every bit intact
+check-figures           ``START_DEF``, ``FINAL_DEF``        starting utilization         52% within 1 point
+\                                                           SLVT share of cells          at most 25%
+\                                                           hold-buffer area             under 10%
+\                                                           final utilization            reported
+check-clock-slew        ``FINAL_NETLIST``, ``FINAL_SPEF``   transition at every pin of   80 ps (A), 60 ps (B)
+                                                            the clock network, at the
+                                                            slow and fast corners
+check-clock-slew-fault  ``FINAL_NETLIST``, ``FINAL_SPEF``   the same check on a copy     must fail
+                                                            with a weakened tree driver
+check-port-skew         ``FINAL_NETLIST``, ``FINAL_SPEF``   port-register skew and       30 ps
+                                                            insertion, both corners
+======================  ==================================  ===========================  ====================
 
 Set ``REVISION=B`` for revision B. By default the targets read revision
 A's final layout (``build/flow/final/reggiano.def`` and ``.v``, with
@@ -153,8 +156,17 @@ Clock transition and port registers
 
 Both timing scripts read the final netlist, the SPEF and the functional
 constraints with propagated clocks, one corner in each run. The clock
-transition is the largest slew at the clock pins of every register, clock
-gate and macro.
+transition is the largest slew over every pin of the clock network:
+``scripts/clock_network.tcl`` traces it from each clock's port through the
+tree's buffers and clock gates to the clock pins of the registers and
+macros, and counts the drivers' and loads' pins on the way. The trace fails
+when a register clock pin that carries a clock is not reached. The limit is
+the constraints' clock-path limit, 80 ps in revision A and 60 ps in
+revision B; the functional constraints are read, and the shift mode has the
+same tree. ``make check-clock-slew-fault`` gives the driver of
+``sram_clock_buffer_0``'s input a BUFx2 in a copy of the netlist, a pin
+inside the tree two levels above a leaf, and passes only if the check then
+fails at the slow corner.
 
 A port register is an edge-triggered register that captures a data input or
 launches a data output. Its data input lies in the fan-out of an input port

@@ -191,7 +191,10 @@ The SRAM clock buffers are fed from two buffer levels above the nearest
 ungated leaf, so that each SRAM is clocked ahead of the registers that
 write it. Its inputs must hold 50 ps after its clock, and the write data
 then meets that with few hold buffers; the write paths pay the lead in
-setup, which the repair at the tree closes.
+setup, which the repair at the tree closes. The tree builder sizes the driver of
+such a tap net for the loads it knows, without the SRAM clock buffers'
+wire, so the routed repair resizes a tap driver whose net is over 73.6 ps
+at SS (layout document, Repair on the routed wires).
 
 Sign-off measured the tree in func mode on the layout of release 1.0
 (doc/release_notes.rst). Insertion is the mean clock arrival over the

@@ -162,11 +162,15 @@ Second review
      - No check covers the clock transition limits of 80 ps (revision A) and
        60 ps (revision B).
      - serious
-     - The SDC sets the clock transition limit, and a script of the project
-       checks every clock pin at SS and FF.
+     - The SDC sets the clock transition limit. The routed repair resizes
+       a clock driver whose net is over 73.6 ps at SS in revision A, and
+       revision B's ECO one over 54 ps. A script of the project checks every
+       pin of the clock network, buffers' and gates' pins included, at SS
+       and FF.
      - ``make check-clock-slew`` (``scripts/check_clock_slew.tcl``) on the
-       routed layout at SS and FF. Sign-off ``clocks`` for the slew at the
-       typical corner.
+       routed layout at SS and FF, and ``make check-clock-slew-fault``, which
+       must fail on a copy with a weakened tree driver. Sign-off ``clocks``
+       for the slew at the typical corner.
    * - S6
      - A half filled for a tag whose burst never comes is never reclaimed
        when the other half is enough, and the tag matches again 16 symbols
@@ -521,7 +525,8 @@ the routed layouts of release 1.2, in the clean ``make signoff`` of commit
 ``1f6edef`` (doc/release_notes.rst, run record 07), and, for the rows of
 release 1.3, on its layouts built from commit ``5c43b43`` (run record 08),
 and, for the rows of release 2.0, in the clean ``make signoff`` of commit
-``7c93b7b`` (run record 09):
+``7c93b7b`` (run record 09), and, for the row of release 2.3, in the clean
+``make signoff`` of commit ``0f53899`` (run record 12):
 
 ========  ==========================================  ==================================================
 Finding   Check                                       Result
@@ -577,4 +582,7 @@ E5        ``make eco-report-a``                       139 patch cells of 139 exp
           power by part in run record 09              and 90 ps); no downsize after the routed repair
 2.0-P5    README table, run record 09                 A 15,277 um2 and 30.09 mW, B 15,282 um2 and
                                                       30.09 mW; both miss the area and power targets
+2.3-S5    ``make check-clock-slew``,                  every pin of the clock network: A 73.6 ps at SS
+          ``make check-clock-slew-fault``, both       (limit 80), B 53.3 ps (limit 60); the copy with
+          revisions                                   a BUFx2 tree driver fails in both
 ========  ==========================================  ==================================================

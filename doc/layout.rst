@@ -134,13 +134,23 @@ count. For each port register more than 20 ps after the mean at the slow
 corner, the nearest clock buffer above it takes the next faster threshold
 voltage of its size, which keeps its footprint, pins and wires, until none
 is late (at most four passes). The aim lies 10 ps under the 30 ps bound,
-because revision B's faster clock drivers lower the mean. In release 2.2
+because revision B's faster clock drivers lower the mean. In releases 2.2 and 2.3
 five buffers took a faster threshold voltage, and the latest port register
 came from 42.9 to 19.3 ps after the mean.
 
-The stage then works in rounds. Each round repairs
-transitions and loads to revision B's target, 90 ps less 8% (82.8 ps),
-with a load margin of 5%, then hold at both corners against the limit plus
+The stage then works in rounds. Each round first times every pin of every
+clock net, driver and loads, and gives a driver whose net is over revision
+A's clock-path limit less 8% (73.6 ps) the first stronger cell of its
+ladder that brings the net under that target on the round's wires: the
+same size at a faster threshold voltage first, then larger sizes
+(``flow/clock_cells.tcl``, which revision B's ECO shares). The tree builder
+sizes the driver of an SRAM clock buffer's tap net without that buffer's
+wire, and the transition repair leaves clock nets alone. In release 2.3
+one driver took a stronger cell: ``clkbuf_7_23_0_clk``, whose net runs
+about 80 um to the clock buffers of the three history SRAMs, went from
+BUFx3 in RVT to BUFx3 in SLVT, and its net from 98.8 to 73.5 ps at SS.
+Each round then repairs transitions and loads of the data nets to revision
+B's target, 90 ps less 8% (82.8 ps), with a load margin of 5%, then hold at both corners against the limit plus
 the hold margin, with every placed cell locked. It routes again only the
 nets whose pins changed, extracts them, and starts the next round, until a
 round changes nothing (at most 3).

@@ -1,6 +1,81 @@
 Release notes
 =============
 
+Reggiano-SIC 2.3
+----------------
+
+Release 2.3 is the design at commit ``0f53899``. Its RTL, interface,
+registers, pins, floorplan, constraints and targets are those of release
+2.2, and it repairs release 2.2's known issue in revision A's clock tree
+(run record 12).
+
+* The routed repair times every pin of every clock net on the extracted
+  wires and gives a driver whose net is over revision A's clock-path limit
+  less 8% (73.6 ps at SS) the first stronger cell that brings it under. One
+  driver changed: ``clkbuf_7_23_0_clk``, which feeds the clock buffers of
+  the three history SRAMs, went from BUFx3 in RVT to BUFx3 in SLVT, and its
+  net from 98.8 to 73.5 ps. Revision B's ECO resizes the same ten clock
+  drivers as before.
+* ``make check-clock-slew`` and the flow's timing figures cover every pin
+  of the clock network, from the clock ports through the tree's buffers
+  and clock gates to the register and macro clock pins (22,361 pins), not
+  the register and macro clock pins alone. ``make check-clock-slew-fault``
+  must fail on a copy of the netlist with a weakened tree driver, and does.
+
+The layout is the same as release 2.2's up to routing, so both revisions
+are laid out again from the routed repair on.
+
+======================  ======================  ======================  ======================
+Figure                  Limit                   Revision A              Revision B
+======================  ======================  ======================  ======================
+Worst pin of the clock  80 ps (B 60 ps)         73.6 ps (2.2: 98.7)     53.3 ps
+network at SS
+Worst pin at FF         80 ps (B 60 ps)         51.0 ps                 44.2 ps
+Cell area               at most 14,800 um2      16,084.0 um2, missed    16,084.5 um2, missed
+Logic power at TT       at most 27.98 mW        31.28 mW, missed        31.29 mW, missed
+                        (B 28.00 mW)
+======================  ======================  ======================  ======================
+
+Release 2.0's targets for cell area and logic power stay missed, by the
+same amounts as in release 2.2. Every other target of the requirements is
+met in both revisions.
+
+Sign-off
+~~~~~~~~
+
+Both revisions were built by ``make signoff SIGNOFF_FLAGS=--record`` in a
+fresh clone beside the lock, with an empty build folder, at commit
+``0f53899``. All 15 steps passed in 182 minutes on 15 cores, and
+``runs/signoff.csv`` holds the figures of the two sign-off runs.
+
+=====================  ============================  ============================
+Sign-off run           Revision A (``signoff-a``)    Revision B (``signoff-b``)
+=====================  ============================  ============================
+Verdict                SIGNOFF PASS                  SIGNOFF PASS
+Checks passed          29 (``frozen`` 7 of 7)        29 (``frozen`` 11 of 11)
+Not applicable         antenna, rebuilt, levels,     antenna, rebuilt, levels,
+                       faults, record                faults, record
+Duration               3,591 s                       3,617 s
+Setup, hold            +20.6 ps, +7.7 ps             +19.7 ps, +4.9 ps
+Worst data transition  83.0 ps of 120 ps             82.9 ps of 90 ps
+Power, logic power     128.43 mW, 31.28 mW           128.44 mW, 31.29 mW
+IR drop (VDD, VSS)     1.36%, 1.12%                  1.37%, 1.14%
+Port skew (clk, SS)    27.0 ps of 44.6 ps            33.1 ps of 44.6 ps
+Cell area              16,084.0 um2                  16,084.5 um2
+=====================  ============================  ============================
+
+Sign-off's electrical check holds the clock tree's buffer pins to the data
+limit and its clock check reads the registers' clock pins at the typical
+corner, so the clock-path figures above come from the project's ``make
+checks`` and ``make checks-b``. The routed DEFs have MD5
+``dacc2f38c767326e218994ec27bb83c3`` (revision A) and
+``45748601cd83eedef28e226ab88e86cd`` (revision B), the same as in the
+working build.
+
+The release runs (``--release``) of release 2.3 were not run. ``.ci/run``
+was not run on release 2.3 before this record.
+
+
 Reggiano-SIC 2.2
 ----------------
 
@@ -66,7 +141,7 @@ Not applicable         antenna, rebuilt, levels,     antenna, rebuilt, levels,
                        faults, record                faults, record
 Duration               4,224 s                       4,202 s
 Setup, hold            +20.6 ps, +7.7 ps             +18.7 ps, +4.9 ps
-Worst data transition  98.7 ps of 120 ps             82.9 ps of 90 ps
+Worst transition       98.7 ps (clock path, 80 ps)   82.9 ps of 90 ps
 Power, logic power     128.43 mW, 31.28 mW           128.44 mW, 31.29 mW
 IR drop (VDD, VSS)     1.36%, 1.12%                  1.37%, 1.14%
 Port skew (clk, SS)    26.7 ps of 44.6 ps            33.0 ps of 44.6 ps
@@ -91,6 +166,16 @@ working build.
 
 The release runs (``--release``) of release 2.2 were not run. ``.ci/run``
 was not run on release 2.2 before this record.
+
+Known issue of release 2.2: ``reggiano:electrical:slew/func/SS`` and
+``reggiano:electrical:slew/shift/SS``. In revision A, five pins of the
+clock network were over the constraints' 80 ps limit on clock paths at SS,
+the worst the inputs of ``sram_clock_buffer_0`` and ``sram_clock_buffer_1``
+at 98.7 ps, on the net of ``clkbuf_7_23_0_clk`` (BUFx3), which feeds the
+clock buffers of the three history SRAMs. Neither the sign-off run nor the
+project's clock check, which then read only the clock pins of registers
+and macros, reported them. Revision B's ECO resized that driver to
+BUFx6f. Release 2.3 repairs revision A.
 
 
 Reggiano-SIC 2.1

@@ -549,3 +549,15 @@ sign-off run.
      - 16,084.0 (B 16,084.5)
      - ``11_release_2_2.rst`` (SIGNOFF PASS in both, 29 passed each;
        15 of 15 steps)
+   * - record-2.3-a, record-2.3-b
+     - 0f53899
+     - ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone beside the
+       lock (``signoff-a``, ``signoff-b``)
+     - +20.6 (sign-off; B +19.7)
+     - 0
+     - +7.7 (sign-off; B +4.9, 10 ps uncertainty)
+     - 0
+     - pass
+     - 16,084.0 (B 16,084.5)
+     - ``12_release_2_3.rst`` (SIGNOFF PASS in both, 29 passed each;
+       worst clock-network pin 73.6 ps at SS, B 53.3 ps)
