@@ -72,8 +72,9 @@ checks`` and ``make checks-b``. The routed DEFs have MD5
 ``45748601cd83eedef28e226ab88e86cd`` (revision B), the same as in the
 working build.
 
-The release runs (``--release``) of release 2.3 were not run. ``.ci/run``
-was not run on release 2.3 before this record.
+``.ci/run`` in a clean clone of ``593ad8a`` (``0f53899`` with its
+records) with an empty HOME passed 7 of 7 steps in 1,122 s. The release
+runs (``--release``) of release 2.3 were not run.
 
 
 Reggiano-SIC 2.2

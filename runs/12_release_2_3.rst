@@ -154,8 +154,9 @@ SLVT 20.68% of cells (B 20.68%); hold buffers 1.14% of the cell area
 What was not run or not checked
 -------------------------------
 
-* The release runs (``--release``) of release 2.3 were not run, and
-  ``.ci/run`` was not run on it before this record.
+* The release runs (``--release``) of release 2.3 were not run.
+  ``.ci/run`` passed 7 of 7 steps in a clean clone of ``593ad8a`` with an
+  empty HOME (1,122 s), after the record run.
 * The project's clock check reads the functional constraints. The shift
   mode has the same tree and the same clock-path limit, and was not run
   separately.
